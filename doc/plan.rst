@@ -1,0 +1,208 @@
+Design plan of antshrike-bc
+===========================
+
+antshrike-bc is the real-time base caller of the sequencing analysis chip. It
+is one flat ASAP7 block at 1.1 GHz in a tall column of the floorplan, between
+the sensor interface to the north and the DRAM controller to the south. The
+DRAM controller sends each well's pulses as 64-pulse windows; every lane
+labels the central 32 pulses of eight windows at a time with a linear-chain
+CRF and sends 16-bit call records east to the host DMA. The pulse detector's
+256-bit write stream to DRAM passes through the column. What the ports and
+registers show is in the interface document; this plan gives the decode, the
+units, the memories, the floorplan, the clocks and the budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - window trunk
+     - ``window_trunk``
+     - core
+     - south port register of the window stream, repeaters up the column to every lane's intake register in one cycle, credit return to the south port
+   * - window intake
+     - ``window_intake``
+     - core
+     - intake register, two-beat buffer whose head word bypasses it, buffer writes, identity registers of both halves, credits
+   * - feature quantizer
+     - ``feature_quantizer``
+     - core
+     - reads pulses, forms the unary and pairwise addresses, reads both tables
+   * - CRF engine
+     - ``crf_engine``
+     - core
+     - forward pass into the metric store, backward pass, posteriors, labels and quality values
+   * - call packer
+     - ``call_packer``
+     - core
+     - header and call beats, call FIFO, stall
+   * - call gather
+     - ``call_station``, ``call_merge``
+     - core
+     - one skid-buffered station per lane, merge and east port registers at mid-height
+   * - feedthrough
+     - ``feedthrough``
+     - core
+     - north and south port registers with repeaters between
+   * - control hub
+     - ``control_hub`` and below
+     - hclk, core
+     - AHB-Lite slave, handshake into the core clock, configuration bus to the lanes, global registers
+   * - reset and test
+     - ``reset_sync``, ``clock_gate``, ``bit_sync``
+     - both
+     - core reset synchronizer with test bypass, clock gates, synchronizers
+
+A lane (``lanes[i].u_lane``, module ``lane``) holds the window intake, the
+quantizer, the engine and the packer with its five macros.
+
+Lane schedule
+-------------
+
+A lane holds eight well slots, ``w = 0..7``. A set is one window of every
+slot. Each window buffer half (``u_wbuf0`` or ``u_wbuf1``) holds one set:
+slot ``w``'s pulses ``2k`` and ``2k+1`` are the word at address ``32w + k``,
+the even pulse in bits 31:0. The intake fills one half while the engine reads
+the other. When a set is complete in the fill half, the lane is enabled and
+the engine is idle, the halves swap and the engine starts.
+
+The engine runs a set in 768 cycles of a step counter ``c``, plus a few
+cycles of pipeline fill. Slot ``w``'s step ``t`` runs in cycle ``8t + w``, so
+each slot's recursion has exactly eight cycles to close and one recursion
+datapath serves all slots.
+
+- Forward pass, ``c = 0..383``: steps ``t = 0..47`` give the forward
+  metrics ``alpha_t``. Those of steps 16 to 47 are written to the metric
+  store.
+- Backward pass, ``c = 384..767``: steps ``s = 63`` down to 16. Step ``s``
+  has ``beta_s`` (``beta_63 = 0``) and forms ``beta_{s-1}`` with the
+  potentials of pulse ``s``; for ``s <= 47`` it also reads ``alpha_s`` and
+  forms the posterior, label and quality value of pulse ``s``.
+
+Calls leave for pulses 47 down to 16, one call beat per step holding all
+eight slots, so a lane sends 32 call beats in the last 256 cycles of a set.
+The eight call header beats of a set go into the call FIFO as the set
+starts. The lane stalls as a whole, at any cycle, while its call FIFO cannot
+take the next beat; the 256 cycles that a set may take beyond 768 against the
+required rate absorb such stalls.
+
+Metric store. Word ``16w + (t - 16)/2`` holds ``alpha_t`` and
+``alpha_{t+1}`` of slot ``w`` for even ``t`` from 16 to 46: bits 47:0 hold
+``alpha_t`` (state ``j`` in bits ``16j+15:16j``) and bits 95:48 hold
+``alpha_{t+1}``; bits 127:96 are written 0. The store is written once every
+two steps of a slot and read once every two steps in the backward pass.
+
+Decode arithmetic
+-----------------
+
+Labels (states): 0 call, 1 split, 2 spurious. Potentials and metrics are
+signed fixed point in units of 1/8 nat. ``sat16(x)`` clamps ``x`` to
+``[-32768, 32767]``. All sums below are formed exactly and then clamped where
+``sat16`` is written.
+
+Quantizer. ``q8(x)`` maps an 8-bit unsigned value to 4 bits on a half-octave
+scale: ``x`` itself for ``x < 4``, otherwise ``2e + x[e-1]`` where ``e`` is
+the position of the highest set bit. So 4 and 5 map to 4, 6 and 7 to 5, 8 to
+11 to 6, 12 to 15 to 7, and so on up to 192 to 255, which map to 15. ``q10(y)`` for the 10-bit ``ipd`` is
+the same rule on 10 bits, limited to 15.
+
+For pulse ``p`` (``cur``) and the pulse before it (``prev``):
+
+- unary address ``{q8(cur.width), q8(cur.amplitude)}`` (width in bits 7:4),
+  or 0 if ``cur.valid = 0``;
+- pairwise address ``{q10(cur.ipd), match, ratio}`` with ``q10`` in bits
+  7:4, ``match = (cur.channel == prev.channel)`` in bit 3, and ``ratio`` in
+  bits 2:0 equal to ``q8(cur.amplitude) - q8(prev.amplitude)`` clamped to
+  ``[-4, 3]``, two's complement; or 0 if either pulse has ``valid = 0``.
+  Pulse 0 has no pairwise potential.
+
+Entry 0 of each table is meant for padding.
+
+Pair log-sum-exp. ``lse2(a, b) = sat16(max(a, b) + T[min(|a - b|, 31)])``
+with the correction table ``T[d] = round(8 ln(1 + exp(-d/8)))``:
+
+==========  =====
+``d``       ``T``
+==========  =====
+0           6
+1, 2        5
+3, 4        4
+5 to 8      3
+9 to 12     2
+13 to 21    1
+22 to 31    0
+==========  =====
+
+``lse3(a, b, c) = lse2(lse2(a, b), c)``.
+
+Forward step ``t >= 1`` of one slot, with ``phi`` and ``psi`` the potentials
+of pulse ``t``:
+
+- ``u[i][j] = sat16(alpha_{t-1}[i] + psi[i][j])``
+- ``r[j] = sat16(lse3(u[0][j], u[1][j], u[2][j]) + phi[j])``
+- ``alpha_t[j] = sat16(r[j] - max(r[0], r[1], r[2]))``
+
+Step 0 uses ``alpha_{-1} = 0`` and ``psi = 0``, which gives
+``alpha_0[j] = phi[j] - max(phi)``.
+
+Backward step ``s`` (63 down to 16), with ``phi`` and ``psi`` of pulse
+``s``:
+
+- ``v[j] = sat16(beta_s[j] + phi[j])``
+- ``u[i][j] = sat16(v[j] + psi[i][j])``
+- ``r[i] = lse3(u[i][0], u[i][1], u[i][2])``
+- ``beta_{s-1}[i] = sat16(r[i] - max(r[0], r[1], r[2]))``
+
+Posterior of pulse ``s`` (47 down to 16):
+
+- ``g[j] = sat16(alpha_s[j] + beta_s[j])``, ``n[j] = sat16(g[j] - max(g))``
+- ``label`` is the lowest ``j`` with ``n[j] = 0``; ``o1`` and ``o2`` are the
+  ``n`` of the other two labels in increasing order of label
+- ``e = lse2(o1, o2) - lse3(n[0], n[1], n[2])`` (at most 0)
+- ``qv = min(63, (-e * 139) >> 8)``, which is ``-10 log10`` of the error
+  probability rounded down (139/256 is 10/(8 ln 10) to 0.1%)
+
+Quality values saturate at 63. A record of a padding pulse or an empty slot
+carries ``valid = 0`` and no label; the recursion runs over such pulses all
+the same, with the padding entries of the tables.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance in each lane
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_wbuf0.u_sram``, ``u_wbuf1.u_sram``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - window buffer halves, eight windows each, two pulses a word
+   * - ``u_metric.u_sram``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - forward metrics of steps 16 to 47, two steps a word
+   * - ``u_pair.u_sram``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - pairwise table
+   * - ``u_unary.u_sram``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - unary table
+
+All are single-port, with their pins on one edge on M4, and block M1 to M4.
+Their Liberty is typical only (218 ps clock to output, 50 ps setup and hold),
+so their paths carry a 10% derate and every figure that rests on them is an
+estimate. The kit's simulation models OR a write into the old word and
+return X while the macro is disabled; the project's own models
+(``rtl/models``) write plainly, return X on a cycle without a read, and serve
+in RTL and netlist simulation. The wrappers never use read data from a cycle
+without a read.
