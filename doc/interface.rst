@@ -469,9 +469,12 @@ ERROR and ``CORE_DOWN`` counts it. An access that starts while
 ``core_rst_n`` is low, or within 2 ``core_clk`` plus 2 ``hclk`` cycles after
 it rises, gets ERROR; one that starts 3 ``core_clk`` plus 4 ``hclk`` cycles
 or more after it rises is served; in between, either outcome may occur. A
-core access that is waiting when the core reset is asserted ends with ERROR
-within 4 ``hclk`` cycles, and is counted too. Fabric registers are served
-throughout.
+core access that is waiting when the core reset is asserted ends by the
+fifth ``hclk`` edge after the assertion. It ends with ERROR, counted in
+``CORE_DOWN``, unless the core had already done it, in which case it ends
+with OKAY (a write has taken effect, and read data is from before the reset).
+An access that started less than 2 ``hclk`` cycles before the assertion
+always ends with ERROR. Fabric registers are served throughout.
 
 A fabric reset alone does not disturb the core. A core access that is in
 progress when ``hresetn`` is asserted is abandoned: a write may or may not
@@ -509,6 +512,6 @@ Where two requests meet
    * - ``PAIR_HIGH`` write and a pairwise table write
      - AHB order: a table write uses the ``PAIR_HIGH`` written before it
    * - Core reset and a core access in progress
-     - ERROR, counted in ``CORE_DOWN``
+     - ERROR, counted in ``CORE_DOWN``, or OKAY if the core had already done it; see Resets
    * - Fabric reset and a core access in progress
      - abandoned; see Resets
