@@ -10,7 +10,7 @@ are in the design plan (the section "Decode arithmetic" there gives every
 fixed-point rule that a model needs).
 
 ``LANES`` is the number of lanes (4 to 9). The delivered block has
-``LANES = 8``. Each lane holds eight well slots and decodes one window per
+``LANES = 6``. Each lane holds eight well slots and decodes one window per
 slot per set.
 
 Ports
@@ -311,9 +311,10 @@ and every other field 0.
 
 Throughput. Without back-pressure a lane decodes a set of eight windows in
 at most 784 cycles, so it calls up to 256 pulses in 784 cycles, about 326
-calls per lane per 1000 cycles. The window stream, not the decode, limits a
-system that fills every lane: a set needs 72 beats per lane, 576 beats for
-eight lanes, which the stream delivers in 576 cycles.
+calls per lane per 1000 cycles. The decode, not the window stream, sets
+this rate: a set needs 72 beats per lane, 432 for six lanes and 648 for nine,
+and the stream delivers one beat a cycle, so it keeps ahead of the decode at
+every lane count.
 
 AHB-Lite slave
 --------------

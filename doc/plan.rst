@@ -167,7 +167,15 @@ Posterior of pulse ``s`` (47 down to 16):
 - ``qv = min(63, (-e * 139) >> 8)``, which is ``-10 log10`` of the error
   probability rounded down (139/256 is 10/(8 ln 10) to 0.1%)
 
-Quality values saturate at 63. A record of a padding pulse or an empty slot
+Quality values saturate at 63.
+
+Ranges. With 8-bit unary and 7-bit pairwise potentials, every normalized
+metric lies in ``[-394, 0]`` and every intermediate sum in about
+``[-800, 210]``: a step adds at most one unary and one pairwise potential to
+a metric that normalization has just brought to zero or below, and the
+log-sum-exp keeps the largest term. ``sat16`` therefore never binds, and the
+recursion datapath carries 12-bit values; the metric store holds them sign
+extended to 16 bits. A model that keeps ``sat16`` gives the same records. A record of a padding pulse or an empty slot
 carries ``valid = 0`` and no label; the recursion runs over such pulses all
 the same, with the padding entries of the tables.
 

@@ -3,7 +3,7 @@
 // up, and the control hub in the west strip. Lane 0 is the northmost, and
 // lanes 0 to LANES/2-1 gather southward while the others gather northward.
 module antshrike_bc #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic             core_clk,
   input  logic             core_rst_n,
