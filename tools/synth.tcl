@@ -1,0 +1,49 @@
+# Synthesis of antshrike_bc with gatesyn
+# Words: netlist sdc rtl files..
+
+lassign $argv netlist sdc
+set sources [lrange $argv 2 end]
+set libdir $::env(PLATFORM_DIR)/lib/NLDM
+
+set_thread_count $::env(THREADS)
+
+# Slow corner, LVT cells, macros last
+foreach group {AO INVBUF OA SIMPLE} {
+  read_liberty [glob $libdir/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib.gz]
+}
+read_liberty $libdir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
+  read_liberty $libdir/$macro.lib
+}
+
+# Cells kept out
+# Only DFFHQNx1 is left as a register, because the scan swap replaces it by
+# SDFHx1 after the floorplan. The other flops have no scan twin or would lose
+# drive in the swap. Clock gates and the reset flops come only from the RTL.
+set_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L
+  DFFLQ*_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L
+  DHLx*_ASAP7_75t_L DLLx*_ASAP7_75t_L
+  SDF*_ASAP7_75t_L ICG*_ASAP7_75t_L
+}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+
+# Registers kept by name for the equivalence and scan checks
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top antshrike_bc {*}$sources
+link_design antshrike_bc
+
+# Clock gates kept as instantiated, also where the enable is constant
+set_dont_touch [get_cells -hierarchical *.u_icg]
+
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize
+report_results
+report_cell_usage -flat
+report_checks -path_count 10 -format end
+write_netlist $netlist

@@ -1,0 +1,17 @@
+# How each stage's tool is called
+
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Synthesis: gatesyn runs tools/synth.tcl with the netlist, the SDC and the
+# RTL sources as words.
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# Layout stages: laypnr runs one flow script and exits.
+LAYOUT = laypnr -exit
+
+# Pictures: OpenROAD's own GUI, since laypnr draws none.
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+TOOL_FILES = tools/tools.mk tools/synth.tcl
