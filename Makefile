@@ -1,0 +1,100 @@
+# Implementation flow of antshrike_bc
+#
+# Each stage writes a checkpoint under $(BUILD). A stage is redone when the
+# content of one of its inputs changes: every input has a SHA-256 stamp that
+# is rewritten only when the content differs, and the stages depend on the
+# stamps.
+
+include tools/tools.mk
+
+BUILD ?= build/flow
+STAMPS = $(BUILD)/stamps
+SDC = constraints/func.sdc
+SDC_FILES = constraints/func.sdc constraints/interface.sdc
+RTL = $(filter-out rtl/models/%,$(sort $(wildcard rtl/*.sv)))
+FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(TOOL_FILES)
+
+export PLATFORM_DIR THREADS
+
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+layout = IN=$(BUILD)/$(1) OUT=$(BUILD)/$(2) SDC=$(SDC) NETLIST=$(BUILD)/1_synth.v $(LAYOUT) $(3) > $(BUILD)/logs/$(2).log 2>&1
+
+.PHONY: all synth floorplan place cts route picture check clean FORCE
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_4_power.odb
+place: $(BUILD)/3_3_place.odb
+cts: $(BUILD)/4_1_cts.odb
+route: $(BUILD)/5_1_global_route.odb
+
+$(BUILD)/logs:
+	mkdir -p $@
+
+# Content stamps
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+# Synthesis
+$(BUILD)/1_synth.v: $(call stamp,$(RTL) $(SDC_FILES) $(TOOL_FILES)) | $(BUILD)/logs
+	$(SYNTHESIS) $@ $(SDC) $(RTL) > $(BUILD)/logs/1_synth.log 2>&1
+
+# Floorplan, scan swap, taps and power grid
+$(BUILD)/2_1_floorplan.odb: $(call stamp,$(BUILD)/1_synth.v flow/floorplan.tcl $(SDC_FILES) $(FLOW_COMMON))
+	$(call layout,,2_1_floorplan,flow/floorplan.tcl)
+
+$(BUILD)/2_2_scan_swap.odb: $(call stamp,$(BUILD)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON))
+	$(call layout,2_1_floorplan,2_2_scan_swap,flow/scan_swap.tcl)
+
+$(BUILD)/2_3_taps.odb: $(call stamp,$(BUILD)/2_2_scan_swap.odb flow/taps.tcl $(FLOW_COMMON))
+	$(call layout,2_2_scan_swap,2_3_taps,flow/taps.tcl)
+
+$(BUILD)/2_4_power.odb: $(call stamp,$(BUILD)/2_3_taps.odb flow/power.tcl $(FLOW_COMMON))
+	$(call layout,2_3_taps,2_4_power,flow/power.tcl)
+
+# Placement
+$(BUILD)/3_1_global_place.odb: $(call stamp,$(BUILD)/2_4_power.odb flow/global_place.tcl $(SDC_FILES) $(FLOW_COMMON))
+	$(call layout,2_4_power,3_1_global_place,flow/global_place.tcl)
+
+$(BUILD)/3_2_scan_stitch.odb: $(call stamp,$(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON))
+	$(call layout,3_1_global_place,3_2_scan_stitch,flow/scan_stitch.tcl)
+
+$(BUILD)/3_3_place.odb: $(call stamp,$(BUILD)/3_2_scan_stitch.odb flow/place.tcl $(SDC_FILES) $(FLOW_COMMON))
+	$(call layout,3_2_scan_stitch,3_3_place,flow/place.tcl)
+
+# Clock tree
+$(BUILD)/4_1_cts.odb: $(call stamp,$(BUILD)/3_3_place.odb flow/cts.tcl $(SDC_FILES) $(FLOW_COMMON))
+	$(call layout,3_3_place,4_1_cts,flow/cts.tcl)
+
+# Global route
+$(BUILD)/5_1_global_route.odb: $(call stamp,$(BUILD)/4_1_cts.odb flow/global_route.tcl $(SDC_FILES) $(FLOW_COMMON))
+	$(call layout,4_1_cts,5_1_global_route,flow/global_route.tcl)
+
+# Floorplan and scan rules on the placed design
+check: $(BUILD)/3_3_place.odb
+	$(call layout,3_3_place,check_floorplan,flow/check_floorplan.tcl) || { cat $(BUILD)/logs/check_floorplan.log; exit 1; }
+	grep "^check" $(BUILD)/logs/check_floorplan.log
+
+# Layout picture of the placed design
+picture: $(BUILD)/3_3_place.odb
+	DEF=$(BUILD)/3_3_place.def PNG=$(BUILD)/3_3_place.png $(PICTURE) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD)
+
+# Sign-off command, by group
+SIGNOFF = signoff run signoff/antshrike_bc.toml
+SIGNOFF_OUT = build/signoff
+
+.PHONY: ci function early
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+early: $(BUILD)/3_3_place.odb
+	$(SIGNOFF) --early $(BUILD)/3_3_place.def --out $(SIGNOFF_OUT)/early
+
+# What CI runs: the function checks, the flow as far as it goes, the
+# floorplan and scan rules, and the early constraint checks on the placed
+# design.
+ci: function route check early

@@ -1,0 +1,317 @@
+# Floorplan and scan rules held against a placed design
+
+source flow/settings.tcl
+read_db $::env(IN).odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc verdict {name ok detail} {
+  global failures
+  puts [format "check %-12s %s  %s" $name [expr {$ok ? "PASS" : "FAIL"}] $detail]
+  if {!$ok} {
+    incr failures
+  }
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set macros {}
+set cells {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    lappend cells $inst
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Outline and utilization
+# The floorplan is sized at the scan netlist, and placement repair and the
+# scan_en tree may add up to eight points on top.
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set used [expr {($cell_area + $macro_area) / $core_area}]
+set ratio [expr {double([$die dy]) / [$die dx]}]
+verdict outline [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
+  [format "die %.2f x %.2f um, height over width %.3f" [microns [$die dx]] [microns [$die dy]] $ratio]
+verdict utilization [expr {$used >= $utilization - 0.01 && $used <= $utilization + 0.08}] \
+  [format "%.1f%% of %.0f um2 (cells and taps %.0f, macros %.0f)" [expr {100 * $used}] $core_area $cell_area $macro_area]
+
+# Keep-outs: no cell in a macro's halo
+set intruders 0
+set halo_dx [expr {round($halo_x * $dbu)}]
+set halo_dy [expr {round($halo_y * $dbu)}]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set left [expr {[$box xMin] - $halo_dx}]
+  set right [expr {[$box xMax] + $halo_dx}]
+  set bottom [expr {[$box yMin] - $halo_dy}]
+  set top [expr {[$box yMax] + $halo_dy}]
+  foreach cell $cells {
+    set cell_box [$cell getBBox]
+    if {[$cell_box xMax] > $left && [$cell_box xMin] < $right && [$cell_box yMax] > $bottom && [$cell_box yMin] < $top} {
+      incr intruders
+    }
+  }
+}
+set unplaced [llength [lmap cell $cells {expr {[$cell isPlaced] ? [continue] : $cell}}]]
+verdict keep-outs [expr {$intruders == 0 && $unplaced == 0}] "$intruders cells inside macro halos, $unplaced cells unplaced"
+
+# Macro shelves and orientation
+# Upper shelf macros show their pins at the bottom, lower shelf macros at the
+# top, every lane's shelf ends at the core's east edge and lane 0 is topmost.
+set wrong {}
+array set lane_top {}
+set lanes 0
+foreach macro $macros {
+  set name [string map {\\ {}} [$macro getName]]
+  if {![regexp {^lanes\[(\d+)\]\.u_lane\.(u_\w+)\.u_sram$} $name -> lane role]} {
+    lappend wrong "$name is no lane macro"
+    continue
+  }
+  set lanes [expr {max($lanes, $lane + 1)}]
+  set box [$macro getBBox]
+  set pin_bottom ""
+  set pin_top ""
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    set pin_bottom [expr {$pin_bottom eq "" ? [$pin yMin] : min($pin_bottom, [$pin yMin])}]
+    set pin_top [expr {$pin_top eq "" ? [$pin yMax] : max($pin_top, [$pin yMax])}]
+  }
+  set upper [expr {$role in {u_wbuf0 u_wbuf1 u_pair}}]
+  if {$upper && $pin_top - [$box yMin] > 0.1 * $dbu} {
+    lappend wrong "$name pins do not face down"
+  }
+  if {!$upper && [$box yMax] - $pin_bottom > 0.1 * $dbu} {
+    lappend wrong "$name pins do not face up"
+  }
+  if {$role in {u_pair u_unary} && [$box xMax] != [$core xMax]} {
+    lappend wrong "$name is not against the east edge"
+  }
+  set lane_top($lane) [expr {[info exists lane_top($lane)] ? max($lane_top($lane), [$box yMax]) : [$box yMax]}]
+}
+for {set lane 1} {$lane < $lanes} {incr lane} {
+  if {$lane_top($lane) >= $lane_top([expr {$lane - 1}])} {
+    lappend wrong "lane $lane is not below lane [expr {$lane - 1}]"
+  }
+}
+verdict macros [expr {[llength $wrong] == 0 && [llength $macros] == 5 * $lanes && $lanes > 0}] \
+  [expr {[llength $wrong] ? [join [lrange $wrong 0 3] "; "] : "[llength $macros] macros in $lanes lanes"}]
+
+# Pin sides
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  if {[$box xMin] <= [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set side east
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set side north
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set side south
+  } else {
+    set side none
+  }
+  switch -glob $name {
+    ft_in_* { set wanted north }
+    ft_out_* - win_* { set wanted south }
+    call_* { set wanted east }
+    default { set wanted west }
+  }
+  if {$side ne $wanted} {
+    lappend misplaced "$name on $side"
+  }
+}
+verdict pins [expr {[llength $misplaced] == 0}] \
+  [expr {[llength $misplaced] ? [join [lrange $misplaced 0 3] "; "] : "[llength [$block getBTerms]] ports on their edges"}]
+
+# Routing layers
+# Signals stay on M1 to M7, the layer that the locked limits name.
+set limits [read [open signoff/antshrike_bc.limits.toml]]
+regexp {top_layer\s*=\s*"(\w+)"} $limits -> limit_layer
+set top_signal [lindex [split $signal_layers -] end]
+set high {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      set level [[$shape getTechLayer] getRoutingLevel]
+      if {$level > [[[ord::get_db_tech] findLayer $limit_layer] getRoutingLevel]} {
+        lappend high [$bterm getName]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} continue
+    if {[[$shape getTechLayer] getRoutingLevel] > [[[ord::get_db_tech] findLayer $limit_layer] getRoutingLevel]} {
+      lappend high [$net getName]
+      break
+    }
+  }
+}
+verdict layers [expr {$top_signal eq $limit_layer && [llength $high] == 0}] \
+  "flow signal layers $signal_layers, limit $limit_layer, [llength $high] signals above it"
+
+# Scan chains
+# Each chain is followed from scan_in through SI to scan_out. Every scan flop
+# is on exactly one chain, the chains differ by one flop at most, a lockup
+# latch stands at each change of clock, and no chain ends on a synchronizer's
+# first stage.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal]} continue
+      foreach input [[$pin getInst] getITerms] {
+        if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
+          set next [$input getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Scan inputs and scan_out ports behind a net, also through the buffers and
+# inverters that repair put in
+proc scan_successors {net} {
+  global scan_flop lockup_latch
+  set outputs {}
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach current $nets {
+      foreach bterm [$current getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend outputs [$bterm getName]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {($master eq $scan_flop && $pin eq "SI") || ($master eq $lockup_latch && $pin eq "D")} {
+          lappend found $iterm
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend further [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $further
+  }
+  return [list $outputs $found]
+}
+
+set scan_total 0
+foreach cell $cells {
+  if {[[$cell getMaster] getName] eq $scan_flop} {
+    incr scan_total
+  }
+}
+set problems {}
+set lengths {}
+set seen 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend problems "chain $chain has no scan_in"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set last_clock ""
+  set last_flop ""
+  set latched 0
+  set ended 0
+  for {set step 0} {$step < 2 * $scan_total + 2} {incr step} {
+    lassign [scan_successors $net] outputs next
+    if {[llength $outputs]} {
+      set ended [expr {$outputs eq [list "scan_out\[$chain\]"] ? 1 : -1}]
+      break
+    }
+    if {[llength $next] != 1} {
+      if {[llength $next] > 1} {
+        lappend problems "chain $chain forks after [$last_flop getName]"
+      }
+      break
+    }
+    set inst [[lindex $next 0] getInst]
+    if {[[$inst getMaster] getName] eq $lockup_latch} {
+      set latched 1
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    set clock [clock_port [$inst findITerm CLK]]
+    if {$last_clock ne "" && $clock ne $last_clock && !$latched} {
+      lappend problems "chain $chain changes clock at [$inst getName] without a lockup latch"
+    }
+    set latched 0
+    set last_clock $clock
+    set last_flop $inst
+    incr length
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} break
+  }
+  if {$ended != 1} {
+    lappend problems "chain $chain does not reach scan_out\[$chain\]"
+  }
+  if {$last_flop ne "" && [string match *first_stage* [$last_flop getName]]} {
+    lappend problems "chain $chain ends on the synchronizer stage [$last_flop getName]"
+  }
+  lappend lengths $length
+  incr seen $length
+}
+set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
+if {$spread < 0 || $spread > 1} {
+  lappend problems "chain lengths $lengths are not balanced within one"
+}
+if {$seen != $scan_total} {
+  lappend problems "$seen of $scan_total scan flops are on chains"
+}
+verdict chains [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 3] "; "] : "$scan_chains chains of [lsort -unique -integer $lengths] flops, $scan_total scan flops"}]
+
+set plain 0
+foreach cell $cells {
+  set master [[$cell getMaster] getName]
+  if {[string match DFF* $master] && $master ne "DFFASRHQNx1_ASAP7_75t_L"} {
+    incr plain
+  }
+}
+verdict scan-flops [expr {$plain == 0}] "$plain flops without scan besides the reset synchronizer"
+
+if {$failures} {
+  error "check: $failures of the floorplan and scan rules fail"
+}
+puts "check: every floorplan and scan rule holds"

@@ -1,0 +1,37 @@
+# Power grid: M1 and M2 rails, M8 and M9 mesh
+
+source flow/settings.tcl
+source flow/libraries.tcl
+read_db $::env(IN).odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core mesh
+# Thin M3 risers join the rails to the M8 straps at a wide pitch, because
+# pdngen joins a layer only to the next one of the grid. M4 to M7 carry no
+# supply straps, so they stay free for signals.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M3 -width $riser_width -pitch $riser_pitch -offset [expr {$riser_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M8}
+# The deck wants wider cut spacing on V8 than pdngen's default array.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grid
+# The turned macros carry their M4 supply pins upright, so the M8 straps
+# cross them and join them through via stacks.
+define_pdn_grid -name macros -macro -voltage_domains CORE -cells {fakeram.*} -halo {0 0 0 0}
+add_pdn_connect -grid macros -layers {M4 M8}
+
+pdngen -failed_via_report $::env(OUT).failed_vias.rpt
+
+write_db $::env(OUT).odb
+write_def $::env(OUT).def

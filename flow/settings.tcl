@@ -1,0 +1,46 @@
+# Flow settings of antshrike_bc, by stage
+
+# Floorplan
+set design antshrike_bc
+set site asap7sc7p5t
+set utilization 0.62
+set aspect_ratio 3.0
+set core_margin 2.16
+set strip_least 16.0
+set channel_least 12.0
+set halo_x 1.0
+set halo_y 1.08
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid
+set rail_width 0.072
+set riser_width 0.090
+set riser_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 8.0
+
+# Scan
+set scan_chains 16
+set plain_flop DFFHQNx1_ASAP7_75t_L
+set scan_flop SDFHx1_ASAP7_75t_L
+set lockup_latch DLLx1_ASAP7_75t_L
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_fanout 24
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.70
+
+# Clock tree
+set trunk_root BUFx24_ASAP7_75t_L
+set trunk_tap BUFx16f_ASAP7_75t_L
+set trunk_layers M6-M7
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_skew_limit 50
+set hold_margin 5
