@@ -1,0 +1,53 @@
+Integration notes
+=================
+
+antshrike-bc is delivered as a hard block for the caller column of the
+floorplan. These notes give what the chip team needs to place it, feed it and
+time it against its neighbours. The ports and registers are in the interface
+document and the sizes in the design plan.
+
+Views
+-----
+
+``make handoff`` builds the views from a clean checkout into
+``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - GDS
+     - ``antshrike_bc.gds``
+   * - Abstract
+     - ``antshrike_bc.lef``
+   * - Timing, slow and fast corners
+     - ``antshrike_bc_ss.lib``, ``antshrike_bc_ff.lib``
+   * - Netlist
+     - ``antshrike_bc.v``
+   * - Parasitics
+     - ``antshrike_bc.spef``
+   * - Constraints by mode
+     - ``func.sdc``, ``shift.sdc`` (with ``interface.sdc``)
+
+Placement in the column
+-----------------------
+
+The block is a rectangle three times as tall as wide. North edge pins take the
+pulse detector's write stream, south edge pins return it and take the window
+stream from the DRAM controller, east edge pins carry calls to the host DMA,
+and the west edge has the AHB-Lite slave, the clocks, the resets and scan.
+Neighbouring blocks' ports are synchronous to ``core_clk``, so the chip's
+clock tree must deliver ``core_clk`` to the block's pin aligned with the
+neighbours' own registers; the block's insertion delay is at most 380 ps
+from its pin.
+
+Power
+-----
+
+Signals use M1 to M7. The block's grid is a mesh on M8 (horizontal) and M9
+(vertical) that the chip's bumps feed from above. Sign-off analyses static
+drop with sources on the M9 straps at the bump positions of the chip's bump
+array over the block, and the chip must place its bumps on that pitch or
+closer. The 2% drop limit of the specification is for the block alone; the
+chip's own grid and package share a separate budget, since the drops add.
