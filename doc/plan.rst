@@ -214,3 +214,115 @@ return X while the macro is disabled; the project's own models
 (``rtl/models``) write plainly, return X on a cycle without a read, and serve
 in RTL and netlist simulation. The wrappers never use read data from a cycle
 without a read.
+
+Floorplan
+---------
+
+The outline is a rectangle three times as tall as wide, sized for 62%
+utilization (standard cells, taps and macros over the core) at the first scan
+netlist. In run p2 (six lanes) the scan netlist had 15,778 um2 of cells and
+232 um2 of taps, and the 30 macros take 23,174 um2:
+
+- core area = (15,778 + 232 + 23,174) / 0.62 = 63,200 um2
+- core width = sqrt(63,200 / 3) = 143.7 um, height 439.8 um
+- die 148.0 x 444.2 um, with a 2.16 um margin on each side
+
+Lanes are stacked from lane 0 at the north edge to lane 5 at the south edge,
+with the hub channel between lanes 2 and 3, where the call gather's two
+chains meet. Each lane is a slab of an upper shelf, a lane channel and a lower
+shelf:
+
+- The upper shelf holds ``u_wbuf0``, ``u_wbuf1`` and ``u_pair`` turned by 90
+  degrees (42 x 16.72 um each, 126 um in all), pins facing down.
+- The lower shelf holds ``u_metric`` (84 x 16.72 um) and ``u_unary``
+  (42 x 8.36 um), 126 um in all, pins facing up.
+- The lane channel between them holds the lane's logic and the bus stations;
+  every macro pin of the lane faces it.
+
+The shelves sit against the east edge, so the west strip is the core width
+less the shelf: 143.7 - 126 - 1 um of halo = 16.7 um. It carries the clock
+trunk, the reset and the configuration bus. The channel height is what is
+left of the core height after the shelves and the hub channel, shared by the
+six lanes: 34.0 um in run p2. The floorplan script computes both from the
+outline, and stops if the strip falls under 16 um or a channel under 12 um;
+the design would then take the plan's other arrangement (upright macros in
+pairs of columns facing a vertical channel). At eight lanes the same script
+gave a 38.8 um strip and 26.5 um channels (run p1).
+
+Pins are on the edges the column needs: ``ft_in_*`` north; ``ft_out_*``,
+``win_*`` south; ``call_*`` east; the AHB-Lite ports, clocks, resets,
+``scan_*`` and ``test_mode`` west near the hub channel. Signals route on M1 to
+M7; M8 and M9 carry the power mesh.
+
+Clocks
+------
+
+``core_clk`` enters on the west edge at mid-height. A hand-placed root buffer
+drives a trunk north and south along the west strip on M6 and M7, at double
+width and spacing, ending at one tap buffer in each lane channel and one in
+the hub channel. Below the taps one run of the tree builder covers every
+sink, the registers behind clock gates included, so that gated and free
+branches are balanced (design review R5). The budget at the slow corner is
+380 ps of insertion and 60 ps of skew over every register and macro clock
+pin, the clock gates' delay included. The neighbours' ports are synchronous
+to this block, so the chip balances its own clock to the block's pin against
+that insertion.
+
+``hclk`` has a small tree of its own in the hub channel. In the ``shift``
+mode both clock ports carry the same 200 MHz tester clock and are timed
+together; a lockup latch sits where a chain passes between the two clocks.
+
+Resets
+------
+
+``core_rst_n`` is asserted asynchronously and released through the two-stage
+synchronizer ``u_reset_sync``; all core logic takes its output as a
+synchronous reset. ``test_mode`` hands the pin straight to the logic for scan
+capture. ``hresetn`` is released in step with ``hclk`` by the fabric and is
+the fabric logic's synchronous reset as it stands, so an access in the first
+cycle after it rises is taken. Each domain's reset state is synchronized into
+the other clock, which lets the AHB side refuse core accesses while the core
+is in reset and lets the core side drop its acknowledge during a fabric
+reset. The minimum lengths of the interface document cover the synchronizers
+(two cycles each way), the feedthrough's two stages and the handshake's
+return to idle.
+
+Scan
+----
+
+Every register but the two synchronizer flops is a scan flop (SDFHx1, whose
+output is QN, so the chains invert). Sixteen chains, balanced within one
+flop, are stitched by location after the first global placement, with a
+DLLx1 lockup latch where a chain passes from ``hclk`` registers to
+``core_clk`` registers. Clock gates take ``scan_en`` as their test enable, and
+``scan_en`` gets a buffer tree.
+
+Bus latencies
+-------------
+
+A register-to-register hop the full height of the column (444 um) with
+repeaters in each lane channel is estimated at about 370 ps at the slow corner, against
+909 - 30 - 2 x 5% of derates, about 790 ps available. So:
+
+- the feedthrough takes exactly two cycles (north port register in lane 0's
+  channel, south port register in lane 5's), within the bound of three;
+- the window trunk writes the first word of a beat into the farthest lane's
+  buffer three cycles after the beat is at the pins (south port register,
+  lane intake register, buffer write), within the bound of four.
+
+The bus plan gives each bus's layers, stations, repeaters and routed slack.
+
+Power
+-----
+
+Cells are LVT; SLVT is allowed on at most 25% of cells. M1 and M2 rails
+follow the rows, and via stacks join them to the mesh on M8 (horizontal) and
+M9 (vertical). The macros' M4 pins are joined to the mesh through a macro
+grid. The static drop is held to 2% of 0.63 V, 12.6 mV per rail, at the slow
+corner with the sustained workload's activity and the macro powers of the
+specification (2.0 mW per 256x64, 3.0 mW per 256x128, 1.5 mW per 256x32:
+10.5 mW for the five macros of one lane, 63 mW for six). Sign-off feeds the mesh
+at the chip's bump positions, which the integration notes give. The block's
+2% is its own share; the chip's grid and package have theirs.
+
+Timing across a hierarchy does not apply: the block is one flat level.

@@ -1,0 +1,50 @@
+Runs
+====
+
+One row per run of the flow that decided something. Slack is at the slow
+corner with 5% derates and the locked uncertainty; hold at the fast corner.
+The record of each run is the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lanes
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synthesis, first RTL
+     - 8
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19,343
+     - ``2026-12-22-lane-count.rst``
+   * - p1
+     - 8
+     - placement
+     - +46
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 24,146
+     - ``2026-12-22-first-placement.rst``
+   * - p2
+     - 6
+     - global route
+     - -22 (placed +71)
+     - -22
+     - -10
+     - 11 tracks
+     - n/a
+     - 16,434 (placed)
+     - ``2026-12-22-first-placement.rst``
