@@ -42,7 +42,12 @@ set_dont_touch [get_cells -hierarchical *.u_icg]
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# Stages for the equivalence check
+if {[info exists ::env(STAGES)]} {
+  synthesize -stages $::env(STAGES)
+} else {
+  synthesize
+}
 report_results
 report_cell_usage -flat
 report_checks -path_count 10 -format end

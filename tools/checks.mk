@@ -1,0 +1,81 @@
+# Project checks: scan shift, clock tree, SLVT share and equivalence
+
+CHECKS = build/checks
+CHECK_THREADS = 3
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+final_or = $(firstword $(wildcard $(BUILD)/final.$(1)) $(2))
+
+.PHONY: check-scan check-scan-bad check-clock check-clock-bad check-vt check-vt-bad equivalence equivalence-bad
+
+# Scan shift
+# The simulator compiles and runs the netlist, the kit's cell models under
+# every threshold name and the macro models, from X and without timing.
+SCAN_NETLIST ?= $(if $(wildcard $(BUILD)/final.odb),$(CHECKS)/final.v,$(BUILD)/3_3_place.v)
+SCAN_MODELS = $(CHECKS)/scan/cells.v rtl/models/fakeram_256x64.sv rtl/models/fakeram_256x128.sv rtl/models/fakeram7_256x32.sv
+SCAN_SIMULATOR = poppy sim --top scan_shift_tb -nospecify --threads $(CHECK_THREADS) --seed 1
+scan_shift = python3 checks/scan_shift.py --netlist $(1) --simulator "$(SCAN_SIMULATOR)" --models $(SCAN_MODELS) --work $(2)
+
+$(CHECKS)/final.v: $(BUILD)/final.odb
+	mkdir -p $(CHECKS)
+	DB=$< OUT=$@ $(LAYOUT) checks/write_netlist.tcl
+
+$(CHECKS)/scan/cells.v: checks/cell_models.py
+	python3 checks/cell_models.py $@
+
+check-scan: $(CHECKS)/scan/cells.v $(SCAN_NETLIST)
+	$(call scan_shift,$(SCAN_NETLIST),$(CHECKS)/scan/design)
+
+# One chain cut in the middle, and two flops of chains 0 and 1 trading their
+# scan inputs. Both must fail.
+check-scan-bad: $(CHECKS)/scan/cells.v
+	python3 checks/netlist_mutant.py $(SCAN_NETLIST) $(CHECKS)/scan/cut/netlist.v --cut '\lanes[3].u_lane.u_engine.held[6][28]$$_DFF_P_'
+	! $(call scan_shift,$(CHECKS)/scan/cut/netlist.v,$(CHECKS)/scan/cut)
+	python3 checks/netlist_mutant.py $(SCAN_NETLIST) $(CHECKS)/scan/swap/netlist.v --swap '\u_window_trunk.lane_data[90]$$_DFF_P_' '\u_feedthrough.out_data[251]$$_DFF_P_'
+	! $(call scan_shift,$(CHECKS)/scan/swap/netlist.v,$(CHECKS)/scan/swap)
+
+# Clock tree
+CLOCK_DB ?= $(call final_or,odb,$(BUILD)/4_1_cts.odb)
+CLOCK_PARASITICS ?= $(if $(filter %final.odb,$(CLOCK_DB)),extract,placement)
+check-clock:
+	DB=$(CLOCK_DB) PARASITICS=$(CLOCK_PARASITICS) $(LAYOUT) checks/clock_tree.tcl
+
+check-clock-bad:
+	! DB=$(BUILD)/3_3_place.odb $(LAYOUT) checks/clock_tree.tcl
+	! DB=$(CLOCK_DB) INSERTION_LIMIT=200 SKEW_LIMIT=20 $(LAYOUT) checks/clock_tree.tcl
+
+# SLVT share
+VT_DESIGN ?= $(call final_or,def,$(BUILD)/3_3_place.def)
+check-vt:
+	python3 checks/vt_share.py $(VT_DESIGN)
+
+# Every third cell of the placed netlist turned SLVT
+check-vt-bad:
+	mkdir -p $(CHECKS)/vt
+	awk '/^ [A-Z][A-Za-z0-9]*_ASAP7_75t_L / { if (++count % 3 == 0) sub(/_ASAP7_75t_L /, "_ASAP7_75t_SL ") } 1' \
+	  $(BUILD)/3_3_place.v > $(CHECKS)/vt/third_slvt.v
+	! python3 checks/vt_share.py $(CHECKS)/vt/third_slvt.v
+
+# Equivalence
+# Synthesis runs again with its stages kept, which guide eqcheck. The run is
+# byte for byte that of the flow, and cmp makes sure of it.
+EQUIVALENCE = build/equivalence
+LAYOUT_NETLIST ?= $(if $(wildcard $(BUILD)/final.odb),$(CHECKS)/final.v,$(BUILD)/4_1_cts.v)
+equivalence_job = THREADS=$(CHECK_THREADS) BUDGET=3600 PLATFORM_DIR=$(PLATFORM_DIR) tools/equivalence/run.sh $(1) $(EQUIVALENCE)/synthesis/stages $(2)
+
+$(EQUIVALENCE)/synthesis/1_synth.v: $(BUILD)/1_synth.v
+	mkdir -p $(dir $@)
+	rm -rf $(EQUIVALENCE)/synthesis/stages
+	STAGES=$(EQUIVALENCE)/synthesis/stages THREADS=$(CHECK_THREADS) $(SYNTHESIS) $@ $(SDC) $(RTL) > $(EQUIVALENCE)/synthesis/synth.log 2>&1
+	test -f $(EQUIVALENCE)/synthesis/stages/ladder.txt
+	cmp $@ $(BUILD)/1_synth.v
+
+equivalence: $(EQUIVALENCE)/synthesis/1_synth.v $(LAYOUT_NETLIST)
+	$(call equivalence_job,$(BUILD)/1_synth.v,synthesis)
+	$(call equivalence_job,$(LAYOUT_NETLIST),layout)
+
+# The D pin of one feedthrough flop moved to the next bit of the port
+equivalence-bad: $(EQUIVALENCE)/synthesis/1_synth.v
+	mkdir -p $(CHECKS)/equivalence
+	sed '/north_data\[7\]\$$_DFF_P_/,/);/s/ft_in_data\[7\]/ft_in_data[8]/' $(BUILD)/1_synth.v > $(CHECKS)/equivalence/wrong_bit.v
+	! cmp -s $(BUILD)/1_synth.v $(CHECKS)/equivalence/wrong_bit.v
+	! $(call equivalence_job,$(CHECKS)/equivalence/wrong_bit.v,wrong_bit)
