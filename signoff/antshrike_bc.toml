@@ -66,3 +66,61 @@ output_ns = [0.0, 0.200]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_hub.u_ahb_slave.request", "u_control_hub.u_core_registers.acknowledge"]
+reason = "four-phase handshake between hclk and core_clk; each level enters a two-stage synchronizer and holds until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+to = ["u_control_hub.u_fabric_sync.first_stage"]
+reason = "the core reads the fabric's reset state as a level through a two-stage synchronizer in core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.u_second", "core_rst_n"]
+to = ["u_control_hub.u_core_reset_sync.first_stage"]
+reason = "the slave reads the core's reset state as a level through a two-stage synchronizer in hclk; core_rst_n reaches it through the set of the core reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_hub.u_ahb_slave.request_local", "u_control_hub.u_ahb_slave.request_write", "u_control_hub.u_ahb_slave.request_op", "u_control_hub.u_ahb_slave.request_lane", "u_control_hub.u_ahb_slave.request_index", "u_control_hub.u_ahb_slave.request_wdata", "u_control_hub.u_ahb_slave.request_pair_high"]
+reason = "request words are held in hclk while the request is high and captured in core_clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_hub.u_core_registers.response_data", "u_control_hub.u_core_registers.response_error"]
+reason = "response words are held in core_clk while the acknowledge is high and read in hclk on the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.u_first", "u_reset_sync.u_second"]
+modes = ["func"]
+reason = "core_rst_n clears and sets the two-stage core reset synchronizer, which releases the reset two core_clk edges after core_rst_n rises"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the assertion passes the synchronizer's set at once into the synchronous resets and clock-gate enables of the core; core_rst_n is held low for at least 16 core_clk cycles (interface document, Resets), so every register is reset by a clock edge, and the release is synchronous"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "hresetn is the fabric's reset, synchronous to hclk and timed against hclk by the interface constraints; the slave takes it as a synchronous reset"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between hclk and core_clk flops, transparent while the launching clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave only tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), which htrans[1] alone decides"
