@@ -79,3 +79,15 @@ equivalence-bad: $(EQUIVALENCE)/synthesis/1_synth.v
 	sed '/north_data\[7\]\$$_DFF_P_/,/);/s/ft_in_data\[7\]/ft_in_data[8]/' $(BUILD)/1_synth.v > $(CHECKS)/equivalence/wrong_bit.v
 	! cmp -s $(BUILD)/1_synth.v $(CHECKS)/equivalence/wrong_bit.v
 	! $(call equivalence_job,$(CHECKS)/equivalence/wrong_bit.v,wrong_bit)
+
+# Four-state check
+# The RTL runs from X in the simulator's four-state mode; no control output
+# may be unknown once the resets have acted.
+FOUR_STATE_SIM = poppy sim --threads 4 --seed 1 --timescale 1ns/1ps
+XCHECK_FILES = tests/xcheck/cells.sv $(filter-out rtl/models/%,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/models/*.sv)) tests/xcheck/xcheck_tb.sv
+
+.PHONY: xcheck
+xcheck:
+	mkdir -p $(CHECKS)
+	$(FOUR_STATE_SIM) --top xcheck_tb $(XCHECK_FILES) > $(CHECKS)/xcheck.log 2>&1 || { tail -20 $(CHECKS)/xcheck.log; exit 1; }
+	grep "^XCHECK PASS" $(CHECKS)/xcheck.log
