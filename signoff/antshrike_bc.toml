@@ -124,3 +124,9 @@ reason = "lockup latches where a scan chain passes between hclk and core_clk flo
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave only tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), which htrans[1] alone decides"
+
+# Coverage
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["assign rst_out = test_mode ? !rst_n_in : !second_qn;"]
+reason = "test_mode is 0 in functional operation, and the functional bench holds it there; the scan shift check drives it"
