@@ -14,4 +14,7 @@ LAYOUT = laypnr -exit
 # Pictures: OpenROAD's own GUI, since laypnr draws none.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
+# GDS merge: KLayout runs flow/gds.py in batch mode.
+GDS_MERGE = klayout -zz -r
+
 TOOL_FILES = tools/tools.mk tools/synth.tcl
