@@ -9,24 +9,30 @@ include tools/tools.mk
 
 BUILD ?= build/flow
 STAMPS = $(BUILD)/stamps
+
+include tools/checks.mk
 SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
 SDC_FILES = constraints/func.sdc constraints/interface.sdc
 RTL = $(filter-out rtl/models/%,$(sort $(wildcard rtl/*.sv)))
 FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(TOOL_FILES)
+MODE_FILES = $(SHIFT_SDC) flow/modes.tcl flow/clock_report.tcl
 
 export PLATFORM_DIR THREADS
 
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
-layout = IN=$(BUILD)/$(1) OUT=$(BUILD)/$(2) SDC=$(SDC) NETLIST=$(BUILD)/1_synth.v $(LAYOUT) $(3) > $(BUILD)/logs/$(2).log 2>&1
+layout = IN=$(BUILD)/$(1) OUT=$(BUILD)/$(2) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) NETLIST=$(BUILD)/1_synth.v $(LAYOUT) $(3) > $(BUILD)/logs/$(2).log 2>&1
 
-.PHONY: all synth floorplan place cts route picture check clean FORCE
+.PHONY: all synth floorplan place cts global_route route final picture check clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_4_power.odb
 place: $(BUILD)/3_3_place.odb
 cts: $(BUILD)/4_1_cts.odb
-route: $(BUILD)/5_1_global_route.odb
+global_route: $(BUILD)/5_1_global_route.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/final.gds
 
 $(BUILD)/logs:
 	mkdir -p $@
@@ -64,21 +70,34 @@ $(BUILD)/3_3_place.odb: $(call stamp,$(BUILD)/3_2_scan_stitch.odb flow/place.tcl
 	$(call layout,3_2_scan_stitch,3_3_place,flow/place.tcl)
 
 # Clock tree
-$(BUILD)/4_1_cts.odb: $(call stamp,$(BUILD)/3_3_place.odb flow/cts.tcl $(SDC_FILES) $(FLOW_COMMON))
+$(BUILD)/4_1_cts.odb: $(call stamp,$(BUILD)/3_3_place.odb flow/cts.tcl $(SDC_FILES) $(MODE_FILES) $(FLOW_COMMON))
 	$(call layout,3_3_place,4_1_cts,flow/cts.tcl)
 
 # Global route
-$(BUILD)/5_1_global_route.odb: $(call stamp,$(BUILD)/4_1_cts.odb flow/global_route.tcl $(SDC_FILES) $(FLOW_COMMON))
+$(BUILD)/5_1_global_route.odb: $(call stamp,$(BUILD)/4_1_cts.odb flow/global_route.tcl $(SDC_FILES) $(MODE_FILES) $(FLOW_COMMON))
 	$(call layout,4_1_cts,5_1_global_route,flow/global_route.tcl)
+
+# Fill and detailed route
+$(BUILD)/5_2_route.odb: $(call stamp,$(BUILD)/5_1_global_route.odb flow/route.tcl $(SDC_FILES) $(MODE_FILES) $(FLOW_COMMON))
+	$(call layout,5_1_global_route,5_2_route,flow/route.tcl)
+
+# Final checks and checkpoint; the DEF is written before extraction
+$(BUILD)/final.odb: $(call stamp,$(BUILD)/5_2_route.odb flow/final.tcl $(SDC_FILES) $(MODE_FILES) $(FLOW_COMMON))
+	$(call layout,5_2_route,final,flow/final.tcl)
+
+# GDS merged from the final DEF with the kit's cell layouts
+$(BUILD)/final.gds: $(call stamp,$(BUILD)/final.odb flow/gds.py)
+	$(GDS_MERGE) flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) > $(BUILD)/logs/final_gds.log 2>&1
 
 # Floorplan and scan rules on the placed design
 check: $(BUILD)/3_3_place.odb
 	$(call layout,3_3_place,check_floorplan,flow/check_floorplan.tcl) || { cat $(BUILD)/logs/check_floorplan.log; exit 1; }
 	grep "^check" $(BUILD)/logs/check_floorplan.log
 
-# Layout picture of the placed design
+# Layout pictures of the placed and the final design
 picture: $(BUILD)/3_3_place.odb
 	DEF=$(BUILD)/3_3_place.def PNG=$(BUILD)/3_3_place.png $(PICTURE) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	if [ -f $(BUILD)/final.def ]; then DEF=$(BUILD)/final.def PNG=$(BUILD)/final.png $(PICTURE) flow/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1; fi
 
 clean:
 	rm -rf $(BUILD)

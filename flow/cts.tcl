@@ -4,7 +4,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 read_db $::env(IN).odb
-read_sdc $::env(SDC)
+source flow/modes.tcl
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -106,7 +106,7 @@ set_dont_touch [get_cells {clock_trunk_root clock_tap_*}]
 
 # Macro clock pins leave the taps for the tree run
 # The tree builder would give the macros a tree of their own, clocked well
-# ahead of the registers. They are hung on the register tree afterwards.
+# ahead of the registers. Each gets a buffer on the register tree afterwards.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -125,11 +125,13 @@ foreach inst $trunk_cells {
     error "clock tree: the trunk cell [$inst getName] lost its nets in the tree run"
   }
 }
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+source flow/clock_report.tcl
+estimate_parasitics -placement
 
-# Each macro clock pin joins the net one level above the leaf buffer of the
-# nearest free register, because the macro pin's own load and wire put it
-# later than a register on that leaf. Every macro is on the free core_clk in
-# the netlist, so only nets that reach a tap through buffers alone qualify.
+# Free core_clk nets, those that reach a tap through buffers alone
 proc reaches_tap {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[string match clock_tap_*_out [$net getName]]} {
@@ -143,60 +145,152 @@ proc reaches_tap {net} {
   }
   return 0
 }
-set leaves {}
+set candidates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $scan_flop} continue
-  set net [[$inst findITerm CLK] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set parent [[[$driver getInst] findITerm A] getNet]
-  if {$parent eq "NULL" || ![reaches_tap $parent]} continue
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] && ![string match clock_tap_* $name]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || ![reaches_tap $net]} continue
+  set arrival [expr {[get_property [get_pins $name/Y] arrival_max_rise] / $late_derate}]
   set box [$inst getBBox]
-  lappend leaves [list $parent [$box xMin] [$box yMin]]
+  lappend candidates [list $net $arrival [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-if {[llength $leaves] == 0} {
-  error "clock tree: no free leaf for the macro clock pins"
+lassign [clock_arrivals core_clk] registers
+set sum 0.0
+foreach value $registers {
+  set sum [expr {$sum + $value}]
 }
+set macro_target [expr {$sum / [llength $registers] - $macro_clock_lead}]
+puts [format "macro clocks: %d free tree nets, target arrival %.1f ps" [llength $candidates] $macro_target]
+
+# Macro clock buffers
+# Each macro clock pin gets a buffer of its own beside it, fed from the free
+# tree net whose arrival puts the pin about macro_clock_lead ahead of the
+# registers' mean. The macros' 50 ps hold is then met by the clock rather
+# than by buffer chains at their inputs, within the skew budget.
+set buffer_master [$db findMaster $macro_clock_buffer]
+set reach [expr {$macro_clock_reach * $dbu}]
+set macro_buffers {}
+set index 0
 foreach pin $macro_clocks {
   set box [$pin getBBox]
-  set best ""
-  set distance Inf
-  foreach leaf $leaves {
-    lassign $leaf net x y
-    set d [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-    if {$d < $distance} {
-      set distance $d
-      set best $net
-    }
-  }
-  $pin connect $best
+  set buffer [odb::dbInst_create $block $buffer_master "clock_macro_$index"]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clock_macro_${index}_out"]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lappend macro_buffers [list $buffer $pin [$box xMin] [$box yMin] $macro_target]
+  incr index
 }
+for {set pass 0} {$pass < 1} {incr pass} {
+  set updated {}
+  foreach entry $macro_buffers {
+    lassign $entry buffer pin x y aim
+    set best ""
+    set cost Inf
+    foreach candidate $candidates {
+      lassign $candidate net arrival cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance > $reach} continue
+      set c [expr {abs($arrival + $macro_buffer_delay - $aim) + 0.1 * $distance / $dbu}]
+      if {$c < $cost} {
+        set cost $c
+        set best $net
+      }
+    }
+    if {$best eq ""} {
+      error "clock tree: no free tree net within $macro_clock_reach um of [[$pin getInst] getName]"
+    }
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $best
+    lappend updated [list $buffer $pin $x $y $aim]
+  }
+  estimate_parasitics -placement
+  set macro_buffers {}
+  set worst 0.0
+  foreach entry $updated {
+    lassign $entry buffer pin x y aim
+    set arrival [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] / $late_derate}]
+    set error [expr {$arrival - $macro_target}]
+    set worst [expr {max($worst, abs($error))}]
+    lappend macro_buffers [list $buffer $pin $x $y [expr {$aim - $error}]]
+  }
+  puts [format "macro clocks: pass %d, worst miss of the target %.1f ps" $pass $worst]
+}
+
+# hclk delayed to the core_clk tree
+# In the shift mode both ports carry the tester clock, and hclk reached its
+# registers about 150 ps before core_clk did, so every hclk to core_clk path
+# missed hold. A chain of buffers at the hclk root brings its registers to
+# the core_clk mean. In the functional mode the clocks are asynchronous, and
+# the AHB budgets follow the hclk tree.
+set hclk_pin_box [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]
+set hclk_location [list [expr {[$hclk_pin_box xMin] / double($dbu) + 2.0}] [expr {[$hclk_pin_box yMin] / double($dbu)}]]
+set core_mean [expr {$macro_target + $macro_clock_lead}]
+for {set count 0} {$count < 24} {incr count} {
+  lassign [clock_arrivals hclk] fabric
+  set sum 0.0
+  foreach value $fabric {
+    set sum [expr {$sum + $value}]
+  }
+  set fabric_mean [expr {$sum / [llength $fabric]}]
+  if {$fabric_mean > $core_mean - $hclk_lag} break
+  insert_buffer -net [get_nets -of_objects [get_ports hclk]] -buffer_cell $hclk_delay_buffer -location $hclk_location \
+    -buffer_name clock_hclk_delay_$count -net_name clock_hclk_delay_${count}_out
+  estimate_parasitics -placement
+}
+puts [format "hclk delay: %d buffers, hclk mean %.1f ps, core_clk mean %.1f ps" $count $fabric_mean $core_mean]
 detailed_placement
 
-# Port budgets follow the tree from here on
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+# Clock network kept as built
+# Repair would otherwise resize leaf buffers and add hold buffers on clock
+# nets, which moved the arrivals by up to 100 ps.
+set clock_cells 0
+set clock_nets 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_* $name] || [string match clock_* $name] || [string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr clock_cells
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" || [string match clock_* [$net getName]]} {
+    $net setDoNotTouch 1
+    incr clock_nets
+  }
+}
+puts "clock tree: $clock_cells cells and $clock_nets nets kept as built"
+
 estimate_parasitics -placement
+report_clock_arrivals tree
 
-
+# Timing repair in both modes
 repair_timing -setup
+set hold_before [llength [get_cells hold*]]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement
+puts "hold buffers: [expr {[llength [get_cells hold*]] - $hold_before}] added, [llength [get_cells hold*]] in the design"
 
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+foreach mode {func shift} {
+  set_mode $mode
+  puts "mode $mode"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+set_mode func
 report_design_area
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 
 write_db $::env(OUT).odb
 write_def $::env(OUT).def
 write_verilog $::env(OUT).v
 
-# Insertion and skew over registers and macro clock pins at the slow corner
-# The derates come off after the checkpoint, so that the spread is the tree's
-# own and not the early and late derates apart.
-unset_timing_derate
-report_clock_latency -clock core_clk -scenes slow
-report_clock_latency -clock hclk -scenes slow
+report_clock_arrivals repaired

@@ -143,6 +143,33 @@ if {$channel < $channel_least} {
 # Lower shelves are turned R270, so the pins face up into the same channel.
 # The unary table is aligned to the metric store's pin edge, and the pocket
 # below it gets no rows.
+# Macro pins on tracks
+# The fakeram pins are 24 nm squares on M4. Turned, they fell between the M4
+# tracks and off the M5 tracks, and the router found no access to them. Each
+# macro is moved west, and towards its channel, by less than a pitch until
+# its pins sit on both. The shelves are laid from the east and abut the next
+# lane's shelves, so these moves never close a gap. Returns the macro's new
+# left edge in microns.
+proc snap_to_tracks {inst} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] x_origin x_count x_step
+  lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] y_origin y_count y_step
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} break
+  }
+  set box [$iterm getBBox]
+  set x_shift [expr {((([$box xMin] + [$box xMax]) / 2 - $x_origin) % $x_step + $x_step) % $x_step}]
+  set y_shift [expr {((([$box yMin] + [$box yMax]) / 2 - $y_origin) % $y_step + $y_step) % $y_step}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  if {[$inst getOrient] eq "R270"} {
+    set y_shift [expr {-(($y_step - $y_shift) % $y_step)}]
+  }
+  $inst setLocation [expr {$x - $x_shift}] [expr {$y - $y_shift}]
+  return [microns [[$inst getBBox] xMin]]
+}
+
 set hub_after [expr {$lanes / 2 - 1}]
 set pockets {}
 set row_top $rows
@@ -153,16 +180,19 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 
   set x [expr {$core_right - $pair_length}]
   place_macro -macro_name [$macro_of($lane,u_pair) getName] -location [list $x $upper_bottom] -orientation R90 -exact
-  set x [expr {$x - $buffer_length}]
+  set x [expr {[snap_to_tracks $macro_of($lane,u_pair)] - $buffer_length}]
   place_macro -macro_name [$macro_of($lane,u_wbuf1) getName] -location [list $x $upper_bottom] -orientation R90 -exact
-  set x [expr {$x - $buffer_length}]
+  set x [expr {[snap_to_tracks $macro_of($lane,u_wbuf1)] - $buffer_length}]
   place_macro -macro_name [$macro_of($lane,u_wbuf0) getName] -location [list $x $upper_bottom] -orientation R90 -exact
+  snap_to_tracks $macro_of($lane,u_wbuf0)
 
   set x [expr {$core_right - $unary_length}]
   place_macro -macro_name [$macro_of($lane,u_unary) getName] -location [list $x [expr {$lower_top - $unary_depth}]] -orientation R270 -exact
-  lappend pockets [list $x $lower_bottom $core_right [expr {$lower_top - $unary_depth}]]
+  set x [snap_to_tracks $macro_of($lane,u_unary)]
+  lappend pockets [list $x $lower_bottom $core_right [expr {[microns [[$macro_of($lane,u_unary) getBBox] yMin]]}]]
   set x [expr {$x - $metric_length}]
   place_macro -macro_name [$macro_of($lane,u_metric) getName] -location [list $x $lower_bottom] -orientation R270 -exact
+  snap_to_tracks $macro_of($lane,u_metric)
 
   set row_top [expr {$row_top - $upper_rows - $channel_rows - $lower_rows}]
   if {$lane == $hub_after} {

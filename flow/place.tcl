@@ -10,6 +10,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 detailed_placement
+
+# Port buffers
+# Every port that switches gets a buffer of its own, so that no port meets
+# logic directly; 36 AHB inputs did so before.
+buffer_ports -inputs -outputs
+detailed_placement
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -42,5 +42,15 @@ set trunk_root BUFx24_ASAP7_75t_L
 set trunk_tap BUFx16f_ASAP7_75t_L
 set trunk_layers M6-M7
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_skew_limit 50
-set hold_margin 5
+set clock_skew_limit 40
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_lead 10
+set macro_clock_reach 80
+set macro_buffer_delay 65
+set hclk_delay_buffer BUFx2_ASAP7_75t_L
+set hclk_lag 15
+set hold_margin 12
+
+# Routing and fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set route_top_layer M7
