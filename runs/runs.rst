@@ -48,3 +48,23 @@ The record of each run is the file named in the last column.
      - n/a
      - 16,434 (placed)
      - ``2026-12-22-first-placement.rst``
+   * - r1
+     - 6
+     - detailed route
+     - +55 (final)
+     - 0
+     - -7.7
+     - 0
+     - 9,415
+     - 18,402
+     - ``2026-12-22-first-route.rst``
+   * - r2
+     - 6
+     - detailed route
+     - +46 (final)
+     - 0
+     - -0.1
+     - 0
+     - 9,419
+     - 19,056
+     - ``2026-12-22-first-route.rst``
