@@ -68,12 +68,19 @@ foreach macro $macros {
 set unplaced [llength [lmap cell $cells {expr {[$cell isPlaced] ? [continue] : $cell}}]]
 verdict keep-outs [expr {$intruders == 0 && $unplaced == 0}] "$intruders cells inside macro halos, $unplaced cells unplaced"
 
-# Macro shelves and orientation
-# Upper shelf macros show their pins at the bottom, lower shelf macros at the
-# top, every lane's shelf ends at the core's east edge and lane 0 is topmost.
+# Macro columns and orientation
+# Every macro stands upright, R0 with its pins on the west edge or MY with
+# them on the east edge, and its pin edge faces a channel at least
+# channel_least wide. A lane's window buffers, pair and unary tables share one
+# row, lane 0 is topmost, each metric store reaches into its lane's row, the
+# hub channel holds no macro and the west strip is at least strip_least wide.
 set wrong {}
-array set lane_top {}
+array set row_bottom {}
+array set row_top {}
+array set row_depth {}
+array set metric_span {}
 set lanes 0
+set macro_left [$core xMax]
 foreach macro $macros {
   set name [string map {\\ {}} [$macro getName]]
   if {![regexp {^lanes\[(\d+)\]\.u_lane\.(u_\w+)\.u_sram$} $name -> lane role]} {
@@ -82,33 +89,80 @@ foreach macro $macros {
   }
   set lanes [expr {max($lanes, $lane + 1)}]
   set box [$macro getBBox]
-  set pin_bottom ""
-  set pin_top ""
+  set macro_left [expr {min($macro_left, [$box xMin])}]
+  set pin_left ""
+  set pin_right ""
   foreach iterm [$macro getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     set pin [$iterm getBBox]
-    set pin_bottom [expr {$pin_bottom eq "" ? [$pin yMin] : min($pin_bottom, [$pin yMin])}]
-    set pin_top [expr {$pin_top eq "" ? [$pin yMax] : max($pin_top, [$pin yMax])}]
+    set pin_left [expr {$pin_left eq "" ? [$pin xMin] : min($pin_left, [$pin xMin])}]
+    set pin_right [expr {$pin_right eq "" ? [$pin xMax] : max($pin_right, [$pin xMax])}]
   }
-  set upper [expr {$role in {u_wbuf0 u_wbuf1 u_pair}}]
-  if {$upper && $pin_top - [$box yMin] > 0.1 * $dbu} {
-    lappend wrong "$name pins do not face down"
+  set orient [$macro getOrient]
+  if {$orient eq "R0" && $pin_right - [$box xMin] <= 0.1 * $dbu} {
+    set reach_from [$box xMin]
+    set reach_to [$core xMin]
+  } elseif {$orient eq "MY" && [$box xMax] - $pin_left <= 0.1 * $dbu} {
+    set reach_from [$box xMax]
+    set reach_to [$core xMax]
+  } else {
+    lappend wrong "$name is $orient and its pins are not on one side edge"
+    continue
   }
-  if {!$upper && [$box yMax] - $pin_bottom > 0.1 * $dbu} {
-    lappend wrong "$name pins do not face up"
+  foreach other $macros {
+    if {$other eq $macro} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+    if {$orient eq "R0" && [$other_box xMax] <= [$box xMin]} {
+      set reach_to [expr {max($reach_to, [$other_box xMax])}]
+    } elseif {$orient eq "MY" && [$other_box xMin] >= [$box xMax]} {
+      set reach_to [expr {min($reach_to, [$other_box xMin])}]
+    }
   }
-  if {$role in {u_pair u_unary} && [$box xMax] != [$core xMax]} {
-    lappend wrong "$name is not against the east edge"
+  if {abs($reach_to - $reach_from) < ($channel_least - 0.01) * $dbu} {
+    lappend wrong [format "%s faces %.2f um of channel" $name [microns [expr {abs($reach_to - $reach_from)}]]]
   }
-  set lane_top($lane) [expr {[info exists lane_top($lane)] ? max($lane_top($lane), [$box yMax]) : [$box yMax]}]
+  if {$role eq "u_metric"} {
+    set metric_span($lane) [list [$box yMin] [$box yMax]]
+    continue
+  }
+  set row_bottom($lane) [expr {[info exists row_bottom($lane)] ? min($row_bottom($lane), [$box yMin]) : [$box yMin]}]
+  set row_top($lane) [expr {[info exists row_top($lane)] ? max($row_top($lane), [$box yMax]) : [$box yMax]}]
+  set row_depth($lane) [expr {[info exists row_depth($lane)] ? max($row_depth($lane), [$box dy]) : [$box dy]}]
 }
-for {set lane 1} {$lane < $lanes} {incr lane} {
-  if {$lane_top($lane) >= $lane_top([expr {$lane - 1}])} {
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  if {![info exists row_top($lane)] || ![info exists metric_span($lane)]} {
+    lappend wrong "lane $lane lacks a macro"
+    continue
+  }
+  if {$row_top($lane) - $row_bottom($lane) > $row_depth($lane) + 0.1 * $dbu} {
+    lappend wrong "the macros of lane $lane are not in one row"
+  }
+  if {$lane > 0 && [info exists row_top([expr {$lane - 1}])] && $row_top($lane) >= $row_bottom([expr {$lane - 1}])} {
     lappend wrong "lane $lane is not below lane [expr {$lane - 1}]"
   }
+  lassign $metric_span($lane) bottom top
+  if {$top <= $row_bottom($lane) || $bottom >= $row_top($lane)} {
+    lappend wrong "the metric store of lane $lane is off its lane's row"
+  }
+}
+set hub [expr {$lanes / 2 - 1}]
+if {$hub >= 0 && [info exists row_bottom($hub)] && [info exists row_top([expr {$hub + 1}])]} {
+  set hub_top $row_bottom($hub)
+  set hub_bottom $row_top([expr {$hub + 1}])
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$box yMax] > $hub_bottom && [$box yMin] < $hub_top} {
+      lappend wrong "[$macro getName] lies in the hub channel"
+    }
+  }
+}
+set strip [expr {[microns [expr {$macro_left - [$core xMin]}]] - $halo_x}]
+if {$strip < $strip_least} {
+  lappend wrong [format "the west strip is %.2f um" $strip]
 }
 verdict macros [expr {[llength $wrong] == 0 && [llength $macros] == 5 * $lanes && $lanes > 0}] \
-  [expr {[llength $wrong] ? [join [lrange $wrong 0 3] "; "] : "[llength $macros] macros in $lanes lanes"}]
+  [expr {[llength $wrong] ? [join [lrange $wrong 0 3] "; "] : [format "%d macros in %d lanes, west strip %.2f um" [llength $macros] $lanes $strip]}]
 
 # Pin sides
 set misplaced {}

@@ -1,5 +1,5 @@
-# Clock tree: hand-placed core_clk trunk in the west strip, one tap in every
-# lane channel and in the hub channel, then one run of the tree builder
+# Clock tree: hand-placed core_clk trunk in the west strip, one tap at every
+# lane's macro row and in the hub channel, then one run of the tree builder
 
 source flow/settings.tcl
 source flow/libraries.tcl
@@ -16,37 +16,31 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Channels between the shelves
-# The channel of lane i lies between its upper and lower shelf, and the hub
-# channel between the lower shelf of the last northern lane and the upper
-# shelf of the first southern one.
-array set upper_bottom {}
-array set lower_top {}
-array set lower_bottom {}
-array set upper_top {}
-set shelf_left [$core xMax]
+# Tap heights
+# One tap sits at the height of every lane's macro row and one in the hub
+# channel, between the rows of the last northern and the first southern
+# lane. Metric stores span two rows, so they are left out.
+array set row_bottom {}
+array set row_top {}
+set macro_left [$core xMax]
 set lanes 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   regexp {lanes\\?\[(\d+)\\?\]\.u_lane\.(u_\w+)\.} [$inst getName] -> lane role
   set lanes [expr {max($lanes, $lane + 1)}]
   set box [$inst getBBox]
-  set shelf_left [expr {min($shelf_left, [$box xMin])}]
-  if {$role in {u_wbuf0 u_wbuf1 u_pair}} {
-    set upper_bottom($lane) [expr {[info exists upper_bottom($lane)] ? min($upper_bottom($lane), [$box yMin]) : [$box yMin]}]
-    set upper_top($lane) [expr {[info exists upper_top($lane)] ? max($upper_top($lane), [$box yMax]) : [$box yMax]}]
-  } else {
-    set lower_top($lane) [expr {[info exists lower_top($lane)] ? max($lower_top($lane), [$box yMax]) : [$box yMax]}]
-    set lower_bottom($lane) [expr {[info exists lower_bottom($lane)] ? min($lower_bottom($lane), [$box yMin]) : [$box yMin]}]
-  }
+  set macro_left [expr {min($macro_left, [$box xMin])}]
+  if {$role eq "u_metric"} continue
+  set row_bottom($lane) [expr {[info exists row_bottom($lane)] ? min($row_bottom($lane), [$box yMin]) : [$box yMin]}]
+  set row_top($lane) [expr {[info exists row_top($lane)] ? max($row_top($lane), [$box yMax]) : [$box yMax]}]
 }
 set centers {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  lappend centers [expr {($upper_bottom($lane) + $lower_top($lane)) / 2}]
+  lappend centers [expr {($row_bottom($lane) + $row_top($lane)) / 2}]
 }
 set hub [expr {$lanes / 2 - 1}]
-lappend centers [expr {($lower_bottom($hub) + $upper_top([expr {$hub + 1}])) / 2}]
-set trunk_x [expr {([$core xMin] + $shelf_left) / 2}]
+lappend centers [expr {($row_bottom($hub) + $row_top([expr {$hub + 1}])) / 2}]
+set trunk_x [expr {([$core xMin] + $macro_left) / 2}]
 
 # Trunk
 # The root sits at the core_clk pin and drives one trunk net up and down the
@@ -119,7 +113,7 @@ foreach inst [$block getInsts] {
 # Tree below the taps
 # One run builds every sink of both clocks, gated branches included, so that
 # they are balanced against the free ones. The trunk is kept as placed.
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_skew_limit
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_skew_limit -may_skew 0
 foreach inst $trunk_cells {
   if {[[$inst findITerm A] getNet] eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} {
     error "clock tree: the trunk cell [$inst getName] lost its nets in the tree run"
@@ -164,10 +158,17 @@ set macro_target [expr {$sum / [llength $registers] - $macro_clock_lead}]
 puts [format "macro clocks: %d free tree nets, target arrival %.1f ps" [llength $candidates] $macro_target]
 
 # Macro clock buffers
-# Each macro clock pin gets a buffer of its own beside it, fed from the free
-# tree net whose arrival puts the pin about macro_clock_lead ahead of the
+# Each macro clock pin gets a buffer of its own, fed from the free tree net whose arrival puts the pin about macro_clock_lead ahead of the
 # registers' mean. The macros' 50 ps hold is then met by the clock rather
-# than by buffer chains at their inputs, within the skew budget.
+# than by buffer chains at their inputs, within the skew budget. A tree net
+# slows down under every macro buffer that it takes on, so a net already
+# chosen costs macro_share_cost more. The choice is repeated with each pin's
+# aim moved by its last miss and the tree nets' arrivals under the new load,
+# and the best pass is kept. The buffer stands beside the tree net's driver,
+# so that the long wire to the macro loads the buffer and not the registers'
+# tree. That wire adds about macro_wire_delay for every micron at the slow
+# corner once routed and extracted, and is counted so here, because the
+# placement estimate of the clock layers gave it more than twice that.
 set buffer_master [$db findMaster $macro_clock_buffer]
 set reach [expr {$macro_clock_reach * $dbu}]
 set macro_buffers {}
@@ -183,8 +184,21 @@ foreach pin $macro_clocks {
   lappend macro_buffers [list $buffer $pin [$box xMin] [$box yMin] $macro_target]
   incr index
 }
-for {set pass 0} {$pass < 1} {incr pass} {
+proc connect_macro_buffer {buffer net x y} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  $buffer setLocation $x $y
+}
+set best_worst Inf
+set best_choice {}
+for {set pass 0} {$pass < $macro_clock_passes} {incr pass} {
   set updated {}
+  set choice {}
+  array unset users
+  array set users {}
   foreach entry $macro_buffers {
     lassign $entry buffer pin x y aim
     set best ""
@@ -193,20 +207,21 @@ for {set pass 0} {$pass < 1} {incr pass} {
       lassign $candidate net arrival cx cy
       set distance [expr {abs($cx - $x) + abs($cy - $y)}]
       if {$distance > $reach} continue
-      set c [expr {abs($arrival + $macro_buffer_delay - $aim) + 0.1 * $distance / $dbu}]
+      set shared [expr {[info exists users($net)] ? $users($net) : 0}]
+      set c [expr {abs($arrival + $macro_buffer_delay + $macro_wire_delay * $distance / $dbu - $aim) + 0.1 * $distance / $dbu + $macro_share_cost * $shared}]
       if {$c < $cost} {
         set cost $c
         set best $net
+        set best_x $cx
+        set best_y $cy
       }
     }
     if {$best eq ""} {
       error "clock tree: no free tree net within $macro_clock_reach um of [[$pin getInst] getName]"
     }
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $best
+    connect_macro_buffer $buffer $best $best_x $best_y
+    incr users($best)
+    lappend choice [list $buffer $best $best_x $best_y]
     lappend updated [list $buffer $pin $x $y $aim]
   }
   estimate_parasitics -placement
@@ -214,13 +229,29 @@ for {set pass 0} {$pass < 1} {incr pass} {
   set worst 0.0
   foreach entry $updated {
     lassign $entry buffer pin x y aim
-    set arrival [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] / $late_derate}]
+    set box [$buffer getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    set arrival [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] / $late_derate + $macro_wire_delay * $distance / $dbu}]
     set error [expr {$arrival - $macro_target}]
     set worst [expr {max($worst, abs($error))}]
     lappend macro_buffers [list $buffer $pin $x $y [expr {$aim - $error}]]
   }
+  if {$worst < $best_worst} {
+    set best_worst $worst
+    set best_choice $choice
+  }
+  set candidates [lmap candidate $candidates {
+    lassign $candidate net arrival cx cy
+    set driver [[$net getFirstOutput] getInst]
+    list $net [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] / $late_derate}] $cx $cy
+  }]
   puts [format "macro clocks: pass %d, worst miss of the target %.1f ps" $pass $worst]
 }
+foreach entry $best_choice {
+  connect_macro_buffer {*}$entry
+}
+estimate_parasitics -placement
+puts [format "macro clocks: kept the choice with a worst miss of %.1f ps" $best_worst]
 
 # hclk delayed to the core_clk tree
 # In the shift mode both ports carry the tester clock, and hclk reached its

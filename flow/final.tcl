@@ -3,6 +3,13 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 read_db $::env(IN).odb
+
+# Supplies of the cells added after the grid
+# The clock tree's macro and hclk buffers, hold buffers and fill cells come
+# after the power stage, so their supply pins are tied here once more.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 set ::clock_tree_built 1
 source flow/modes.tcl
 source flow/clock_report.tcl

@@ -1,4 +1,4 @@
-# Floorplan: outline, macro shelves, keep-outs and pins
+# Floorplan: outline, macro columns, keep-outs and pins
 
 source flow/settings.tcl
 source flow/libraries.tcl
@@ -94,62 +94,91 @@ foreach inst [$block getInsts] {
   set macro_of($lane,$role) $inst
   set lanes [expr {max($lanes, $lane + 1)}]
 }
-foreach lane [lsort -integer [lsort -unique [lmap key [array names macro_of] {lindex [split $key ,] 0}]]] {
+for {set lane 0} {$lane < $lanes} {incr lane} {
   foreach role {u_wbuf0 u_wbuf1 u_pair u_metric u_unary} {
     if {![info exists macro_of($lane,$role)]} {
       error "floorplan: lane $lane has no $role macro"
     }
   }
 }
+if {$lanes < 2} {
+  error "floorplan: $lanes lane found, the hub channel needs a lane on either side"
+}
 
-# Shelf sizes
-# Macros are turned by 90 degrees, so a macro's height becomes its length
-# along the shelf.
-proc turned {inst} {
+# Macro sizes
+proc size_of {inst} {
   set master [$inst getMaster]
-  return [list [microns [$master getHeight]] [microns [$master getWidth]]]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
-lassign [turned $macro_of(0,u_wbuf0)] buffer_length buffer_depth
-lassign [turned $macro_of(0,u_pair)] pair_length pair_depth
-lassign [turned $macro_of(0,u_metric)] metric_length metric_depth
-lassign [turned $macro_of(0,u_unary)] unary_length unary_depth
-set upper_length [expr {2 * $buffer_length + $pair_length}]
-set lower_length [expr {$metric_length + $unary_length}]
-set shelf_length [expr {max($upper_length, $lower_length)}]
-set upper_depth [expr {max($buffer_depth, $pair_depth)}]
-set lower_depth [expr {max($metric_depth, $unary_depth)}]
+lassign [size_of $macro_of(0,u_wbuf0)] buffer_width buffer_height
+lassign [size_of $macro_of(0,u_pair)] pair_width pair_height
+lassign [size_of $macro_of(0,u_metric)] metric_width metric_height
+lassign [size_of $macro_of(0,u_unary)] unary_width unary_height
+set row_depth [expr {max($buffer_height, $pair_height, $unary_height)}]
 
-# West strip and channels
-# Every lane has a channel between its shelves and the hub channel sits at
-# mid-height. All channels are equal and whole rows tall.
-set strip [expr {$core_width - $shelf_length - $halo_x}]
-set upper_rows [expr {int(ceil($upper_depth / $row_height - 1e-6))}]
-set lower_rows [expr {int(ceil($lower_depth / $row_height - 1e-6))}]
-set channel_rows [expr {($rows - $lanes * ($upper_rows + $lower_rows)) / ($lanes + 1)}]
-set channel [expr {$channel_rows * $row_height}]
-puts [format "floorplan: %d lanes, shelf %.2f um, west strip %.2f um, channels %.2f um" \
-  $lanes $shelf_length $strip $channel]
-if {$strip < $strip_least} {
-  error [format "floorplan: the west strip is %.2f um, under %.2f um: the shelves of %.2f um do not fit a core %.2f um wide" \
-    $strip $strip_least $shelf_length $core_width]
-}
-if {$channel < $channel_least} {
-  error [format "floorplan: the channels are %.2f um, under %.2f um: %d lanes of %.2f um of shelves do not fit a core %.2f um tall" \
-    $channel $channel_least $lanes [expr {$upper_depth + $lower_depth}] $core_height]
+# Lane rows
+# The core is cut into one slab per lane, lane 0 at the top, and each lane's
+# window buffers, pair table and unary table stand in one row at the middle
+# of its slab. The gaps between rows hold the lane logic, and the gap between
+# the two middle lanes is the hub channel.
+set slab [expr {$core_height / $lanes}]
+set row_gap [expr {$slab - $row_depth}]
+if {$row_gap < $channel_least} {
+  error [format "floorplan: %d lane rows of %.2f um leave %.2f um between them in a core %.2f um tall, under %.2f um" \
+    $lanes $row_depth $row_gap $core_height $channel_least]
 }
 
-# Shelves against the east edge, lane 0 at the top
-# Upper shelves are turned R90, so the pins face down into the lane channel.
-# Lower shelves are turned R270, so the pins face up into the same channel.
-# The unary table is aligned to the metric store's pin edge, and the pocket
-# below it gets no rows.
+proc on_row {y} {
+  global core_bottom row_height
+  return [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
+}
+
+array set row_bottom {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set row_bottom($lane) [on_row [expr {$core_top - ($lane + 0.5) * $slab - $row_depth / 2.0}]]
+}
+set hub_after [expr {$lanes / 2 - 1}]
+set hub_top $row_bottom($hub_after)
+set hub_bottom [expr {$row_bottom([expr {$hub_after + 1}]) + $row_depth}]
+
+# Metric stores
+# A metric store is two rows deep, so the stores stand in a column pair of
+# their own, even lanes in the west column and odd lanes in the east one.
+# Each is centred on its lane's row and then pushed inside its half of the
+# core, which keeps the hub channel free over the full width.
+proc row_floor {y} {
+  global core_bottom row_height
+  return [expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 1e-6) * $row_height}]
+}
+array set metric_bottom {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  if {$lane <= $hub_after} {
+    set lowest $hub_top
+    set highest [row_floor [expr {$core_top - $metric_height}]]
+  } else {
+    set lowest $core_bottom
+    set highest [row_floor [expr {$hub_bottom - $metric_height}]]
+  }
+  set y [on_row [expr {$row_bottom($lane) + ($row_depth - $metric_height) / 2.0}]]
+  set metric_bottom($lane) [expr {min(max($y, $lowest), $highest)}]
+}
+foreach parity {0 1} {
+  set previous ""
+  for {set lane $parity} {$lane < $lanes} {incr lane 2} {
+    if {$previous ne "" && $metric_bottom($previous) - $metric_bottom($lane) < $metric_height + 2 * $halo_y} {
+      error [format "floorplan: the metric stores of lanes %d and %d overlap in their column, %d lanes of %.2f um do not fit a core %.2f um tall" \
+        $previous $lane $lanes $metric_height $core_height]
+    }
+    set previous $lane
+  }
+}
+
 # Macro pins on tracks
-# The fakeram pins are 24 nm squares on M4. Turned, they fell between the M4
-# tracks and off the M5 tracks, and the router found no access to them. Each
-# macro is moved west, and towards its channel, by less than a pitch until
-# its pins sit on both. The shelves are laid from the east and abut the next
-# lane's shelves, so these moves never close a gap. Returns the macro's new
-# left edge in microns.
+# The fakeram pins are 24 nm squares on M4, on the west edge of an upright
+# macro and on the east edge of a mirrored one. Each macro is moved west, and
+# towards the middle of the core, by less than a pitch until its pins sit on
+# the M4 and M5 tracks. Columns are laid from the east, so these moves only
+# widen a channel. Returns the macro's new left edge in microns.
 proc snap_to_tracks {inst} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -161,45 +190,72 @@ proc snap_to_tracks {inst} {
   set box [$iterm getBBox]
   set x_shift [expr {((([$box xMin] + [$box xMax]) / 2 - $x_origin) % $x_step + $x_step) % $x_step}]
   set y_shift [expr {((([$box yMin] + [$box yMax]) / 2 - $y_origin) % $y_step + $y_step) % $y_step}]
-  lassign [$inst getLocation] x y
-  $inst setPlacementStatus PLACED
-  if {[$inst getOrient] eq "R270"} {
+  set core [$block getCoreArea]
+  set inst_box [$inst getBBox]
+  if {[$inst_box yMin] + [$inst_box yMax] < [$core yMin] + [$core yMax]} {
     set y_shift [expr {-(($y_step - $y_shift) % $y_step)}]
   }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
   $inst setLocation [expr {$x - $x_shift}] [expr {$y - $y_shift}]
   return [microns [[$inst getBBox] xMin]]
 }
 
-set hub_after [expr {$lanes / 2 - 1}]
-set pockets {}
-set row_top $rows
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  set upper_bottom [expr {$core_bottom + ($row_top - $upper_rows) * $row_height}]
-  set lower_top [expr {$core_bottom + ($row_top - $upper_rows - $channel_rows) * $row_height}]
-  set lower_bottom [expr {$lower_top - $lower_depth}]
-
-  set x [expr {$core_right - $pair_length}]
-  place_macro -macro_name [$macro_of($lane,u_pair) getName] -location [list $x $upper_bottom] -orientation R90 -exact
-  set x [expr {[snap_to_tracks $macro_of($lane,u_pair)] - $buffer_length}]
-  place_macro -macro_name [$macro_of($lane,u_wbuf1) getName] -location [list $x $upper_bottom] -orientation R90 -exact
-  set x [expr {[snap_to_tracks $macro_of($lane,u_wbuf1)] - $buffer_length}]
-  place_macro -macro_name [$macro_of($lane,u_wbuf0) getName] -location [list $x $upper_bottom] -orientation R90 -exact
-  snap_to_tracks $macro_of($lane,u_wbuf0)
-
-  set x [expr {$core_right - $unary_length}]
-  place_macro -macro_name [$macro_of($lane,u_unary) getName] -location [list $x [expr {$lower_top - $unary_depth}]] -orientation R270 -exact
-  set x [snap_to_tracks $macro_of($lane,u_unary)]
-  lappend pockets [list $x $lower_bottom $core_right [expr {[microns [[$macro_of($lane,u_unary) getBBox] yMin]]}]]
-  set x [expr {$x - $metric_length}]
-  place_macro -macro_name [$macro_of($lane,u_metric) getName] -location [list $x $lower_bottom] -orientation R270 -exact
-  snap_to_tracks $macro_of($lane,u_metric)
-
-  set row_top [expr {$row_top - $upper_rows - $channel_rows - $lower_rows}]
-  if {$lane == $hub_after} {
-    set hub_top [expr {$core_bottom + $row_top * $row_height}]
-    set row_top [expr {$row_top - $channel_rows}]
-    set hub_bottom [expr {$core_bottom + $row_top * $row_height}]
+# One column of macros at x, each at its own bottom edge; returns the
+# column's left edge after the snap
+proc place_column {insts bottoms x orientation} {
+  set left $x
+  foreach inst $insts bottom $bottoms {
+    place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation $orientation -exact
+    set left [expr {min($left, [snap_to_tracks $inst])}]
   }
+  return $left
+}
+
+proc lane_macros {role} {
+  global macro_of lanes
+  set insts {}
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    lappend insts $macro_of($lane,$role)
+  }
+  return $insts
+}
+
+# Column pairs from the east edge
+# Pair tables and unary tables, metric stores, then window buffers. The west
+# column of each pair is mirrored (MY), so that both pin edges face the
+# channel between them. Back edges of neighbouring pairs stand macro_gap
+# apart, because the macros' M4 obstructions count as wide metal and need
+# 72 nm, and the snap leaves them anywhere under a pitch apart when abutted.
+set channel $channel_least
+set rows_at [lmap lane [lsort -integer [array names row_bottom]] {set row_bottom($lane)}]
+set metrics_at [lmap lane [lsort -integer [array names metric_bottom]] {set metric_bottom($lane)}]
+set even {}
+set odd {}
+set even_at {}
+set odd_at {}
+foreach inst [lane_macros u_metric] y $metrics_at lane [lsort -integer [array names metric_bottom]] {
+  if {$lane % 2} {
+    lappend odd $inst
+    lappend odd_at $y
+  } else {
+    lappend even $inst
+    lappend even_at $y
+  }
+}
+
+set x [place_column [lane_macros u_unary] $rows_at [expr {$core_right - $unary_width}] R0]
+set x [place_column [lane_macros u_pair] $rows_at [expr {$x - $channel - $pair_width}] MY]
+set x [place_column $odd $odd_at [expr {$x - $macro_gap - $metric_width}] R0]
+set x [place_column $even $even_at [expr {$x - $channel - $metric_width}] MY]
+set x [place_column [lane_macros u_wbuf1] $rows_at [expr {$x - $macro_gap - $buffer_width}] R0]
+set x [place_column [lane_macros u_wbuf0] $rows_at [expr {$x - $channel - $buffer_width}] MY]
+set strip [expr {$x - $core_left - $halo_x}]
+puts [format "floorplan: %d lanes, lane rows %.2f um deep and %.2f um apart, channels %.2f um, west strip %.2f um" \
+  $lanes $row_depth $row_gap $channel $strip]
+if {$strip < $strip_least} {
+  error [format "floorplan: the west strip is %.2f um, under %.2f um: six macro columns of %.2f um and three channels of %.2f um do not fit a core %.2f um wide" \
+    $strip $strip_least [expr {2 * $buffer_width + 2 * $metric_width + $pair_width + $unary_width}] $channel $core_width]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -209,23 +265,13 @@ foreach inst [$block getInsts] {
 
 # Keep-outs around the macros
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  foreach pocket $pockets {
-    lassign $pocket left bottom right top
-    if {[microns [$box xMin]] >= $left && [microns [$box yMin]] >= $bottom - $halo_y && [microns [$box yMax]] <= $top + $halo_y} {
-      odb::dbRow_destroy $row
-      break
-    }
-  }
-}
 
 # Pins by edge
 # The east and west pins are kept to the hub channel and its neighbourhood,
 # where the port registers and the control hub sit. The clocks enter at the
 # middle of the west edge.
 set middle [expr {($hub_top + $hub_bottom) / 2.0}]
-set west_reach [expr {2.0 * ($channel + $upper_depth + $lower_depth)}]
+set west_reach [expr {2.0 * $slab}]
 set_io_pin_constraint -pin_names [get_ports ft_in_*] -region top:*
 set_io_pin_constraint -pin_names [get_ports {ft_out_* win_*}] -region bottom:*
 set_io_pin_constraint -pin_names [get_ports call_*] -region [format "right:%.2f-%.2f" [expr {$hub_bottom + 0.5}] [expr {$hub_top - 0.5}]]

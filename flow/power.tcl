@@ -26,10 +26,15 @@ add_pdn_connect -grid core -layers {M3 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid
-# The turned macros carry their M4 supply pins upright, so the M8 straps
-# cross them and join them through via stacks.
-define_pdn_grid -name macros -macro -voltage_domains CORE -cells {fakeram.*} -halo {0 0 0 0}
-add_pdn_connect -grid macros -layers {M4 M8}
+# Upright macros carry their M4 supply pins along M8, so M5 stripes cross
+# them and reach the M8 straps through via stacks. The stripes keep clear of
+# both pin edges. The halo, as wide as the row cut, keeps the M3 risers'
+# stacks off the macro edges. Without it a riser met an M8 strap across a
+# macro edge and its stack collided with the macro stripe's.
+define_pdn_grid -name macros -macro -voltage_domains CORE -cells {fakeram.*} -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_stripe -grid macros -layer M5 -width $macro_stripe_width -pitch $macro_stripe_pitch -offset $macro_stripe_offset
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8}
 
 pdngen -failed_via_report $::env(OUT).failed_vias.rpt
 

@@ -6,10 +6,11 @@ set site asap7sc7p5t
 set utilization 0.62
 set aspect_ratio 3.0
 set core_margin 2.16
-set strip_least 16.0
+set strip_least 12.0
 set channel_least 12.0
 set halo_x 1.0
-set halo_y 1.08
+set halo_y 1.89
+set macro_gap 0.096
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 
@@ -23,6 +24,9 @@ set riser_width 0.090
 set riser_pitch 10.8
 set mesh_width 1.6
 set mesh_pitch 8.0
+set macro_stripe_width 0.12
+set macro_stripe_pitch 5.0
+set macro_stripe_offset 2.0
 
 # Scan
 set scan_chains 16
@@ -45,8 +49,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_skew_limit 40
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_lead 10
-set macro_clock_reach 80
-set macro_buffer_delay 65
+set macro_clock_reach 120
+set macro_clock_passes 6
+set macro_share_cost 10
+set macro_buffer_delay 62
+set macro_wire_delay 0.3
 set hclk_delay_buffer BUFx2_ASAP7_75t_L
 set hclk_lag 15
 set hold_margin 12
