@@ -228,26 +228,34 @@ netlist. In run p2 (six lanes) the scan netlist had 15,778 um2 of cells and
 - die 148.0 x 444.2 um, with a 2.16 um margin on each side
 
 Lanes are stacked from lane 0 at the north edge to lane 5 at the south edge,
-with the hub channel between lanes 2 and 3, where the call gather's two
-chains meet. Each lane is a slab of an upper shelf, a lane channel and a lower
-shelf:
+each in a slab of 73.3 um, with the hub channel between lanes 2 and 3, where
+the call gather's two chains meet. Every macro stands upright, with its pin
+edge (M4) facing a 12 um channel and the pin edge of its partner across it:
 
-- The upper shelf holds ``u_wbuf0``, ``u_wbuf1`` and ``u_pair`` turned by 90
-  degrees (42 x 16.72 um each, 126 um in all), pins facing down.
-- The lower shelf holds ``u_metric`` (84 x 16.72 um) and ``u_unary``
-  (42 x 8.36 um), 126 um in all, pins facing up.
-- The lane channel between them holds the lane's logic and the bus stations;
-  every macro pin of the lane faces it.
+- Each lane has one row of macros, 42 um deep: ``u_wbuf0`` (mirrored, pins
+  east) facing ``u_wbuf1`` (pins west), and ``u_pair`` (mirrored) facing
+  ``u_unary``, the last against the east edge.
+- The metric stores (84 um tall, more than a slab) stand in their own pair of
+  columns between the two, even lanes in the west column and odd lanes in the
+  east one, each beside its own lane's row as far as the heights allow and
+  clear of the hub channel.
+- Column pairs stand 0.096 um apart, back to back, because a closer gap
+  breaks the M4 wide-metal spacing.
+- The 31.3 um gaps between the lanes' rows, the channels and the west strip
+  hold the logic and the bus stations.
 
-The shelves sit against the east edge, so the west strip is the core width
-less the shelf: 143.7 - 126 - 1 um of halo = 16.7 um. It carries the clock
-trunk, the reset and the configuration bus. The channel height is what is
-left of the core height after the shelves and the hub channel, shared by the
-six lanes: 34.0 um in run p2. The floorplan script computes both from the
-outline, and stops if the strip falls under 16 um or a channel under 12 um;
-the design would then take the plan's other arrangement (upright macros in
-pairs of columns facing a vertical channel). At eight lanes the same script
-gave a 38.8 um strip and 26.5 um channels (run p1).
+Six macro columns take 91.96 um and three channels 36 um, which leaves a
+west strip of 14.4 um for the clock trunk, the reset and the configuration
+bus. The floorplan script computes the arrangement from the outline and the
+lane count, and stops if the strip falls under 12 um or a metric store cannot
+sit beside its lane's row.
+
+The first arrangement of the plan, with the macros turned by 90 degrees in
+horizontal shelves, fitted (a 16.7 um strip and 34 um channels at six lanes)
+but did not route: the turned macros' M4 pins face their channel across M4's
+direction beside the macros' own M4 supply stripes, and detailed routing left
+9,419 violations at their pin edges (runs r1 and r2). The upright arrangement
+routes with none (run r3).
 
 Pins are on the edges the column needs: ``ft_in_*`` north; ``ft_out_*``,
 ``win_*`` south; ``call_*`` east; the AHB-Lite ports, clocks, resets,
