@@ -68,3 +68,13 @@ The record of each run is the file named in the last column.
      - 9,419
      - 19,056
      - ``2026-12-22-first-route.rst``
+   * - r3
+     - 6
+     - detailed route, GDS
+     - +57 (final)
+     - 0
+     - -1.45
+     - 0
+     - 0
+     - 19,723
+     - ``2026-12-22-upright-macros.rst``
