@@ -106,14 +106,26 @@ clean:
 SIGNOFF = signoff run signoff/antshrike_bc.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci function early
+.PHONY: ci function early layout-signoff signoff
 function:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 
 early: $(BUILD)/3_3_place.odb
 	$(SIGNOFF) --early $(BUILD)/3_3_place.def --out $(SIGNOFF_OUT)/early
 
-# What CI runs: the function checks, the flow as far as it goes, the
-# floorplan and scan rules, and the early constraint checks on the placed
-# design.
-ci: function route check early
+# The routed database against the sign-off limits: legal placement and
+# macros, tied supplies, routing without violations or opens, constraints that
+# match, and slack, with every miss listed in signoff/pending.
+layout-signoff: $(BUILD)/final.odb
+	$(SIGNOFF) --only lock,placement,macros,grid,routing,sdc,constrained,exceptions,parasitics,corners,slack --out $(SIGNOFF_OUT)/layout
+
+# What CI runs: the function checks, the flow through detailed routing, the
+# floorplan and scan rules, the early constraint checks, the routed checks,
+# the project's own checks and the equivalence of the final netlist.
+ci: function final check early layout-signoff xcheck check-vt equivalence
+
+# Every level from a clean checkout to GDS, the whole sign-off and the
+# project's own checks; outside CI.
+signoff: final check xcheck check-scan check-clock check-vt equivalence
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
+
