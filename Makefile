@@ -23,7 +23,7 @@ export PLATFORM_DIR THREADS
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
 layout = IN=$(BUILD)/$(1) OUT=$(BUILD)/$(2) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) NETLIST=$(BUILD)/1_synth.v $(LAYOUT) $(3) > $(BUILD)/logs/$(2).log 2>&1
 
-.PHONY: all synth floorplan place cts global_route route final picture check clean FORCE
+.PHONY: all synth floorplan place cts global_route route final eco picture check clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -33,6 +33,7 @@ cts: $(BUILD)/4_1_cts.odb
 global_route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_2_route.odb
 final: $(BUILD)/final.gds
+eco: $(BUILD)/eco.gds
 
 $(BUILD)/logs:
 	mkdir -p $@
@@ -89,6 +90,13 @@ $(BUILD)/final.odb: $(call stamp,$(BUILD)/5_2_route.odb flow/final.tcl $(SDC_FIL
 $(BUILD)/final.gds: $(call stamp,$(BUILD)/final.odb flow/gds.py)
 	$(GDS_MERGE) flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) > $(BUILD)/logs/final_gds.log 2>&1
 
+# Engineering change on the routed design, with its own GDS
+$(BUILD)/eco.odb: $(call stamp,$(BUILD)/final.odb flow/eco.tcl $(SDC_FILES) $(MODE_FILES) $(FLOW_COMMON))
+	$(call layout,final,eco,flow/eco.tcl)
+
+$(BUILD)/eco.gds: $(call stamp,$(BUILD)/eco.odb flow/gds.py)
+	$(GDS_MERGE) flow/gds.py -rd def_file=$(BUILD)/eco.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) > $(BUILD)/logs/eco_gds.log 2>&1
+
 # Floorplan and scan rules on the placed design
 check: $(BUILD)/3_3_place.odb
 	$(call layout,3_3_place,check_floorplan,flow/check_floorplan.tcl) || { cat $(BUILD)/logs/check_floorplan.log; exit 1; }
@@ -116,16 +124,16 @@ early: $(BUILD)/3_3_place.odb
 # The routed database against the sign-off limits: legal placement and
 # macros, tied supplies, routing without violations or opens, constraints that
 # match, and slack, with every miss listed in signoff/pending.
-layout-signoff: $(BUILD)/final.odb
+layout-signoff: $(BUILD)/eco.odb
 	$(SIGNOFF) --only lock,placement,macros,grid,routing,sdc,constrained,exceptions,parasitics,corners,slack --out $(SIGNOFF_OUT)/layout
 
 # What CI runs: the function checks, the flow through detailed routing, the
 # floorplan and scan rules, the early constraint checks, the routed checks,
 # the project's own checks and the equivalence of the final netlist.
-ci: function final check early layout-signoff xcheck check-vt equivalence
+ci: function eco check early layout-signoff xcheck check-vt equivalence
 
 # Every level from a clean checkout to GDS, the whole sign-off and the
 # project's own checks; outside CI.
-signoff: final check xcheck check-scan check-clock check-vt equivalence
+signoff: eco check xcheck check-scan check-clock check-vt equivalence
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
 

@@ -30,7 +30,7 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } elseif {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extract"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
