@@ -91,7 +91,7 @@ $(BUILD)/final.gds: $(call stamp,$(BUILD)/final.odb flow/gds.py)
 	$(GDS_MERGE) flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) > $(BUILD)/logs/final_gds.log 2>&1
 
 # Engineering change on the routed design, with its own GDS
-$(BUILD)/eco.odb: $(call stamp,$(BUILD)/final.odb flow/eco.tcl $(SDC_FILES) $(MODE_FILES) $(FLOW_COMMON))
+$(BUILD)/eco.odb: $(call stamp,$(BUILD)/final.odb flow/eco.tcl $(SDC_FILES) $(MODE_FILES) $(FLOW_COMMON)) | $(BUILD)/logs
 	$(call layout,final,eco,flow/eco.tcl)
 
 $(BUILD)/eco.gds: $(call stamp,$(BUILD)/eco.odb flow/gds.py)

@@ -101,9 +101,10 @@ foreach {name pin_names} $late_groups {
 # the feedthrough input north_data[185], and the margin takes in the scan
 # and feedthrough inputs just above it. An endpoint with little setup slack
 # is left alone and listed, because the buffer adds about 20 ps at the slow
-# corner.
+# corner. The margin is 8 ps because sign-off's own extraction read up to
+# 4 ps less hold than this stage on four feedthrough inputs.
 set hold_cell BUFx2_ASAP7_75t_L
-set eco_hold_margin 3.0
+set eco_hold_margin 8.0
 set eco_setup_least 40.0
 set hold_pins {}
 foreach {mode scene} {func fast shift shift_fast} {
