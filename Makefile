@@ -116,7 +116,7 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: ci function early layout-signoff signoff
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 early: $(BUILD)/3_3_place.odb
 	$(SIGNOFF) --early $(BUILD)/3_3_place.def --out $(SIGNOFF_OUT)/early

@@ -334,3 +334,11 @@ at the chip's bump positions, which the integration notes give. The block's
 2% is its own share; the chip's grid and package have theirs.
 
 Timing across a hierarchy does not apply: the block is one flat level.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``296541b``: 82,442 synthesized cells with six
+lanes, a die of 148.0 x 444.2 um and a core of 143.7 x 439.8 um (63,199 um2)
+at 62.7% utilization at the scan netlist. Later RTL changes need a reason
+from a report, a review or a failing test.
