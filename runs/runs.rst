@@ -78,3 +78,13 @@ The record of each run is the file named in the last column.
      - 0
      - 19,723
      - ``2026-12-22-upright-macros.rst``
+   * - r3e
+     - 6
+     - ECO on r3, GDS
+     - +57 (flow), sign-off slack passes
+     - 0
+     - +7.9 (flow), sign-off slack passes
+     - 0
+     - 0 (sign-off routing check)
+     - 19,740
+     - ``2026-12-22-first-signoff.rst``
