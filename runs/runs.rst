@@ -86,5 +86,5 @@ The record of each run is the file named in the last column.
      - +7.9 (flow), sign-off slack passes
      - 0
      - 0 (sign-off routing check)
-     - 19,740
+     - 19,370 (standard cells without taps or fill, counted from the database)
      - ``2026-12-22-first-signoff.rst``
