@@ -10,7 +10,7 @@ final_or = $(firstword $(wildcard $(BUILD)/eco.$(1)) $(wildcard $(BUILD)/final.$
 # Scan shift
 # The simulator compiles and runs the netlist, the kit's cell models under
 # every threshold name and the macro models, from X and without timing.
-SCAN_NETLIST ?= $(if $(wildcard $(BUILD)/eco.odb),$(CHECKS)/final.v,$(BUILD)/3_3_place.v)
+SCAN_NETLIST ?= $(CHECKS)/final.v
 SCAN_MODELS = $(CHECKS)/scan/cells.v rtl/models/fakeram_256x64.sv rtl/models/fakeram_256x128.sv rtl/models/fakeram7_256x32.sv
 SCAN_SIMULATOR = poppy sim --top scan_shift_tb -nospecify --threads $(CHECK_THREADS) --seed 1
 scan_shift = python3 checks/scan_shift.py --netlist $(1) --simulator "$(SCAN_SIMULATOR)" --models $(SCAN_MODELS) --work $(2)
@@ -59,7 +59,7 @@ check-vt-bad:
 # Synthesis runs again with its stages kept, which guide eqcheck. The run is
 # byte for byte that of the flow, and cmp makes sure of it.
 EQUIVALENCE = build/equivalence
-LAYOUT_NETLIST ?= $(if $(wildcard $(BUILD)/eco.odb),$(CHECKS)/final.v,$(BUILD)/4_1_cts.v)
+LAYOUT_NETLIST ?= $(CHECKS)/final.v
 equivalence_job = THREADS=$(CHECK_THREADS) BUDGET=3600 PLATFORM_DIR=$(PLATFORM_DIR) tools/equivalence/run.sh $(1) $(EQUIVALENCE)/synthesis/stages $(2)
 
 $(EQUIVALENCE)/synthesis/1_synth.v: $(BUILD)/1_synth.v
