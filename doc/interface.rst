@@ -36,7 +36,7 @@ All ports except ``hclk``, ``hresetn`` and the AHB-Lite ports belong to
      - in
      - 1
      - west
-     - core reset, active low, asserted asynchronously, released through a two-stage synchronizer
+     - core reset, active low, asynchronous to ``core_clk``; both edges pass a two-stage synchronizer
    * - ``hclk``
      - in
      - 1
@@ -46,7 +46,7 @@ All ports except ``hclk``, ``hresetn`` and the AHB-Lite ports belong to
      - in
      - 1
      - west
-     - fabric reset, active low, synchronous to ``hclk``
+     - fabric reset, active low, released in step with ``hclk``; it may fall at any time
    * - ``ft_in_valid``, ``ft_in_data``
      - in
      - 1, 256
@@ -213,14 +213,40 @@ go to slots ``0`` to ``7`` in arrival order. The lane has no slot field to
 read. Beats of different lanes may interleave freely; the beats of one
 window arrive in order, but other lanes' beats may come between them.
 
+A lane starts a set only when all eight slots of its fill half have a header.
+At the end of a run, or when it has no further window for a lane for a while,
+the sender completes that lane's set with empty headers (``empty = 1``, no
+data beats). The set then starts at once, and each empty slot gives a call
+header with ``empty = 1`` and records with ``valid = 0``. A set left partly
+filled waits in the buffer and is decoded only when the next run's first
+windows complete it, possibly with tables loaded for that run.
+
+Sender order. A lane writes one 64-bit word a cycle into its window buffer,
+so it takes at most one data beat every four cycles, and its two credits
+cover no more than that rate. The sender must spread its beats over the
+lanes: in each cycle in which it holds a credit for a lane that has a beat
+waiting, it sends a beat to one such lane, and it keeps windows for at least
+three lanes waiting whenever it has them. Two lanes at one beat every four
+cycles carry 0.5 beats a cycle, against the 0.42 that six lanes need at the
+specification's 250 calls per lane per 1000 cycles (72 beats per lane and
+set). A sender that sends each window as one burst of nine beats and starts
+the next window only after it gets far less, because every window then waits
+for one lane's write rate (see Throughput).
+
 Credits
 -------
 
 The sender may send a beat to lane ``i`` only while it holds a credit for
 lane ``i``, and a beat uses one credit. Each cycle with ``win_credit[i] = 1``
-grants one credit. The sender holds no credits after reset. A lane grants two
-credits in its first cycles after ``core_rst_n`` is released (its beat buffer
-holds two beats) and one more each time a beat leaves its buffer. A beat sent
+grants one credit. A lane grants two initial credits (its beat buffer holds
+two beats) and one more each time a beat leaves its buffer.
+
+The sender shares ``core_rst_n``. While it is low the sender sends no beat
+and drops its credits and any window in progress, and it leaves reset holding
+none. The lanes grant their initial credits late, in cycles 17 and 18 after
+``core_rst_n`` rises (18 and 19 if the synchronizer resolves a cycle late),
+so a sender whose own reset ends up to 16 ``core_clk`` cycles after
+``core_rst_n`` rises still sees both grants. A beat sent
 without a credit, or with ``win_lane >= LANES``, is a protocol error; it is
 discarded or overwrites the newest buffered beat, and nothing reports it.
 
@@ -314,7 +340,11 @@ at most 784 cycles, so it calls up to 256 pulses in 784 cycles, about 326
 calls per lane per 1000 cycles. The decode, not the window stream, sets
 this rate: a set needs 72 beats per lane, 432 for six lanes and 648 for nine,
 and the stream delivers one beat a cycle, so it keeps ahead of the decode at
-every lane count.
+every lane count, provided that the sender spreads its beats over the lanes
+as required above. A sender that sends whole windows one at a time is held
+to one lane's write rate: each window then takes about 30 cycles on the
+stream, whatever the lane count, so six lanes get about 180 calls per lane
+per 1000 cycles.
 
 AHB-Lite slave
 --------------
@@ -464,11 +494,22 @@ Resets
      - both lists
      -
 
+Both resets may fall at any time, and the block takes each fall through a
+two-stage synchronizer of the reset's own clock, so that every register
+enters reset at one clock edge. The core logic is in reset from the second
+or third ``core_clk`` edge after ``core_rst_n`` falls until the second or
+third edge after it rises. The fabric logic is in reset from the second or
+third ``hclk`` edge after ``hresetn`` falls, and leaves it at the first edge
+at which ``hresetn`` is high, because the fabric releases ``hresetn`` in step
+with ``hclk``. Until the synchronized fall arrives the logic runs on: a call
+beat, credit or AHB transfer in those cycles is complete and well formed. In
+the text below, the core reset is asserted when the core logic enters reset.
+
 A core reset alone leaves the AHB slave running. While the core is in reset,
 and for a short time after, an access to a core register or table gets an
 ERROR and ``CORE_DOWN`` counts it. An access that starts while
-``core_rst_n`` is low, or within 2 ``core_clk`` plus 2 ``hclk`` cycles after
-it rises, gets ERROR; one that starts 3 ``core_clk`` plus 4 ``hclk`` cycles
+the core reset is asserted, or within 2 ``core_clk`` plus 2 ``hclk`` cycles
+after ``core_rst_n`` rises, gets ERROR; one that starts 3 ``core_clk`` plus 4 ``hclk`` cycles
 or more after it rises is served; in between, either outcome may occur. A
 core access that is waiting when the core reset is asserted ends by the
 fifth ``hclk`` edge after the assertion. It ends with ERROR, counted in

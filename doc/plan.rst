@@ -283,17 +283,29 @@ together; a lockup latch sits where a chain passes between the two clocks.
 Resets
 ------
 
-``core_rst_n`` is asserted asynchronously and released through the two-stage
-synchronizer ``u_reset_sync``; all core logic takes its output as a
-synchronous reset. ``test_mode`` hands the pin straight to the logic for scan
-capture. ``hresetn`` is released in step with ``hclk`` by the fabric and is
-the fabric logic's synchronous reset as it stands, so an access in the first
-cycle after it rises is taken. Each domain's reset state is synchronized into
-the other clock, which lets the AHB side refuse core accesses while the core
-is in reset and lets the core side drop its acknowledge during a fabric
-reset. The minimum lengths of the interface document cover the synchronizers
-(two cycles each way), the feedthrough's two stages and the handshake's
-return to idle.
+``core_rst_n`` may fall and rise at any time. Both edges pass the plain
+two-stage synchronizer ``u_reset_sync``, and all core logic takes its output
+as a synchronous reset, so that every register enters and leaves reset at
+one edge. An asynchronous assertion straight into the logic would not do:
+near a clock edge some flops would take their reset value and others their
+next value, and a call beat could leave with ``call_valid`` set and
+``call_hdr`` cleared. ``test_mode`` hands the pin straight to the logic for
+scan capture. ``hresetn`` is released in step with ``hclk`` by the fabric,
+but may fall at any time. The fabric logic's reset is the OR of ``hresetn``
+and its own two-stage synchronized copy (both active low): a fall acts only
+once the copy has fallen, and the release acts at once, so an access in the
+first cycle after ``hresetn`` rises is taken. Each domain's reset state is
+synchronized into the other clock, which lets the AHB side refuse core
+accesses while the core is in reset and lets the core side drop its
+acknowledge during a fabric reset. The minimum lengths of the interface
+document cover the synchronizers (two or three cycles for each edge), the
+feedthrough's two stages and the handshake's return to idle.
+
+The window sender shares ``core_rst_n`` but has its own synchronizer, so it
+can leave reset some cycles after the lanes. The lanes therefore hold back
+their two initial credits for 16 cycles after their reset ends. A sender
+that missed the grants would wait for ever, and one that kept old credits
+across the reset would overrun the beat buffer.
 
 Scan
 ----

@@ -359,11 +359,11 @@ verdict chains [expr {[llength $problems] == 0}] \
 set plain 0
 foreach cell $cells {
   set master [[$cell getMaster] getName]
-  if {[string match DFF* $master] && $master ne "DFFASRHQNx1_ASAP7_75t_L"} {
+  if {[string match DFF* $master]} {
     incr plain
   }
 }
-verdict scan-flops [expr {$plain == 0}] "$plain flops without scan besides the reset synchronizer"
+verdict scan-flops [expr {$plain == 0}] "$plain flops without scan"
 
 if {$failures} {
   error "check: $failures of the floorplan and scan rules fail"

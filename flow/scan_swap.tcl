@@ -1,5 +1,4 @@
 # Scan flop swap: every DFFHQNx1 becomes SDFHx1 with SE on scan_en
-# The reset synchronizer's DFFASRHQNx1 flops have no scan twin and stay.
 
 source flow/settings.tcl
 source flow/libraries.tcl

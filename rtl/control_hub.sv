@@ -62,7 +62,24 @@ module control_hub #(
   logic              rsp_error;
   logic [31:0]       rsp_data;
 
-  assign fabric_reset = !hresetn;
+  // fabric reset
+  // hresetn may fall at any time but rises in step with hclk. Its fall acts
+  // only through the synchronized copy, and its rise acts at once, so the
+  // first AHB transfer after reset is still taken.
+  logic hresetn_synced;
+  logic fabric_reset_n;
+
+  bit_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_fabric_reset_sync (
+    .clk      (hclk),
+    .rst      (1'b0),
+    .async_in (hresetn),
+    .sync_out (hresetn_synced)
+  );
+
+  assign fabric_reset_n = hresetn || hresetn_synced;
+  assign fabric_reset = !fabric_reset_n;
 
   // synchronizers into hclk
   bit_sync #(
@@ -106,7 +123,7 @@ module control_hub #(
     .LANES (LANES)
   ) u_ahb_slave (
     .hclk              (hclk),
-    .hresetn           (hresetn),
+    .hresetn           (fabric_reset_n),
     .hsel              (hsel),
     .haddr             (haddr),
     .htrans            (htrans),

@@ -152,17 +152,19 @@ module window_intake #(
   assign fill_address = {fill_slot, fill_beat, word};
   assign fill_data = bypass ? intake_data[63:0] : head_word;
 
-  // two credits after reset, then one per beat that leaves
-  logic [1:0] initial_credits;
+  // two credits 16 cycles after reset, then one per beat that leaves
+  // The sender shares core_rst_n through its own synchronizer and may leave
+  // reset some cycles after the lane, so the first grants wait for it.
+  logic [4:0] grant_delay;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      initial_credits <= 2'd2;
+      grant_delay <= 5'd16;
       credit <= 1'b0;
     end else begin
-      if (initial_credits != 2'd0)
-        initial_credits <= initial_credits - 2'd1;
-      credit <= initial_credits != 2'd0 || leave;
+      if (grant_delay != 5'd0)
+        grant_delay <= grant_delay - 5'd1;
+      credit <= grant_delay == 5'd2 || grant_delay == 5'd1 || leave;
     end
   end
 
