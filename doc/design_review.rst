@@ -72,3 +72,50 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - low
      - Not adopted. The command's figures count only registers, while the targets cover the macro clock pins over the full height, so the project's own script measures them.
      - The clock check script.
+
+Second review
+-------------
+
+A second reading of the plan against the statement of work, after the first
+full pass, found the cases below. Each held for the plan as written. Rows
+S1 to S6 follow the same form as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A lane writes one 64-bit word a cycle, so it takes a data beat every four cycles, and its beat buffer holds two beats. A sender that sends each window as nine consecutive beats and only then starts the next lane's window spends about 30 cycles a window, which gives about 180 calls per lane per 1000 cycles at six lanes, against 250. The plan did not say in which order the sender sends.
+     - high
+     - The interface document now requires the sender to spread its beats over the lanes (a beat to any lane it holds a credit for, windows of at least three lanes waiting). A nine-beat buffer per lane would have cost about 14,000 flops over six lanes, so the order was made the sender's duty instead; its cost to the sender is noted in the integration notes.
+     - ``test=workload`` sends in the required order; the burst order is measured and printed as ``FIGURE calls_per_kcycle_burst``.
+   * - S2
+     - The shelves of the plan turn every SRAM by 90 degrees, which puts the bit cells' gates and fins in the direction that a FinFET process forbids. The fakeram abstracts have no transistors, so placement, routing, DRC and LVS pass regardless.
+     - high
+     - Already handled. The macros stand upright in pairs of columns facing vertical lane channels, oriented R0 or MY only.
+     - The floorplan check in CI (macro orientation), and the upright-macro run in ``runs/``.
+   * - S3
+     - A lane that receives 8n+3 windows and then no more never starts the last set, because a set starts only when its buffer half is full. Its 96 calls are lost without an error, or are decoded late with the next run's tables.
+     - medium
+     - The interface document requires the sender to complete a partly filled set with empty headers at the end of a run, which the block already decodes as empty slots (a call header with ``empty = 1`` and records with ``valid = 0``).
+     - ``test=directed``: three windows wait without calls, then five empty headers release them.
+   * - S4
+     - If the engine's records of the eight slots leave as separate beats, a host that assigns calls to the latest header gives slot 0's later beats to slot 7's well.
+     - medium
+     - Already handled. A call beat holds the records of all eight slots for one pulse (record ``w`` is slot ``w``'s), every header beat of a set comes first and carries its slot, and the interface document gives the record order (pulse 47 down to 16).
+     - ``test=random``: every record is matched to its slot's well and window.
+   * - S5
+     - A window sender that is not reset with the core can hold old credits across a core reset and overrun the beat buffer. One that is reset but leaves reset a few cycles after the lanes misses their initial credit pulses and hangs.
+     - high
+     - The sender shares ``core_rst_n`` and clears its credits; the lanes grant their initial credits 16 cycles after their own reset ends.
+     - ``test=core_reset``: the sender leaves reset up to 16 cycles late, and the initial credits are checked to the cycle.
+   * - S6
+     - An asynchronous assertion of either reset reaches the synchronous reset logic of thousands of flops near a clock edge, so some flops take their reset value and others their next value. A call beat can then leave with ``call_valid`` set and ``call_hdr`` cleared. Simulation resets every flop together, so it passes.
+     - high
+     - ``core_rst_n`` passes a plain two-flop synchronizer on both edges. The fabric reset is ``hresetn`` OR its synchronized copy, so its fall acts at an ``hclk`` edge and its release still acts at once.
+     - The sign-off ``crossings`` check, which needed an entry for the asynchronous assertion path before and now finds only synchronized reset crossings; bench runs with reset falls at random points in a cycle.

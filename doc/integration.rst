@@ -51,3 +51,21 @@ drop with sources on the M9 straps at the bump positions of the chip's bump
 array over the block, and the chip must place its bumps on that pitch or
 closer. The 2% drop limit of the specification is for the block alone; the
 chip's own grid and package share a separate budget, since the drops add.
+
+Window sender
+-------------
+
+The DRAM controller's window sender has duties that the block relies on, all
+given in the interface document under "Window stream" and "Credits":
+
+* It shares ``core_rst_n``, drops its credits and any window in progress
+  while the reset is low, and must leave its own reset within 16 ``core_clk``
+  cycles after ``core_rst_n`` rises, because the lanes grant their initial
+  credits in cycles 17 and 18.
+* It spreads its beats over the lanes. Each lane takes a data beat at most
+  every four cycles, so a sender that sends one whole window at a time gets
+  about 180 calls per lane per 1000 cycles instead of the 250 required. The
+  sender therefore needs read buffering for windows of at least three lanes
+  at once (three windows of 288 bytes).
+* At the end of a run it completes each lane's partly filled set with empty
+  headers, or the last windows wait until the next run.
