@@ -97,6 +97,42 @@ $(BUILD)/eco.odb: $(call stamp,$(BUILD)/final.odb flow/eco.tcl $(SDC_FILES) $(MO
 $(BUILD)/eco.gds: $(call stamp,$(BUILD)/eco.odb flow/gds.py)
 	$(GDS_MERGE) flow/gds.py -rd def_file=$(BUILD)/eco.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) > $(BUILD)/logs/eco_gds.log 2>&1
 
+# Hand-off views of the ECO database
+# The abstract, netlist and SDC come from one session with both corners, and
+# each corner's timing model and SPEF from a session of its own. The models
+# are written from the functional SDC without its set_driving_cell lines, so
+# that no port driver enters their arcs.
+VIEWS ?= $(BUILD)/views
+VIEW_WORK = $(VIEWS)/work
+VIEW_FILES = $(addprefix $(VIEWS)/antshrike_bc,.lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+VIEW_INPUTS = $(call stamp,$(BUILD)/eco.odb flow/views.tcl $(SDC_FILES) $(MODE_FILES) $(FLOW_COMMON))
+views_layout = IN=$(BUILD)/eco.odb OUT=$(VIEWS) CORNER=$(1) SDC=$(2) SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT) flow/views.tcl > $(VIEW_WORK)/$(1).log 2>&1
+
+.PHONY: views
+views: $(VIEW_FILES)
+	for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
+
+$(VIEW_WORK):
+	mkdir -p $@
+
+$(VIEWS)/antshrike_bc.lef $(VIEWS)/antshrike_bc.v $(VIEWS)/antshrike_bc.sdc &: $(VIEW_INPUTS) | $(VIEW_WORK)
+	rm -f $(VIEWS)/antshrike_bc.lef $(VIEWS)/antshrike_bc.v $(VIEWS)/antshrike_bc.sdc
+	$(call views_layout,both,$(SDC))
+
+$(VIEWS)/antshrike_bc_%.lib $(VIEWS)/antshrike_bc_%.spef: $(VIEW_INPUTS) $(VIEW_WORK)/func.sdc
+	rm -f $(VIEWS)/antshrike_bc_$*.lib $(VIEWS)/antshrike_bc_$*.spef
+	$(call views_layout,$*,$(VIEW_WORK)/func.sdc)
+
+$(VIEW_WORK)/interface.sdc: constraints/interface.sdc | $(VIEW_WORK)
+	grep -v '^set_driving_cell ' $< > $@.part
+	! grep -n set_driving_cell $@.part
+	mv $@.part $@
+
+$(VIEW_WORK)/func.sdc: constraints/func.sdc $(VIEW_WORK)/interface.sdc
+	sed 's|^source constraints/interface.sdc$$|source $(VIEW_WORK)/interface.sdc|' $< > $@.part
+	grep -q '^source $(VIEW_WORK)/interface.sdc$$' $@.part
+	mv $@.part $@
+
 # Floorplan and scan rules on the placed design
 check: $(BUILD)/3_3_place.odb
 	$(call layout,3_3_place,check_floorplan,flow/check_floorplan.tcl) || { cat $(BUILD)/logs/check_floorplan.log; exit 1; }
@@ -134,6 +170,6 @@ ci: function eco check early layout-signoff xcheck check-vt equivalence
 
 # Every level from a clean checkout to GDS, the whole sign-off and the
 # project's own checks; outside CI.
-signoff: eco check xcheck check-scan check-clock check-vt equivalence
+signoff: eco views check xcheck check-scan check-clock check-vt equivalence
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
 
