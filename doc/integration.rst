@@ -9,8 +9,8 @@ document and the sizes in the design plan.
 Views
 -----
 
-``make handoff`` builds the views from a clean checkout into
-``build/handoff``:
+``make views`` builds the views from the ECO database into
+``build/flow/views`` (``make eco`` first, from a clean checkout):
 
 .. list-table::
    :header-rows: 1
@@ -18,17 +18,26 @@ Views
    * - View
      - File
    * - GDS
-     - ``antshrike_bc.gds``
+     - ``build/flow/eco.gds``
    * - Abstract
      - ``antshrike_bc.lef``
    * - Timing, slow and fast corners
-     - ``antshrike_bc_ss.lib``, ``antshrike_bc_ff.lib``
+     - ``antshrike_bc_slow.lib``, ``antshrike_bc_fast.lib``
    * - Netlist
      - ``antshrike_bc.v``
-   * - Parasitics
-     - ``antshrike_bc.spef``
-   * - Constraints by mode
-     - ``func.sdc``, ``shift.sdc`` (with ``interface.sdc``)
+   * - Parasitics, slow and fast corners
+     - ``antshrike_bc_slow.spef``, ``antshrike_bc_fast.spef``
+   * - Functional constraints
+     - ``antshrike_bc.sdc``, written after the clock tree; the source
+       constraints by mode are ``constraints/func.sdc`` and
+       ``constraints/shift.sdc`` (with ``constraints/interface.sdc``)
+
+Each timing model is written in a session with only its corner's libraries
+loaded, and from constraints without the ports' driving cells. The models
+leave out the crossing bounds between ``hclk`` and ``core_clk`` (path
+exceptions with ``-to`` or ``-through`` are not modelled), so arcs across the
+crossing may read tighter than they are. The platform has one extraction
+model, so both parasitics files carry the same capacitance.
 
 Placement in the column
 -----------------------
