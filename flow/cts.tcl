@@ -125,6 +125,17 @@ read_sdc -mode shift $::env(SHIFT_SDC)
 source flow/clock_report.tcl
 estimate_parasitics -placement
 
+# Early leaves moved later
+# Goal 40 ps, against the 60 ps budget, because routing and extraction
+# spread the registers up to 15 ps more than the placement estimate here.
+set leaf_skew_goal 40
+set leaf_delay_cells {12 BUFx2_ASAP7_75t_L 24 BUFx4_ASAP7_75t_L 48 BUFx8_ASAP7_75t_L 0 BUFx12f_ASAP7_75t_L}
+set leaf_delay_step 15
+set leaf_delay_passes 4
+set leaf_buffers [delay_early_leaves $leaf_skew_goal $leaf_delay_step $leaf_delay_cells $leaf_delay_passes clock_leaf_delay {estimate_parasitics -placement}]
+puts "early leaves: [llength $leaf_buffers] buffers"
+detailed_placement
+
 # Free core_clk nets, those that reach a tap through buffers alone
 proc reaches_tap {net} {
   for {set depth 0} {$depth < 32} {incr depth} {

@@ -48,14 +48,54 @@ puts "unbuffered inputs before: [unbuffered_inputs]"
 # Edit session
 remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -start_incremental
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
+
+# Placement and routing of the cells added in one round
+# Every other placed cell is locked around the placer, so that nothing
+# routed moves. Only the nets of the new cells are routed again.
+proc route_new_cells {round new_cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+      lappend placed $inst
+    }
   }
+  foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  foreach inst $new_cells {
+    set location [$inst getLocation]
+    puts [format "eco cell %s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+      [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+  }
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  set touched {}
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $touched} {
+        lappend touched $net
+      }
+    }
+  }
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco round $round: [llength $new_cells] cells added, [llength $touched] nets to route again"
+  global_route -end_incremental
+  detailed_route -top_routing_layer $::route_top_layer -output_drc $::env(OUT).route_$round.drc.rpt -verbose 1
 }
-set new_cells {}
 
 # Centre of a group of pins' cells in microns
 proc pins_centre {pins} {
@@ -71,64 +111,90 @@ proc pins_centre {pins} {
   return [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
 }
 
-# Late clocks for the early registers
-# These four registers are the only loads of the first leaf of the lane 0
-# tap and arrive about 40 ps ahead of the core_clk mean. A buffer beside
-# each group moves them about 20 ps later, and no further, because their
-# scan inputs have only about 20 ps of hold slack at the fast corner. The leaf net is kept as built
-# in the tree stage, so its flag is lifted for the edit and set again.
-set clock_delay_cell BUFx2_ASAP7_75t_L
-set late_groups {
-  fill_beat {lanes[0].u_lane.u_intake.fill_beat[0]$_DFFE_PP_/CLK lanes[0].u_lane.u_intake.fill_beat[1]$_DFFE_PP_/CLK lanes[0].u_lane.u_intake.fill_beat[2]$_DFFE_PP_/CLK}
-  lane_cfg_index {u_control_hub.u_config_bus.lane_cfg_index[5]$_DFF_P_/CLK}
+# Round 1: late clocks for the early registers and macros
+# Leaves and macro clock pins that routing left more than 52 ps ahead of the
+# latest register get one more buffer, as in the tree stage. A macro's
+# buffer stands beside the driver of its clock net, so that it adds only its
+# own delay. The hold buffers of round 2 are then chosen on the extracted
+# result.
+set eco_skew_goal 52
+set leaf_delay_step 15
+set leaf_delay_cells {12 BUFx2_ASAP7_75t_L 24 BUFx4_ASAP7_75t_L 48 BUFx8_ASAP7_75t_L 0 BUFx12f_ASAP7_75t_L}
+global_route -start_incremental
+set clock_cells [delay_early_leaves $eco_skew_goal $leaf_delay_step $leaf_delay_cells 1 clock_late {}]
+set register_latest [leaf_arrivals]
+set index 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"] {
+  set arrival [expr {[get_property $pin arrival_max_rise] / $late_derate}]
+  if {$arrival >= $register_latest - $eco_skew_goal} continue
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set driver [[$net getFirstOutput] getInst]
+  set box [$driver getBBox]
+  set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$macro_clock_buffer] 0] -load_pins $pin \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name clock_macro_late_$index -net_name clock_macro_late_${index}_out]
+  $net setDoNotTouch $kept
+  lappend clock_cells [$block findInst [get_full_name $buffer]]
+  puts [format "eco: macro clock %s at %.1f ps gets a buffer" [get_full_name $pin] $arrival]
+  incr index
 }
-foreach {name pin_names} $late_groups {
-  set pins [get_pins $pin_names]
-  if {[llength $pins] != [llength $pin_names]} {
-    error "eco: clock pins of $name not found"
-  }
-  set leaf [$block findNet [get_full_name [get_nets -of_objects [lindex $pins 0]]]]
-  $leaf setDoNotTouch 0
-  set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$clock_delay_cell] 0] -load_pins $pins \
-    -location [pins_centre $pins] -buffer_name clock_late_$name -net_name clock_late_${name}_out]
-  $leaf setDoNotTouch 1
-  lappend new_cells [$block findInst [get_full_name $buffer]]
+if {[llength $clock_cells] > 0} {
+  route_new_cells 1 $clock_cells
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  report_timing_summary clocks
 }
+
+# Round 2
+global_route -start_incremental
+set new_cells {}
 
 # Hold buffers
 # Every endpoint under the margin at the fast corner, in either mode, gets a
-# buffer right at its pin. Seven endpoints are below zero, the worst being
-# the feedthrough input north_data[185], and the margin takes in the scan
-# and feedthrough inputs just above it. An endpoint with little setup slack
-# is left alone and listed, because the buffer adds about 20 ps at the slow
-# corner. The margin is 8 ps because sign-off's own extraction read up to
-# 4 ps less hold than this stage on four feedthrough inputs.
+# buffer right at its pin, and again in the next pass while it is still
+# under, since the late clocks of round 1 can cost more than one buffer. An
+# endpoint with little setup slack is left alone and listed, because the
+# buffer adds about 20 ps at the slow corner. The margin is 8 ps because
+# sign-off's own extraction read up to 4 ps less hold than this stage on
+# four feedthrough inputs.
 set hold_cell BUFx2_ASAP7_75t_L
 set eco_hold_margin 8.0
 set eco_setup_least 40.0
+set eco_hold_passes 4
 set hold_pins {}
-foreach {mode scene} {func fast shift shift_fast} {
-  set_mode $mode
-  foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
-    set pin [get_property $path endpoint]
+set index 0
+for {set pass 0} {$pass < $eco_hold_passes} {incr pass} {
+  set pass_pins {}
+  foreach {mode scene} {func fast shift shift_fast} {
+    set_mode $mode
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+      set pin [get_property $path endpoint]
+      if {[get_full_name $pin] ni [lmap p $pass_pins {get_full_name $p}]} {
+        lappend pass_pins $pin
+      }
+    }
+  }
+  set_mode func
+  puts "eco: hold pass $pass, [llength $pass_pins] endpoints under $eco_hold_margin ps"
+  set inserted 0
+  foreach pin $pass_pins {
+    set setup [get_property $pin slack_max]
+    if {$setup < $eco_setup_least} {
+      puts [format "eco: no hold buffer at %s, setup slack %.2f ps" [get_full_name $pin] $setup]
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$hold_cell] 0] -load_pins $pin \
+      -location [pins_centre $pin] -buffer_name hold_eco_$index -net_name hold_eco_${index}_out]
+    lappend new_cells [$block findInst [get_full_name $buffer]]
+    puts [format "eco: hold buffer at %s, setup slack was %.2f ps" [get_full_name $pin] $setup]
     if {[get_full_name $pin] ni [lmap p $hold_pins {get_full_name $p}]} {
       lappend hold_pins $pin
     }
+    incr index
+    incr inserted
   }
-}
-set_mode func
-set index 0
-foreach pin $hold_pins {
-  set setup [get_property $pin slack_max]
-  if {$setup < $eco_setup_least} {
-    puts [format "eco: no hold buffer at %s, setup slack %.2f ps" [get_full_name $pin] $setup]
-    continue
-  }
-  set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$hold_cell] 0] -load_pins $pin \
-    -location [pins_centre $pin] -buffer_name hold_eco_$index -net_name hold_eco_${index}_out]
-  lappend new_cells [$block findInst [get_full_name $buffer]]
-  puts [format "eco: hold buffer at %s, setup slack was %.2f ps" [get_full_name $pin] $setup]
-  incr index
+  if {$inserted == 0} break
 }
 
 # Port buffers
@@ -159,52 +225,7 @@ if {[llength $unbuffered] > 0} {
   error "eco: inputs without a port buffer: $unbuffered"
 }
 
-# Legalize the new cells alone
-# Every other placed cell is locked around the placer, so that nothing
-# routed moves.
-foreach inst $placed {
-  $inst setPlacementStatus LOCKED
-}
-foreach inst $new_cells {
-  $inst setPlacementStatus PLACED
-}
-detailed_placement
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-foreach inst $new_cells {
-  set location [$inst getLocation]
-  puts [format "eco cell %s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
-    [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
-}
-
-# Supplies
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
-# Wires of the touched nets
-set touched {}
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $touched} {
-      lappend touched $net
-    }
-  }
-}
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $new_cells] cells added, [llength $touched] nets to route again"
-
-# Route
-global_route -end_incremental
-detailed_route -top_routing_layer $route_top_layer -output_drc $::env(OUT).route.drc.rpt -verbose 1
+route_new_cells 2 $new_cells
 
 # Fill and final check
 filler_placement -prefix FILLER_ $fill_cells
@@ -229,9 +250,8 @@ foreach mode {func shift} {
   }
 }
 set_mode func
-set eco_endpoints [concat $hold_pins [get_pins {lanes[0].u_lane.u_intake.fill_beat[*]$_DFFE_PP_/D lanes[0].u_lane.u_intake.fill_beat[*]$_DFFE_PP_/SI
-  u_control_hub.u_config_bus.lane_cfg_index[5]$_DFF_P_/D u_control_hub.u_config_bus.lane_cfg_index[5]$_DFF_P_/SI}]]
-foreach {mode scene} {func fast shift shift_fast} {
+set eco_endpoints $hold_pins
+foreach {mode scene} [expr {[llength $eco_endpoints] ? {func fast shift shift_fast} : {}}] {
   set_mode $mode
   report_checks -path_delay min -scenes $scene -to $eco_endpoints -group_path_count 100 -endpoint_path_count 1 -format end
 }
