@@ -76,6 +76,7 @@
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=workload",
+      "+test=sender_order",
       "+test=ahb"
     ]
   },
