@@ -17,8 +17,8 @@ set_case_analysis 0 [get_ports test_mode]
 source constraints/interface.sdc
 
 # Core reset
-# core_rst_n is asserted without a clock and released through the two-stage
-# synchronizer, so its arrival is bounded rather than timed to a clock edge.
+# core_rst_n has no clock and enters the two-stage synchronizer on both
+# edges, so its arrival is bounded rather than timed to a clock edge.
 set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
 # Hold on the same asynchronous input has no meaning, see the bound above.
 set_false_path -hold -from [get_ports core_rst_n]

@@ -76,7 +76,24 @@ set ordered [lsort -command {apply {{a b} {
 # Balanced chains
 # Each chain is a run of the order. Its hclk flops are gathered in the middle,
 # so every chain begins and ends on core_clk and crosses at most twice. A
-# synchronizer's first stage is never the last flop of a chain.
+# synchronizer's first stage is never the last flop of a chain or of a
+# clock's group, because its output may then feed only the next stage: not a
+# scan output port, and not a lockup latch, whose data input is open in
+# functional mode.
+proc first_stage_inside {group} {
+  if {[llength $group] < 2 || ![string match *first_stage* [[lindex $group end 0] getName]]} {
+    return $group
+  }
+  for {set index [expr {[llength $group] - 2}]} {$index >= 0} {incr index -1} {
+    if {![string match *first_stage* [[lindex $group $index 0] getName]]} {
+      set last [lindex $group end]
+      set group [lreplace $group end end [lindex $group $index]]
+      return [lreplace $group $index $index $last]
+    }
+  }
+  error "scan stitch: a group of first stages alone"
+}
+
 set chains {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -87,12 +104,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set fabric [lsearch -all -inline -index 1 -exact $run hclk]
   if {[llength $fabric] && [llength $core] >= 2} {
     set half [expr {[llength $core] / 2}]
-    set run [concat [lrange $core 0 [expr {$half - 1}]] $fabric [lrange $core $half end]]
+    set run [concat [first_stage_inside [lrange $core 0 [expr {$half - 1}]]] [first_stage_inside $fabric] [lrange $core $half end]]
   }
-  if {[llength $run] >= 2 && [string match *first_stage* [[lindex $run end 0] getName]]} {
-    set run [concat [lrange $run 0 end-2] [list [lindex $run end] [lindex $run end-1]]]
-  }
-  lappend chains $run
+  lappend chains [first_stage_inside $run]
 }
 
 # Stitching
@@ -155,7 +169,12 @@ puts "scan stitch: $count flops in $scan_chains chains, $latches lockup latches"
 
 # Buffer tree on scan_en
 # Sinks are taken in the same banded order and grouped by the fanout limit,
-# level by level, with each buffer at the centre of its group.
+# level by level, with each buffer at the centre of its group. Above the
+# first level the groups span much of the die, so those levels use a
+# stronger buffer and a third of the fanout, to keep the routed slew under
+# the limit at the slow corner (0.49 ns was seen with one buffer type).
+set scan_tree_buffer BUFx12f_ASAP7_75t_L
+set scan_tree_fanout 8
 set buffer_master [$db findMaster $scan_buffer]
 set root [$block findNet scan_en]
 set sinks {}
@@ -167,7 +186,11 @@ foreach iterm [$root getITerms] {
 }
 set level 0
 set buffers 0
-while {[llength $sinks] > $scan_fanout} {
+while {[llength $sinks] > ($level ? $scan_tree_fanout : $scan_fanout)} {
+  set fanout [expr {$level ? $scan_tree_fanout : $scan_fanout}]
+  if {$level == 1} {
+    set buffer_master [$db findMaster $scan_tree_buffer]
+  }
   set sinks [lsort -command {apply {{a b} {
     upvar 1 band band
     set band_a [expr {[lindex $a 2] / (4 * $band)}]
@@ -178,8 +201,8 @@ while {[llength $sinks] > $scan_fanout} {
     return [expr {$dx == 0 ? 0 : ($dx * $sign < 0 ? -1 : 1)}]
   }}} $sinks]
   set drivers {}
-  for {set first 0} {$first < [llength $sinks]} {incr first $scan_fanout} {
-    set group [lrange $sinks $first [expr {$first + $scan_fanout - 1}]]
+  for {set first 0} {$first < [llength $sinks]} {incr first $fanout} {
+    set group [lrange $sinks $first [expr {$first + $fanout - 1}]]
     set name "scan_en_buffer_${level}_[llength $drivers]"
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set net [odb::dbNet_create $block "${name}_out"]
