@@ -68,9 +68,9 @@ The DRAM controller's window sender has duties that the block relies on, all
 given in the interface document under "Window stream" and "Credits":
 
 * It shares ``core_rst_n``, drops its credits and any window in progress
-  while the reset is low, and must leave its own reset within 16 ``core_clk``
-  cycles after ``core_rst_n`` rises, because the lanes grant their initial
-  credits in cycles 17 and 18.
+  while the reset is low, and must leave its own reset by the 17th
+  ``core_clk`` edge after ``core_rst_n`` rises, because the lanes grant their
+  initial credits in the cycles that end with the 18th and 19th edges.
 * It spreads its beats over the lanes. Each lane takes a data beat at most
   every four cycles, so a sender that sends one whole window at a time gets
   about 180 calls per lane per 1000 cycles instead of the 250 required. The

@@ -243,10 +243,11 @@ two beats) and one more each time a beat leaves its buffer.
 
 The sender shares ``core_rst_n``. While it is low the sender sends no beat
 and drops its credits and any window in progress, and it leaves reset holding
-none. The lanes grant their initial credits late, in cycles 17 and 18 after
-``core_rst_n`` rises (18 and 19 if the synchronizer resolves a cycle late),
-so a sender whose own reset ends up to 16 ``core_clk`` cycles after
-``core_rst_n`` rises still sees both grants. A beat sent
+none. The lanes grant their initial credits late: ``win_credit`` is 1 in the
+two cycles that end with the 18th and 19th ``core_clk`` edges after
+``core_rst_n`` rises (the 19th and 20th if the synchronizer resolves a cycle
+late). A sender whose own reset ends by the 17th edge therefore sees both
+grants. A beat sent
 without a credit, or with ``win_lane >= LANES``, is a protocol error; it is
 discarded or overwrites the newest buffered beat, and nothing reports it.
 
