@@ -112,7 +112,7 @@ S1 to S6 follow the same form as above.
    * - S5
      - A window sender that is not reset with the core can hold old credits across a core reset and overrun the beat buffer. One that is reset but leaves reset a few cycles after the lanes misses their initial credit pulses and hangs.
      - high
-     - The sender shares ``core_rst_n`` and clears its credits; the lanes grant their initial credits 16 cycles after their own reset ends.
+     - The sender shares ``core_rst_n`` and clears its credits; the lanes grant their initial credits in the cycles that end with the 18th and 19th ``core_clk`` edges after ``core_rst_n`` rises.
      - ``test=core_reset``: the sender leaves reset up to 16 cycles late, and the initial credits are checked to the cycle.
    * - S6
      - An asynchronous assertion of either reset reaches the synchronous reset logic of thousands of flops near a clock edge, so some flops take their reset value and others their next value. A call beat can then leave with ``call_valid`` set and ``call_hdr`` cleared. Simulation resets every flop together, so it passes.

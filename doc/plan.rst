@@ -303,7 +303,8 @@ feedthrough's two stages and the handshake's return to idle.
 
 The window sender shares ``core_rst_n`` but has its own synchronizer, so it
 can leave reset some cycles after the lanes. The lanes therefore hold back
-their two initial credits for 16 cycles after their reset ends. A sender
+their two initial credits until the 18th ``core_clk`` edge after
+``core_rst_n`` rises. A sender
 that missed the grants would wait for ever, and one that kept old credits
 across the reset would overrun the beat buffer.
 

@@ -152,14 +152,14 @@ module window_intake #(
   assign fill_address = {fill_slot, fill_beat, word};
   assign fill_data = bypass ? intake_data[63:0] : head_word;
 
-  // two credits 16 cycles after reset, then one per beat that leaves
+  // two initial credits late, then one per beat that leaves
   // The sender shares core_rst_n through its own synchronizer and may leave
   // reset some cycles after the lane, so the first grants wait for it.
   logic [4:0] grant_delay;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      grant_delay <= 5'd16;
+      grant_delay <= 5'd15;
       credit <= 1'b0;
     end else begin
       if (grant_delay != 5'd0)
