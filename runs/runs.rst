@@ -88,3 +88,43 @@ The record of each run is the file named in the last column.
      - 0 (sign-off routing check)
      - 19,370 (standard cells without taps or fill, counted from the database)
      - ``2026-12-22-first-signoff.rst``
+   * - r4
+     - 6
+     - final (ECO stopped)
+     - +55 (final)
+     - 0
+     - +0.7 (final)
+     - 0
+     - 0
+     - n/a
+     - ``2026-12-23-review-fixes.rst``
+   * - r6
+     - 6
+     - ECO, GDS
+     - +59 (flow)
+     - 0
+     - +8.0 (flow)
+     - 0
+     - 0
+     - n/a
+     - ``2026-12-23-review-fixes.rst``
+   * - r9
+     - 6
+     - ECO, GDS
+     - +71 (flow), sign-off slack passes
+     - 0
+     - +8.1 (flow), sign-off slack passes
+     - 0
+     - 0 (sign-off routing check)
+     - 19,314 (sign-off figure)
+     - ``2026-12-23-review-fixes.rst``
+   * - r10
+     - 6
+     - ECO, GDS
+     - +63 (flow)
+     - 0
+     - +7.8 (flow)
+     - 5 tracks at global route, cleared by detailed route
+     - 0
+     - n/a
+     - ``2026-12-23-review-fixes.rst``
