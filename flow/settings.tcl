@@ -21,12 +21,21 @@ set tap_distance 25
 # Power grid
 set rail_width 0.072
 set riser_width 0.090
-set riser_pitch 10.8
-set mesh_width 1.6
-set mesh_pitch 8.0
+set riser_pitch 5.4
+set riser_rows 5
+set collector_width 0.288
+set spine_width 0.544
+set spine_pitch 10.8
+set mesh_width 1.44
+set mesh_pitch 5.0
+set top_width 2.0
+set top_pitch 8.0
+set bump_pitch 40.0
+set via_pitch 0.08
 set macro_stripe_width 0.12
-set macro_stripe_pitch 5.0
-set macro_stripe_offset 2.0
+set macro_stripe_pitch 2.5
+set macro_stripe_offset 1.0
+set macro_rows 6
 
 # Scan
 set scan_chains 16
