@@ -98,11 +98,26 @@ proc route_new_cells {round new_cells} {
 }
 
 # Centre of a group of pins' cells in microns
+# A port's place in microns, moved into the core
+proc port_location {port} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax]) / double($dbu)}]
+  return [list $x $y]
+}
+
 proc pins_centre {pins} {
   set x 0.0
   set y 0.0
   foreach pin $pins {
-    set box [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for [get_full_name $pin] ([get_full_name [get_cells -of_objects $pin]])"
+    }
+    set box [$inst getBBox]
     set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
@@ -184,8 +199,14 @@ for {set pass 0} {$pass < $eco_hold_passes} {incr pass} {
       puts [format "eco: no hold buffer at %s, setup slack %.2f ps" [get_full_name $pin] $setup]
       continue
     }
-    set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$hold_cell] 0] -load_pins $pin \
-      -location [pins_centre $pin] -buffer_name hold_eco_$index -net_name hold_eco_${index}_out]
+    set name [get_full_name $pin]
+    if {[llength [get_ports -quiet $name]]} {
+      set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$hold_cell] 0] -net [get_nets -of_objects [get_ports $name]] \
+        -location [port_location $name] -buffer_name hold_eco_$index -net_name hold_eco_${index}_out]
+    } else {
+      set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$hold_cell] 0] -load_pins $pin \
+        -location [pins_centre $pin] -buffer_name hold_eco_$index -net_name hold_eco_${index}_out]
+    }
     lappend new_cells [$block findInst [get_full_name $buffer]]
     puts [format "eco: hold buffer at %s, setup slack was %.2f ps" [get_full_name $pin] $setup]
     if {[get_full_name $pin] ni [lmap p $hold_pins {get_full_name $p}]} {
@@ -205,13 +226,9 @@ set port_buffer_cell BUFx2_ASAP7_75t_L
 set static_inputs {test_mode}
 foreach port [unbuffered_inputs] {
   if {$port in $static_inputs} continue
-  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
-  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax]) / double($dbu)}]
   regsub -all {\W} $port _ suffix
   set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$port_buffer_cell] 0] -net [get_nets -of_objects [get_ports $port]] \
-    -location [list $x $y] -buffer_name port_$suffix -net_name port_${suffix}_out]
+    -location [port_location $port] -buffer_name port_$suffix -net_name port_${suffix}_out]
   lappend new_cells [$block findInst [get_full_name $buffer]]
 }
 
