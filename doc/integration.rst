@@ -56,10 +56,14 @@ Power
 
 Signals use M1 to M7. The block's grid is a mesh on M8 (horizontal) and M9
 (vertical) that the chip's bumps feed from above. Sign-off analyses static
-drop with sources on the M9 straps at the bump positions of the chip's bump
-array over the block, and the chip must place its bumps on that pitch or
-closer. The 2% drop limit of the specification is for the block alone; the
-chip's own grid and package share a separate budget, since the drops add.
+drop with sources on the M9 straps under the chip's bumps, modelled as a
+checkerboard of 16 um pads on a 40 um pitch, centred on the block: four
+columns 14 um, 54 um, 94 um and 134 um from the west edge, and eleven rows.
+The chip must place its bumps on that pitch or closer, with both rails
+reaching every corner of the block. With three columns, VDD took all four
+corners and VSS missed the limit by 0.13 points at the east macros. The 2%
+drop limit of the specification is for the block alone; the chip's own grid
+and package share a separate budget, since the drops add.
 
 Window sender
 -------------

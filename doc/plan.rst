@@ -337,9 +337,13 @@ Power
 -----
 
 Cells are LVT; SLVT is allowed on at most 25% of cells. M1 and M2 rails
-follow the rows, and via stacks join them to the mesh on M8 (horizontal) and
-M9 (vertical). The macros' M4 pins are joined to the mesh through a macro
-grid. The static drop is held to 2% of 0.63 V, 12.6 mV per rail, at the slow
+follow the rows. M3 risers every 5.4 um per net join them to M6 straps and,
+through via stacks, to the mesh on M8 (horizontal, 1.44 um every 5 um per
+net, phased so that each bump row has a strap of either rail beside it) and
+M9 (vertical, 2 um every 8 um per net). M7 straps join M6 to M8 between the
+macro columns, so the buses over the macros keep M7. The macros' M4 pins are
+joined to the mesh through M5 stripes of a macro grid. Every via stack keeps
+the deck's cut spacing and pad widths. The static drop is held to 2% of 0.63 V, 12.6 mV per rail, at the slow
 corner with the sustained workload's activity and the macro powers of the
 specification (2.0 mW per 256x64, 3.0 mW per 256x128, 1.5 mW per 256x32:
 10.5 mW for the five macros of one lane, 63 mW for six). Sign-off feeds the mesh
@@ -351,7 +355,12 @@ Timing across a hierarchy does not apply: the block is one flat level.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``296541b``: 82,442 synthesized cells with six
+The RTL was frozen at commit ``296541b``: 82,442 synthesized cells with six
 lanes, a die of 148.0 x 444.2 um and a core of 143.7 x 439.8 um (63,199 um2)
 at 62.7% utilization at the scan netlist. Later RTL changes need a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. Two have been made since, both
+from the second review (items S5 and S6 of the design review): the reset
+synchronizers and the late initial credits (commit ``6f14373``), and the
+credit timing that the testbench found one cycle late against the interface
+text (commit ``9cbca56``). Synthesis now gives 82,599 cells; the outline is
+unchanged.
