@@ -9,6 +9,7 @@ source flow/modes.tcl
 source flow/clock_report.tcl
 source $platform/setRC.tcl
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -170,11 +171,12 @@ set new_cells {}
 # buffer right at its pin, and again in the next pass while it is still
 # under, since the late clocks of round 1 can cost more than one buffer. An
 # endpoint with little setup slack is left alone and listed, because the
-# buffer adds about 20 ps at the slow corner. The margin is 8 ps because
-# sign-off's own extraction read up to 4 ps less hold than this stage on
-# four feedthrough inputs.
+# buffer adds about 20 ps at the slow corner. The margin is 16 ps because
+# sign-off, which times one corner at a time with its own extraction, read
+# up to 12.5 ps less hold than this stage (win_data inputs at the fast
+# corner: +7.7 ps here, -4.8 ps in sign-off, run s3).
 set hold_cell BUFx2_ASAP7_75t_L
-set eco_hold_margin 8.0
+set eco_hold_margin 16.0
 set eco_setup_least 40.0
 set eco_hold_passes 4
 set hold_pins {}
@@ -241,6 +243,39 @@ foreach port [unbuffered_inputs] {
 if {[llength $unbuffered] > 0} {
   error "eco: inputs without a port buffer: $unbuffered"
 }
+
+# scan_en drivers
+# scan_en has no arrival in the flow's functional mode, so this stage sees no
+# slew on its tree, and the global repair left an INVx1 driving seven
+# buffers, 0.35 ns at the slow corner in sign-off against 0.32 (run s3).
+# Every single-drive buffer or inverter of the tree with more than two loads
+# takes the double-drive cell.
+set scan_en_sizes {INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set pending [list [$block findNet scan_en]]
+set resized 0
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} continue
+    lappend pending $out
+    set loads [llength [lmap term [$out getITerms] {expr {[$term isInputSignal] ? 1 : [continue]}}]]
+    set index [lsearch -exact $scan_en_sizes $master]
+    if {$loads > 2 && $index >= 0 && $index % 2 == 0} {
+      $inst swapMaster [$db findMaster [lindex $scan_en_sizes [expr {$index + 1}]]]
+      if {$inst ni $new_cells} {
+        lappend new_cells $inst
+      }
+      incr resized
+    }
+  }
+}
+puts "eco: $resized scan_en drivers resized"
 
 route_new_cells 2 $new_cells
 
