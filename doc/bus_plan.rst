@@ -54,8 +54,8 @@ Routed slack
 ------------
 
 Worst setup slack of each bus at the slow corner, with 5% derates, the
-locked uncertainty and parasitics extracted from the routed database of run
-r3 (``flow/report_buses.tcl``):
+locked uncertainty and parasitics extracted from the ECO database of run
+r16, the database of the final sign-off run (``flow/report_buses.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -64,31 +64,31 @@ r3 (``flow/report_buses.tcl``):
      - Worst slack (ps)
      - Worst path
    * - feedthrough, pins to north register
-     - 176.3
-     - ``ft_in_data[253]`` to ``u_feedthrough.north_data[253]``
+     - 164.5
+     - ``ft_in_data[110]`` to ``u_feedthrough.north_data[110]``
    * - feedthrough, north to south register
-     - 363.4
-     - ``north_data[188]`` to ``out_data[188]``
+     - 401.2
+     - ``north_data[131]`` to ``out_data[131]``
    * - feedthrough, south register to pins
-     - 133.9
-     - ``out_data[19]`` to ``ft_out_data[19]``
+     - 110.4
+     - ``out_data[183]`` to ``ft_out_data[183]``
    * - window stream, pins to south register
-     - 250.1
-     - ``win_data[2]`` to ``u_window_trunk.lane_data[2]``
+     - 264.4
+     - ``win_data[235]`` to ``u_window_trunk.lane_data[235]``
    * - window trunk, south register to intake registers
-     - 294.6
-     - ``lane_data[69]`` to lane 0's ``intake_data[69]``, the farthest lane
+     - 129.5
+     - ``lane_data[153]`` to lane 0's ``intake_data[153]``, the farthest lane
    * - credit return
-     - 576.7
+     - 663.5
      - lane 0's ``credit`` to ``win_credit[0]``
    * - call gather, station to station
-     - 197.2
-     - lane 2's ``out_valid`` to lane 3's station
+     - 213.8
+     - within lane 5's station, ``second_valid`` to ``out_data[77]``
    * - call port registers to pins
-     - 140.1
-     - ``call_data[25]``
+     - 130.2
+     - ``call_data[68]``
 
-Every segment meets the clock with at least 133 ps, so neither the
+Every segment meets the clock with at least 110 ps, so neither the
 feedthrough nor the trunk needs a station between its end registers. Which
 layers each bus took and how many repeaters the repair placed on it was not
 counted in this run.

@@ -135,3 +135,64 @@ of overflow on 5 gcell edges, which detailed routing cleared. The project's
 clock check on r6 read insertion 319.3 ps and skew 51.8 ps; the floorplan
 and scan rules, the scan shift through all 16 chains, the Vt share and the
 equivalence of the final netlist with the RTL passed on r6.
+
+Runs r11 to r16: the reworked grid, the bump plan and the whole sign-off
+------------------------------------------------------------------------
+
+r11 took the revised RTL through the reworked power grid (record
+``2026-12-23-power-grid.rst``). Timing held (setup +66.4 ps, hold +7.7 ps at
+the fast corner, spread 51.3 ps), but the ECO stopped once on a hold miss
+at an output port (``call_data[117]``), which now gets its buffer on the
+port's net. Sign-off's ir on r11 read 1.63% on VDD and 2.13% on VSS, the
+worst at the east unary macros. Two remedies were measured with ``--only
+ir``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - VDD drop
+     - VSS drop
+   * - r11
+     - reworked grid, three bump columns
+     - 1.63%
+     - 2.13%
+   * - r11, bump test
+     - four bump columns
+     - 1.81%
+     - 1.41%
+   * - r12b
+     - M9 2.9 um wide, M8 1.5 um, three columns
+     - 1.40%
+     - 1.80%
+   * - r13
+     - M9 every 6 um at 1.9 um, four columns
+     - 1.74%
+     - 1.37%
+
+An M9 strap wider than 2 um is likely to break the deck's maximum width,
+and a 2.0 um M8 broke the wide-metal spacing in r12 (router violations
+between the VDD and VSS straps), so the four-column bump plan was taken on
+the committed grid. r14 is a clean rebuild of all stages on it.
+
+The whole sign-off s3 on r14 passed 26 checks, including ir (VDD 1.81%, VSS
+1.41%), drc, lvs, crossings, gatesim, mutants and coverage, and failed two:
+
+::
+
+    fail hold/func/FF: -0.004832 ns (at least 0), win_data[130] to
+      u_window_trunk.lane_data[130]$_DFF_P_/D; 136 of 63201 endpoints miss
+    fail slew/func/SS: 8 pins over; worst rebuffer10085/A 0.3517 ns
+      (at most 0.32)
+
+The flow read +7.7 ps on the same hold path; with sign-off's parasitics read
+into the flow's two-corner session it read -0.3 ps, so most of the gap comes
+from timing both corners in one session. The ECO's hold margin went from 8 to
+16 ps (r15: 6,746 ECO cells; hold +14.8 ps at the fast corner in the flow).
+The slew miss was an INVx1 of global repair driving seven ``scan_en``
+buffers. The flow read 48 ps there, because ``scan_en`` has no arrival in
+its functional mode; a design repair in the ECO (r15) changed nothing. In
+r16 the ECO gives every single-drive cell of the ``scan_en`` tree with more
+than two loads the double-drive cell (143 cells). r16 is the database of
+the final whole run.
