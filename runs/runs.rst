@@ -128,3 +128,33 @@ The record of each run is the file named in the last column.
      - 0
      - n/a
      - ``2026-12-23-review-fixes.rst``
+   * - r11
+     - 6
+     - ECO, GDS
+     - +66 (flow)
+     - 0
+     - +7.7 (flow)
+     - 4 tracks at global route, cleared by detailed route
+     - 0
+     - n/a
+     - ``2026-12-23-review-fixes.rst``
+   * - r14
+     - 6
+     - ECO, GDS; whole sign-off s3 (FAIL: hold -4.8 ps, slew)
+     - +66 (flow), sign-off +71.9
+     - 0
+     - +7.7 (flow), sign-off -4.8
+     - 4 tracks at global route, cleared by detailed route
+     - 0; sign-off drc passes
+     - 19,253 (sign-off figure)
+     - ``2026-12-23-review-fixes.rst``
+   * - r16
+     - 6
+     - ECO, GDS; whole sign-off s4, SIGNOFF PASS
+     - +66 (flow), sign-off +72.0
+     - 0
+     - +14.9 (flow), sign-off +2.1
+     - 4 tracks at global route, cleared by detailed route
+     - 0; sign-off drc passes
+     - 19,715 (sign-off figure)
+     - ``2026-12-23-signoff-pass.rst``
