@@ -77,8 +77,8 @@ given in the interface document under "Window stream" and "Credits":
   initial credits in the cycles that end with the 18th and 19th edges.
 * It spreads its beats over the lanes. Each lane takes a data beat at most
   every four cycles, so a sender that sends one whole window at a time gets
-  about 180 calls per lane per 1000 cycles instead of the 250 required. The
-  sender therefore needs read buffering for windows of at least three lanes
-  at once (three windows of 288 bytes).
+  176 calls per lane per 1000 cycles (testbench run ``test=sender_order``)
+  instead of the 250 required. The sender therefore needs read buffering
+  for windows of at least three lanes at once (three windows of 288 bytes).
 * At the end of a run it completes each lane's partly filled set with empty
   headers, or the last windows wait until the next run.

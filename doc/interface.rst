@@ -345,7 +345,7 @@ every lane count, provided that the sender spreads its beats over the lanes
 as required above. A sender that sends whole windows one at a time is held
 to one lane's write rate: each window then takes about 30 cycles on the
 stream, whatever the lane count, so six lanes get about 180 calls per lane
-per 1000 cycles.
+per 1000 cycles (the testbench run ``test=sender_order`` measured 176).
 
 AHB-Lite slave
 --------------
