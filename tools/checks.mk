@@ -33,6 +33,39 @@ check-scan-bad: $(CHECKS)/scan/cells.v
 	python3 checks/netlist_mutant.py $(SCAN_NETLIST) $(CHECKS)/scan/swap/netlist.v --swap '\u_window_trunk.lane_data[90]$$_DFF_P_' '\u_feedthrough.out_data[251]$$_DFF_P_'
 	! $(call scan_shift,$(CHECKS)/scan/swap/netlist.v,$(CHECKS)/scan/swap)
 
+# Latencies
+# The probe runs the bench's directed run on the RTL and on the final netlist
+# with the same models as the scan check, and both runs must print the same
+# figures. The netlist run is defined NETLIST, since only register and macro
+# instance names survive there.
+LATENCY = $(CHECKS)/latency
+LATENCY_NETLIST ?= $(CHECKS)/final.v
+LATENCY_BENCH = tb/model/bc_model_pkg.sv tb/antshrike_bc_tb.sv tb/latency_probe.sv
+LATENCY_RTL = tests/xcheck/cells.sv $(RTL) $(sort $(wildcard rtl/models/*.sv))
+LATENCY_SIMULATOR = poppy sim --top latency_probe --threads $(CHECK_THREADS) --seed 1 --timescale 1ns/1ps
+latency_rtl = $(LATENCY_SIMULATOR) $(LATENCY_RTL) $(LATENCY_BENCH) +test=directed $(1) > $(2) 2>&1
+latency_netlist = $(LATENCY_SIMULATOR) -nospecify -D NETLIST $(CHECKS)/scan/cells.v $(filter rtl/models/%,$(SCAN_MODELS)) $(LATENCY_NETLIST) $(LATENCY_BENCH) +test=directed $(1) > $(2) 2>&1
+
+.PHONY: check-latency check-latency-bad
+check-latency: $(CHECKS)/scan/cells.v $(LATENCY_NETLIST)
+	mkdir -p $(LATENCY)
+	$(call latency_rtl,,$(LATENCY)/rtl.log) || { tail -20 $(LATENCY)/rtl.log; exit 1; }
+	$(call latency_netlist,,$(LATENCY)/netlist.log) || { tail -20 $(LATENCY)/netlist.log; exit 1; }
+	grep -q "^LATENCY PASS" $(LATENCY)/rtl.log
+	grep -q "^LATENCY PASS" $(LATENCY)/netlist.log
+	grep "^FIGURE" $(LATENCY)/rtl.log > $(LATENCY)/rtl.figures
+	grep "^FIGURE" $(LATENCY)/netlist.log > $(LATENCY)/netlist.figures
+	diff $(LATENCY)/rtl.figures $(LATENCY)/netlist.figures
+	cat $(LATENCY)/rtl.figures
+
+# A write bound of 2 cycles, under the 3 that the lanes take. Both runs must fail on it.
+check-latency-bad: $(CHECKS)/scan/cells.v $(LATENCY_NETLIST)
+	mkdir -p $(LATENCY)
+	! $(call latency_rtl,+write_bound=2,$(LATENCY)/rtl_bad.log)
+	grep "over the bound of 2" $(LATENCY)/rtl_bad.log
+	! $(call latency_netlist,+write_bound=2,$(LATENCY)/netlist_bad.log)
+	grep "over the bound of 2" $(LATENCY)/netlist_bad.log
+
 # Clock tree
 CLOCK_DB ?= $(call final_or,odb,$(BUILD)/4_1_cts.odb)
 CLOCK_PARASITICS ?= $(if $(filter %final.odb %eco.odb,$(CLOCK_DB)),extract,placement)
