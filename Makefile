@@ -138,10 +138,12 @@ check: $(BUILD)/3_3_place.odb
 	$(call layout,3_3_place,check_floorplan,flow/check_floorplan.tcl) || { cat $(BUILD)/logs/check_floorplan.log; exit 1; }
 	grep "^check" $(BUILD)/logs/check_floorplan.log
 
-# Layout pictures of the placed and the final design
-picture: $(BUILD)/3_3_place.odb
-	DEF=$(BUILD)/3_3_place.def PNG=$(BUILD)/3_3_place.png $(PICTURE) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
-	if [ -f $(BUILD)/final.def ]; then DEF=$(BUILD)/final.def PNG=$(BUILD)/final.png $(PICTURE) flow/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1; fi
+# Floorplan and bus pictures of the ECO database; this target writes
+# runs/layout.png and runs/buses.png
+PICTURES ?= runs
+picture: $(BUILD)/eco.odb
+	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/eco.def -rd platform=$(PLATFORM_DIR) \
+	  -rd layout_png=$(PICTURES)/layout.png -rd buses_png=$(PICTURES)/buses.png
 
 clean:
 	rm -rf $(BUILD)
