@@ -98,6 +98,16 @@ The record of each run is the file named in the last column.
      - 0
      - n/a
      - ``2026-12-23-review-fixes.rst``
+   * - r5
+     - 6
+     - ECO
+     - not recorded
+     - not recorded
+     - -8.3 (ECO)
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``2026-12-23-review-fixes.rst``
    * - r6
      - 6
      - ECO, GDS
@@ -107,6 +117,26 @@ The record of each run is the file named in the last column.
      - 0
      - 0
      - n/a
+     - ``2026-12-23-review-fixes.rst``
+   * - r7
+     - 6
+     - clock tree at least, last stage not recorded; delay cells in hold repair, not kept
+     - +53.3 (stage not recorded)
+     - not recorded
+     - +6.0 (stage not recorded)
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``2026-12-23-review-fixes.rst``
+   * - r8
+     - 6
+     - global route at least, last stage not recorded; repair margin 4 ps, not kept
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
      - ``2026-12-23-review-fixes.rst``
    * - r9
      - 6
@@ -138,6 +168,36 @@ The record of each run is the file named in the last column.
      - 0
      - n/a
      - ``2026-12-23-review-fixes.rst``
+   * - r12
+     - 6
+     - detailed route; 2.0 um M8, not kept
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - router violations between the VDD and VSS straps, count not recorded
+     - not recorded
+     - ``2026-12-23-review-fixes.rst``
+   * - r12b
+     - 6
+     - not recorded; sign-off's ir check only (VDD 1.40%, VSS 1.80%); wider M8 and M9, not kept
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``2026-12-23-review-fixes.rst``
+   * - r13
+     - 6
+     - not recorded; sign-off's ir check only (VDD 1.74%, VSS 1.37%); denser M9 and four bump columns, not kept
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``2026-12-23-review-fixes.rst``
    * - r14
      - 6
      - ECO, GDS; whole sign-off s3 (FAIL: hold -4.8 ps, slew)
@@ -147,6 +207,16 @@ The record of each run is the file named in the last column.
      - 4 tracks at global route, cleared by detailed route
      - 0; sign-off drc passes
      - 19,253 (sign-off figure)
+     - ``2026-12-23-review-fixes.rst``
+   * - r15
+     - 6
+     - ECO with a 16 ps hold margin
+     - not recorded
+     - not recorded
+     - +14.8 (flow)
+     - not recorded
+     - not recorded
+     - not recorded (6,746 ECO cells)
      - ``2026-12-23-review-fixes.rst``
    * - r16
      - 6
