@@ -112,6 +112,40 @@ views_layout = IN=$(BUILD)/eco.odb OUT=$(VIEWS) CORNER=$(1) SDC=$(2) SHIFT_SDC=$
 views: $(VIEW_FILES)
 	for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
 
+# Read-back of the views, one session a part as the chip reads them: the
+# abstract with the kit's technology, each timing model in a one-instance top
+# with the SDC, and the netlist with the SDC and each corner's SPEF
+VIEW_READ = $(VIEWS)/read
+VIEW_BAD = $(VIEWS)/bad
+read_view = VIEWS=$(1) WORK=$(2) PART=$(3) CORNER=$(4) $(LAYOUT) checks/read_views.tcl > $(2)/$(3)_$(4).log 2>&1
+
+.PHONY: check-views check-views-bad
+check-views: $(VIEW_FILES)
+	rm -rf $(VIEW_READ)
+	mkdir -p $(VIEW_READ)
+	$(call read_view,$(VIEWS),$(VIEW_READ),abstract,any) || { tail -20 $(VIEW_READ)/abstract_any.log; exit 1; }
+	$(call read_view,$(VIEWS),$(VIEW_READ),timing,slow) || { tail -20 $(VIEW_READ)/timing_slow.log; exit 1; }
+	$(call read_view,$(VIEWS),$(VIEW_READ),timing,fast) || { tail -20 $(VIEW_READ)/timing_fast.log; exit 1; }
+	$(call read_view,$(VIEWS),$(VIEW_READ),netlist,slow) || { tail -20 $(VIEW_READ)/netlist_slow.log; exit 1; }
+	$(call read_view,$(VIEWS),$(VIEW_READ),netlist,fast) || { tail -20 $(VIEW_READ)/netlist_fast.log; exit 1; }
+	grep -h "^read_views" $(VIEW_READ)/*.log | grep -v " source "
+
+# The slow model cut in half, the abstract left out and the SDC without the
+# bound from hclk to core_clk: each of the three reads must fail.
+check-views-bad: $(VIEW_FILES)
+	rm -rf $(VIEW_BAD)
+	mkdir -p $(VIEW_BAD)/views $(VIEW_BAD)/read
+	ln -s $(abspath $(filter-out %.lef %_slow.lib %.sdc,$(VIEW_FILES))) $(VIEW_BAD)/views/
+	head -c $$(( $$(stat -c %s $(VIEWS)/antshrike_bc_slow.lib) / 2 )) $(VIEWS)/antshrike_bc_slow.lib > $(VIEW_BAD)/views/antshrike_bc_slow.lib
+	grep -v '^set_max_delay .*-from \[get_clocks {hclk}\]' $(VIEWS)/antshrike_bc.sdc > $(VIEW_BAD)/views/antshrike_bc.sdc
+	! cmp -s $(VIEWS)/antshrike_bc.sdc $(VIEW_BAD)/views/antshrike_bc.sdc
+	! $(call read_view,$(VIEW_BAD)/views,$(VIEW_BAD)/read,timing,slow)
+	tail -2 $(VIEW_BAD)/read/timing_slow.log
+	! $(call read_view,$(VIEW_BAD)/views,$(VIEW_BAD)/read,abstract,any)
+	tail -1 $(VIEW_BAD)/read/abstract_any.log
+	! $(call read_view,$(VIEW_BAD)/views,$(VIEW_BAD)/read,netlist,slow)
+	grep -A3 "read_views FAIL" $(VIEW_BAD)/read/netlist_slow.log
+
 $(VIEW_WORK):
 	mkdir -p $@
 

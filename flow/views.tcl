@@ -12,21 +12,69 @@ set out $::env(OUT)
 if {$corner eq "both"} {
   source flow/libraries.tcl
   read_db $::env(IN)
+
+  # Parasitics ahead of the constraints
+  # The budgets' reference register is picked as the SDC is read, and the
+  # mean arrival in the header must include the wires, so both corners get
+  # the extracted parasitics first.
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/work/both.spef
+  read_spef -corner slow $out/work/both.spef
+  read_spef -corner fast $out/work/both.spef
+  file delete $out/work/both.spef
+
   set ::clock_tree_built 1
   source flow/modes.tcl
 
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
   write_verilog $out/$design.v
 
+  # Functional SDC
+  # write_sdc names the slow library in every set_driving_cell, which a
+  # session at the fast corner can't resolve, so the library is taken out and
+  # each corner finds BUFx2 and BUFx4 in its own cells. The macro derates come
+  # out once for each corner's copy of the same library, and the copies go.
   set sdc_file $out/$design.sdc
   write_sdc -mode func $sdc_file.body
   set body [open $sdc_file.body]
-  set sdc [open $sdc_file w]
-  puts $sdc "# Functional constraints of $design, written by the layout tool from $::env(SDC) on the ECO database after the clock tree was built"
-  puts $sdc [read $body]
+  regsub -all {\\\n\s*} [read $body] { } text
+  set lines [split $text \n]
   close $body
-  close $sdc
   file delete $sdc_file.body
+
+  set kept {}
+  set seen {}
+  foreach line $lines {
+    regsub {^(set_driving_cell) -library \S+ } $line {\1 } line
+    if {[string match set_timing_derate* $line]} {
+      if {[dict exists $seen $line]} continue
+      dict set seen $line 1
+    }
+    lappend kept $line
+  }
+
+  # Reference pins and clock arrivals
+  set references {}
+  foreach line $kept {
+    if {[regexp {^set_(?:in|out)put_delay .*-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{(\S+)\}\]} $line -> clock pin]} {
+      dict set references $clock $pin 1
+    }
+  }
+
+  set sdc [open $sdc_file w]
+  puts $sdc "# Functional constraints of $design: write_sdc of the ECO database after the clock tree, from $::env(SDC) and constraints/interface.sdc"
+  puts $sdc "# Driving cells carry no library name, and each macro derate is written once."
+  dict for {clock pins} $references {
+    foreach pin [dict keys $pins] {
+      set arrivals {}
+      foreach scene {slow fast} {
+        lappend arrivals [format "%.1f ps (%s)" [mean_clock_arrival $clock $scene] $scene]
+      }
+      puts $sdc "# $clock port budgets refer to $pin; the tree reaches the $clock registers [join $arrivals { and }] after the port on average."
+    }
+  }
+  puts $sdc [join $kept \n]
+  close $sdc
   exit
 }
 
@@ -48,10 +96,6 @@ set_thread_count $::env(THREADS)
 read_db $::env(IN)
 set ::clock_tree_built 1
 
-# Functional constraints without port drivers
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-
 # Parasitics
 # The platform has one rules file with a single model, so both corners are
 # extracted with the same rules. The SPEF is read back for the model, which
@@ -59,6 +103,10 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/${design}_$corner.spef
 read_spef -corner $corner $out/${design}_$corner.spef
+
+# Functional constraints without port drivers
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # Slack of the corner and the timing model
 report_checks -path_delay max -group_path_count 1 -format end
