@@ -10,34 +10,271 @@ Views
 -----
 
 ``make views`` builds the views from the ECO database into
-``build/flow/views`` (``make eco`` first, from a clean checkout):
+``build/flow/views`` (``make eco`` first, from a clean checkout), and
+``make check-views`` reads them back. The contents below are those of the
+views written from the ECO database of run r16, the database that the whole
+sign-off run s4 passed on.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Contents
    * - GDS
      - ``build/flow/eco.gds``
+     - the full layout, merged with the kit's cell and macro layouts
    * - Abstract
      - ``antshrike_bc.lef``
-   * - Timing, slow and fast corners
-     - ``antshrike_bc_slow.lib``, ``antshrike_bc_fast.lib``
+     - class BLOCK, 148.068 x 444.150 um, 1,045 signal pins, ``VDD`` and ``VSS`` on M9 (18 straps each), obstructions over the whole outline on M1 to M9
    * - Netlist
      - ``antshrike_bc.v``
+     - the flat netlist with 1,045 port bits, fill and tap cells included
+   * - Functional constraints
+     - ``antshrike_bc.sdc``
+     - clocks, uncertainty, case analysis, the crossing and reset bounds, port budgets, loads and driving cells
+   * - Timing, slow and fast corners
+     - ``antshrike_bc_slow.lib``, ``antshrike_bc_fast.lib``
+     - one extracted cell with 1,045 pins: setup and hold arcs at the inputs, clock-to-output arcs at the outputs, clock tree delays, minimum period and pulse width
    * - Parasitics, slow and fast corners
      - ``antshrike_bc_slow.spef``, ``antshrike_bc_fast.spef``
-   * - Functional constraints
-     - ``antshrike_bc.sdc``, written after the clock tree; the source
-       constraints by mode are ``constraints/func.sdc`` and
-       ``constraints/shift.sdc`` (with ``constraints/interface.sdc``)
+     - 132,050 nets
 
-Each timing model is written in a session with only its corner's libraries
-loaded, and from constraints without the ports' driving cells. The models
-leave out the crossing bounds between ``hclk`` and ``core_clk`` (path
-exceptions with ``-to`` or ``-through`` are not modelled), so arcs across the
-crossing may read tighter than they are. The platform has one extraction
-model, so both parasitics files carry the same capacitance.
+The source constraints by mode are ``constraints/func.sdc`` and
+``constraints/shift.sdc`` (with ``constraints/interface.sdc``). Only the
+functional mode has views, so ``scan_en`` and ``test_mode`` have no arcs in
+the models and must be held at 0 outside test. ``htrans[0]`` has no arc
+either: the slave treats NONSEQ like SEQ and IDLE like BUSY, so synthesis
+left that bit without a load.
+
+The platform has one extraction model, so both parasitics files carry the
+same values to four digits. The area in the timing models (42,418 um2) is
+the sum of the instances' areas, so take the outline from the abstract.
+
+Pins
+~~~~
+
+Every signal pin is a minimum-width rectangle on the die edge that the
+interface document gives for it, on M5 or M7 at the north and south edges
+and on M4 or M6 at the east and west edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - north
+     - ``ft_in_*``
+     - 257
+     - M5 (153), M7 (104)
+   * - south
+     - ``ft_out_*``, ``win_*``
+     - 525
+     - M5 (294), M7 (231)
+   * - east
+     - ``call_*``
+     - 135
+     - M4 (78), M6 (57)
+   * - west
+     - clocks, resets, AHB-Lite, ``scan_*``, ``test_mode``
+     - 128
+     - M4 (72), M6 (56)
+
+Constraints view
+~~~~~~~~~~~~~~~~
+
+The SDC view is written by the layout tool from the functional constraints
+after the clock tree is built, with the parasitics read. It was checked
+against the source constraints kind by kind, and two faults of the earlier
+view were fixed:
+
+* Every ``set_driving_cell`` named the slow library, so a session at the
+  fast corner stopped on the first of them (``no library is named
+  asap7sc7p5t_INVBUF_LVT_SS_nldm_211120``). The view now names the cell
+  alone, and each corner takes BUFx2 or BUFx4 from its own library.
+* The macro derates came out twice, once for each corner's copy of the
+  fakeram libraries. They now come out once.
+
+The check in ``make check-views`` compares the clock, uncertainty, case
+analysis and exception lines with the source line for line, after writing
+objects and numbers alike, and checks every port for its budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Source
+     - View
+   * - ``create_clock``, ``set_clock_uncertainty``
+     - 2, 4
+     - 2, 4, plus ``set_propagated_clock`` on both clocks
+   * - ``set_case_analysis``
+     - 2 (``scan_en``, ``test_mode`` at 0)
+     - 2
+   * - ``set_max_delay``
+     - 3 (1818 ps from ``hclk`` to ``core_clk``, 909 ps back, 909 ps from ``core_rst_n``), all with ``-ignore_clock_latency``
+     - 3, the same
+   * - ``set_false_path -hold``
+     - 3 (both crossings and ``core_rst_n``)
+     - 3, the same
+   * - ``set_input_delay``
+     - ``-max`` and ``-min`` on 593 inputs
+     - 1,186
+   * - ``set_output_delay``, ``set_load``
+     - ``-max`` and ``-min``, 4 fF, on 447 outputs
+     - 894, 447
+   * - ``set_driving_cell``
+     - BUFx4 on the clocks, BUFx2 on 593 inputs and ``core_rst_n``
+     - 596, with no library named
+   * - ``set_timing_derate``
+     - 5% on cells and nets, 10% on the three macros
+     - 8
+
+The source takes the port budgets from the register nearest the mean clock
+arrival (``at_mean_arrival``). The view resolves that into a fixed
+``-reference_pin`` on one register of each clock, and its header gives the
+mean arrival behind it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference register
+     - Mean arrival, slow
+     - Mean arrival, fast
+   * - ``core_clk``
+     - ``lanes[0].u_lane.u_packer.entries[2].data_q[119]``
+     - 282.2 ps
+     - 175.7 ps
+   * - ``hclk``
+     - ``u_control_hub.u_ahb_slave.pair_high[22]``
+     - 272.7 ps
+     - 158.6 ps
+
+A budget with a reference pin needs the block's netlist. With the timing
+model, which has no internal pins, an input budget becomes an input delay
+of the budget plus the mean arrival, taken from the clock edge at the
+block's pin, and an output budget an output delay of the budget less the
+mean arrival. At the slow corner the 360 ps of ``ft_in_*`` thus become
+642.2 ps, and the 500 ps of ``call_*`` become 217.8 ps.
+
+Crossings at the top
+~~~~~~~~~~~~~~~~~~~~
+
+The timing models carry no path exceptions. Paths inside the block that
+cross between ``hclk`` and ``core_clk`` are not in a model at all, and the
+layout tool warns that exceptions with ``-to`` or ``-through`` are left out
+of the arcs. One pin of each model has arcs across the two clocks:
+``hresetn``, which the fabric drives in step with ``hclk``, has setup and
+hold arcs against ``core_clk`` as well as against ``hclk``. ``core_rst_n``
+has a setup arc against ``core_clk`` and no hold arc.
+
+Without a bound, the chip times ``hresetn`` into ``core_clk`` over the
+closest pair of edges of the two clocks. On the slow model that read
+-1000.25 ps. The chip should give the bounds of the source constraints
+through the block's pin, with its own names for the clocks that drive
+``hclk`` and ``core_clk`` (here ``fabric_clk`` and ``caller_clk``) and for
+the instance:
+
+.. code-block:: tcl
+
+   set_max_delay 1818 -ignore_clock_latency -from [get_clocks fabric_clk] \
+       -through [get_pins u_caller/hresetn] -to [get_clocks caller_clk]
+   set_false_path -hold -from [get_clocks fabric_clk] \
+       -through [get_pins u_caller/hresetn] -to [get_clocks caller_clk]
+
+With these two lines the same path met by 753.24 ps, and the ``hclk``
+checks of ``hresetn`` stayed as they were. ``core_rst_n`` is asynchronous to
+every clock. Its driver must reach the pin within 909 ps of the chip's
+clock edge (``set_max_delay 909 -ignore_clock_latency`` to
+``u_caller/core_rst_n``), and it needs no hold check. If the chip puts
+``fabric_clk`` and ``caller_clk`` into asynchronous clock groups, the groups
+win over the bound, and ``hresetn`` into ``core_clk`` is then not timed at
+all.
+
+Each timing model is written in a session with only its corner's
+libraries loaded, and from constraints without the ports' driving cells.
+A driving cell would otherwise enter every arc of the model.
+
+Read-back
+~~~~~~~~~
+
+``make check-views`` reads each view in a session of its own, with the same
+layout tool that wrote it. It fails on a view that is missing, empty or
+does not parse, and ``make check-views-bad`` shows it failing on a slow model
+cut in half, on a missing abstract and on an SDC without the bound from
+``hclk`` to ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - What is read
+     - What it checks and prints
+   * - abstract
+     - the abstract with the kit's technology LEF
+     - size, each pin on exactly one edge and one layer, the edge of each pin against the interface document, obstructions on M1 to M7, the pins against the netlist's ports by name and direction (1,045 both)
+   * - timing, each corner
+     - the kit's libraries and the model of one corner, a one-instance top written from the netlist's ports, the SDC view with its budgets moved as above
+     - one model pin for each port; setup and hold at ``win_valid`` (the south port register); ``hresetn`` under the crossing bound; clock to output of ``call_valid``, which must be at most 0.8 of the slow figure at the fast corner
+   * - netlist, each corner
+     - the kit's libraries, the netlist, the SDC view and the corner's SPEF
+     - the SDC view against the source; every driver with a load annotated; worst slack and clock latency
+
+The figures that it printed on the views of r16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - clock to output, ``core_clk`` to ``call_valid``
+     - 480.58 ps
+     - 268.82 ps
+   * - setup slack at ``win_valid`` through the model (the model's setup time)
+     - +309.36 ps (-120.99 ps)
+     - +385.61 ps (-91.42 ps)
+   * - hold slack at ``win_valid`` through the model (the model's hold time)
+     - +73.73 ps (197.04 ps)
+     - +27.97 ps (137.89 ps)
+   * - worst hold through the model
+     - +47.03 ps (``scan_in[4]``)
+     - +19.27 ps (``win_data[191]``)
+   * - worst setup, netlist and SPEF
+     - +66.36 ps
+     - +209.95 ps
+   * - worst hold, netlist and SPEF
+     - +24.50 ps
+     - +6.09 ps
+   * - ``core_clk`` latency, netlist and SPEF (derated)
+     - 242.03 to 339.15 ps
+     - 145.26 to 217.35 ps
+   * - drivers without parasitics
+     - 637, none with a load
+     - 637, none with a load
+
+The 637 drivers without parasitics drive nothing: 462 SRAM read bits that
+the logic never uses (reserved pulse bits, the metric stores' upper bits,
+table bits above each entry), 159 unused full-adder outputs and 16 BUFx2
+whose outputs are left open (``_138467_`` and the 15 after it).
+
+The session that writes the fast model has no driving cells, and it reads
+hold at ``u_feedthrough.north_data[42]`` as -6.03 ps. With BUFx2 on the
+port, as the SDC view and sign-off have it, the worst hold at the fast
+corner is +6.09 ps in the read-back and +2.1 ps in sign-off.
+
+These were not read:
+
+* the GDS, which only sign-off's DRC and LVS read (both passed in s4)
+* the shift mode, for which there is no view
+* the abstract in a placed top with routes to its pins
+* any view in a tool other than the one that wrote it
+
+The bound through ``hresetn`` above was tried in a separate session on the
+slow model and is not part of ``make check-views``.
 
 Placement in the column
 -----------------------
@@ -55,15 +292,101 @@ Power
 -----
 
 Signals use M1 to M7. The block's grid is a mesh on M8 (horizontal) and M9
-(vertical) that the chip's bumps feed from above. Sign-off analyses static
-drop with sources on the M9 straps under the chip's bumps, modelled as a
-checkerboard of 16 um pads on a 40 um pitch, centred on the block: four
-columns 14 um, 54 um, 94 um and 134 um from the west edge, and eleven rows.
-The chip must place its bumps on that pitch or closer, with both rails
-reaching every corner of the block. With three columns, VDD took all four
-corners and VSS missed the limit by 0.13 points at the east macros. The 2%
-drop limit of the specification is for the block alone; the chip's own grid
-and package share a separate budget, since the drops add.
+(vertical) that the chip's bumps feed from above. With the sustained
+workload's activity at the slow corner (0.63 V), sign-off run s4 gives
+175.5 mW, which is 278.6 mA on each rail.
+
+Sign-off analyses static drop with a source on each M9 strap of the rail
+under each bump, modelled as a 16 um pad. The chip must provide this bump
+array, or a denser one, over the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - pitch
+     - 40 um in both directions
+   * - columns
+     - four, 14.0, 54.0, 94.0 and 134.0 um from the west edge
+   * - rows
+     - eleven, 22.1 um from the south edge and every 40 um to 422.1 um
+   * - arrangement
+     - checkerboard, ``VDD`` where the row and column numbers (from 0 at the south-west corner) add up to an even number
+   * - bumps
+     - 22 of each rail, each over two M9 straps of its rail
+   * - drop with this array
+     - 1.81% on ``VDD`` (11.4 mV), 1.41% on ``VSS`` (8.9 mV), against 2% of 0.63 V
+
+The current of each bump was summed from sign-off's current files of s4
+(the currents of the grid resistors that leave each source). The bumps of a
+rail add up to 278.6 mA, the power over the supply voltage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - ``VDD`` bumps
+     - ``VDD`` current per bump
+     - ``VSS`` bumps
+     - ``VSS`` current per bump
+   * - 14.0 um
+     - 6
+     - 7.8 to 9.8 mA
+     - 5
+     - 9.4 to 10.1 mA
+   * - 54.0 um
+     - 5
+     - 12.1 to 13.9 mA
+     - 6
+     - 12.3 to 15.3 mA
+   * - 94.0 um
+     - 6
+     - 11.9 to 16.0 mA
+     - 5
+     - 11.3 to 14.8 mA
+   * - 134.0 um
+     - 5
+     - 14.5 to 15.2 mA
+     - 6
+     - 11.4 to 14.4 mA
+
+The mean is 12.7 mA a bump and the largest 16.0 mA, and the bumps of the
+west column carry the least. These are static averages of the workload.
+Peak and dynamic currents were not analysed, and the kit gives no current
+limits, so electromigration in the bumps and the top straps is unchecked.
+
+Both rails need bumps near every corner of the block. With three columns,
+``VDD`` took all four corners and ``VSS`` missed the limit by 0.13 points at
+the east macros. The 2% drop limit of
+the specification is for the block alone; the chip's own grid and package
+share a separate budget, since the drops add.
+
+Size and call rate
+------------------
+
+The plan sized the block for eight lanes with five SRAMs each (40). The
+first synthesis gave about 13,100 cells a lane against the 9,000 estimated,
+so ``LANES`` was set to 6, the count nearest the estimate of 82,000 cells.
+The block has six lanes and 30 SRAMs at 82,599 synthesized cells.
+
+The specification asks for 250 calls per lane per 1000 cycles (a set of 256
+calls every 1,024 cycles), which is 2,000 calls per 1000 cycles at eight
+lanes and 1,500 at six. The sign-off bench run ``test=workload`` measured
+6,144 calls in 3,387 cycles with ``call_ready`` low for 299 of them, which
+is 1,813 calls per 1000 cycles, or 302 per lane. At 1.1 GHz that is about
+2.0 billion calls a second. The chip therefore gets about 9% fewer calls per
+cycle than the eight-lane plan promised, and a chip rate planned on 2,000
+must be cut to 1,813, or to the specified 1,500 where a margin is wanted.
+
+At 1,813 calls per 1000 cycles the block takes about 57 full windows (510
+beats of 256 bits) and sends about 283 call beats of 128 bits in every 1000
+cycles. That is about 18 GB/s read from DRAM and 5 GB/s to the host DMA.
+
+The rate holds only with the sender order of the interface document
+("Sender order"), described under Window sender below. A sender that sends
+whole windows one at a time got 1,061 calls per 1000 cycles (176 per lane)
+in ``test=sender_order``, under the six-lane minimum of 1,500.
 
 Window sender
 -------------
