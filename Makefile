@@ -167,6 +167,16 @@ $(VIEW_WORK)/func.sdc: constraints/func.sdc $(VIEW_WORK)/interface.sdc
 	grep -q '^source $(VIEW_WORK)/interface.sdc$$' $@.part
 	mv $@.part $@
 
+# Bus tables of the bus plan, from the ECO database
+BUS_TABLES ?= doc/bus_tables.rst
+BUS_LOG ?= $(BUILD)/logs/report_buses.log
+
+.PHONY: bus-report
+bus-report: $(BUILD)/eco.odb
+	mkdir -p $(dir $(BUS_LOG))
+	IN=$(BUILD)/eco TABLES=$(BUS_TABLES).part SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT) flow/report_buses.tcl > $(BUS_LOG) 2>&1 || { tail -20 $(BUS_LOG); exit 1; }
+	mv $(BUS_TABLES).part $(BUS_TABLES)
+
 # Floorplan and scan rules on the placed design
 check: $(BUILD)/3_3_place.odb
 	$(call layout,3_3_place,check_floorplan,flow/check_floorplan.tcl) || { cat $(BUILD)/logs/check_floorplan.log; exit 1; }
