@@ -197,25 +197,37 @@ SIGNOFF = signoff run signoff/antshrike_bc.toml
 SIGNOFF_OUT = build/signoff
 
 .PHONY: ci function early layout-signoff signoff
+# Cores for each group of the sign-off command
+FUNCTION_JOBS ?= 4
+EARLY_JOBS ?= 2
+LAYOUT_JOBS ?= 8
+SIGNOFF_JOBS ?= 8
+
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function -j $(FUNCTION_JOBS)
 
 early: $(BUILD)/3_3_place.odb
-	$(SIGNOFF) --early $(BUILD)/3_3_place.def --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF) --early $(BUILD)/3_3_place.def --out $(SIGNOFF_OUT)/early -j $(EARLY_JOBS)
 
 # The routed database against the sign-off limits: legal placement and
 # macros, tied supplies, routing without violations or opens, constraints that
 # match, and slack, with every miss listed in signoff/pending.
 layout-signoff: $(BUILD)/eco.odb
-	$(SIGNOFF) --only lock,placement,macros,grid,routing,sdc,constrained,exceptions,parasitics,corners,slack --out $(SIGNOFF_OUT)/layout
+	$(SIGNOFF) --only lock,placement,macros,grid,routing,sdc,constrained,exceptions,parasitics,corners,slack --out $(SIGNOFF_OUT)/layout -j $(LAYOUT_JOBS)
 
 # What CI runs: the function checks, the flow through detailed routing, the
 # floorplan and scan rules, the early constraint checks, the routed checks,
-# the project's own checks and the equivalence of the final netlist.
-ci: function eco check early layout-signoff xcheck check-vt equivalence
+# the project's own checks and the equivalence of the final netlist. The
+# function checks need no layout, so they run beside synthesis and the flow
+# (4 cores and 8), and the routed checks start as soon as the ECO database
+# is written. The routed checks take most of the time, because the routing
+# check reads its tiles one after another.
+CI_TARGETS = function eco check early layout-signoff xcheck check-vt equivalence
+ci:
+	$(MAKE) --no-print-directory -j 6 $(CI_TARGETS)
 
 # Every level from a clean checkout to GDS, the whole sign-off and the
 # project's own checks; outside CI.
-signoff: eco views check xcheck check-scan check-clock check-vt equivalence
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
+signoff: eco views check-views check xcheck check-scan check-clock check-vt equivalence check-latency
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS)
 
