@@ -12,6 +12,14 @@ def_path = os.path.abspath(def_file)
 out_path = os.path.abspath(gds_file)
 macros = ["fakeram_256x64", "fakeram_256x128", "fakeram7_256x32"]
 
+
+# KLayout drops the message of sys.exit with a string and returns 0, so the
+# message is printed here and the exit status given as a number.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 # Technology and LEF files
 # The .lyt names its technology LEF relative to the DEF's folder, and the
 # GDS loses every via without a word if that path does not resolve, so the
@@ -25,7 +33,7 @@ lef_files = [
 ] + [os.path.join(platform, "lef", name + ".lef") for name in macros]
 for path in lef_files:
     if not os.path.isfile(path):
-        sys.exit("gds: missing LEF " + path)
+        fail("gds: missing LEF " + path)
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.macro_resolution_mode = 2
@@ -34,7 +42,7 @@ layout = pya.Layout()
 layout.read(def_path, options)
 top = layout.top_cell()
 if top is None:
-    sys.exit("gds: no top cell in " + def_path)
+    fail("gds: no top cell in " + def_path)
 
 # Cell layouts
 # The DEF reader leaves each standard cell as an empty cell of its name. The
@@ -62,12 +70,12 @@ for index in top.each_child_cell():
     if cell.is_empty():
         empty.append(cell.name)
 if empty:
-    sys.exit("gds: cells without a layout: " + " ".join(sorted(empty)))
+    fail("gds: cells without a layout: " + " ".join(sorted(empty)))
 
 vias = [layout.cell(index).name for index in top.each_child_cell()
         if "VIA" in layout.cell(index).name.upper()]
 if not vias:
-    sys.exit("gds: no via cells, the technology LEF was not read")
+    fail("gds: no via cells, the technology LEF was not read")
 
 print("gds: top %s, %d child cells, %d via cells, %d instances" %
       (top.name, len(list(top.each_child_cell())), len(vias), top.child_instances()))
