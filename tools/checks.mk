@@ -124,3 +124,14 @@ xcheck:
 	mkdir -p $(CHECKS)
 	$(FOUR_STATE_SIM) --top xcheck_tb $(XCHECK_FILES) > $(CHECKS)/xcheck.log 2>&1 || { tail -20 $(CHECKS)/xcheck.log; exit 1; }
 	grep "^XCHECK PASS" $(CHECKS)/xcheck.log
+
+# Surviving normalize3 mutant
+# The mutant against the original normalize3, then the recursion and the
+# posterior each proved to leave the call records unchanged.
+.PHONY: check-normalize3-mutant check-normalize3-mutant-bad
+check-normalize3-mutant:
+	tests/normalize3_mutant/run.sh $(CHECKS)/normalize3_mutant
+
+# A sign error in place of the mutant, and a posterior with one label moved: both proofs must fail.
+check-normalize3-mutant-bad:
+	tests/normalize3_mutant/run.sh $(CHECKS)/normalize3_mutant_bad bad
