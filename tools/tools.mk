@@ -11,9 +11,6 @@ SYNTHESIS = gatesyn tools/synth.tcl
 # Layout stages: laypnr runs one flow script and exits.
 LAYOUT = laypnr -exit
 
-# Pictures: OpenROAD's own GUI, since laypnr draws none.
-PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
-
 # GDS merge: KLayout runs flow/gds.py in batch mode.
 GDS_MERGE = klayout -zz -r
 
