@@ -18,7 +18,7 @@ RTL = $(filter-out rtl/models/%,$(sort $(wildcard rtl/*.sv)))
 FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(TOOL_FILES)
 MODE_FILES = $(SHIFT_SDC) flow/modes.tcl flow/clock_report.tcl
 
-export PLATFORM_DIR THREADS
+export PLATFORM_DIR THREADS LAYOUT
 
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
 layout = IN=$(BUILD)/$(1) OUT=$(BUILD)/$(2) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) NETLIST=$(BUILD)/1_synth.v $(LAYOUT) $(3) > $(BUILD)/logs/$(2).log 2>&1
@@ -64,14 +64,14 @@ $(BUILD)/2_4_power.odb: $(call stamp,$(BUILD)/2_3_taps.odb flow/power.tcl $(FLOW
 $(BUILD)/3_1_global_place.odb: $(call stamp,$(BUILD)/2_4_power.odb flow/global_place.tcl $(SDC_FILES) $(FLOW_COMMON))
 	$(call layout,2_4_power,3_1_global_place,flow/global_place.tcl)
 
-$(BUILD)/3_2_scan_stitch.odb: $(call stamp,$(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON))
+$(BUILD)/3_2_scan_stitch.odb: $(call stamp,$(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_rules.tcl $(FLOW_COMMON))
 	$(call layout,3_1_global_place,3_2_scan_stitch,flow/scan_stitch.tcl)
 
 $(BUILD)/3_3_place.odb: $(call stamp,$(BUILD)/3_2_scan_stitch.odb flow/place.tcl $(SDC_FILES) $(FLOW_COMMON))
 	$(call layout,3_2_scan_stitch,3_3_place,flow/place.tcl)
 
 # Clock tree
-$(BUILD)/4_1_cts.odb: $(call stamp,$(BUILD)/3_3_place.odb flow/cts.tcl $(SDC_FILES) $(MODE_FILES) $(FLOW_COMMON))
+$(BUILD)/4_1_cts.odb: $(call stamp,$(BUILD)/3_3_place.odb flow/cts.tcl flow/scan_rules.tcl $(SDC_FILES) $(MODE_FILES) $(FLOW_COMMON))
 	$(call layout,3_3_place,4_1_cts,flow/cts.tcl)
 
 # Global route
@@ -91,7 +91,7 @@ $(BUILD)/final.gds: $(call stamp,$(BUILD)/final.odb flow/gds.py)
 	$(GDS_MERGE) flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) > $(BUILD)/logs/final_gds.log 2>&1
 
 # Engineering change on the routed design, with its own GDS
-$(BUILD)/eco.odb: $(call stamp,$(BUILD)/final.odb flow/eco.tcl $(SDC_FILES) $(MODE_FILES) $(FLOW_COMMON)) | $(BUILD)/logs
+$(BUILD)/eco.odb: $(call stamp,$(BUILD)/final.odb flow/eco.tcl flow/hold_read.tcl $(SDC_FILES) $(MODE_FILES) $(FLOW_COMMON)) | $(BUILD)/logs
 	$(call layout,final,eco,flow/eco.tcl)
 
 $(BUILD)/eco.gds: $(call stamp,$(BUILD)/eco.odb flow/gds.py)
@@ -176,6 +176,11 @@ bus-report: $(BUILD)/eco.odb
 	mkdir -p $(dir $(BUS_LOG))
 	IN=$(BUILD)/eco TABLES=$(BUS_TABLES).part SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT) flow/report_buses.tcl > $(BUS_LOG) 2>&1 || { tail -20 $(BUS_LOG); exit 1; }
 	mv $(BUS_TABLES).part $(BUS_TABLES)
+
+# Hold cells by the endpoint that they serve, in the ECO database
+.PHONY: hold-report
+hold-report: $(BUILD)/eco.odb
+	IN=$(BUILD)/eco $(LAYOUT) flow/report_hold_cells.tcl | grep "^hold cells"
 
 # Floorplan and scan rules on the placed design
 check: $(BUILD)/3_3_place.odb

@@ -3,6 +3,7 @@
 
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/scan_rules.tcl
 read_db $::env(IN).odb
 source flow/modes.tcl
 source $platform/setRC.tcl
@@ -288,6 +289,147 @@ for {set count 0} {$count < 24} {incr count} {
 puts [format "hclk delay: %d buffers, hclk mean %.1f ps, core_clk mean %.1f ps" $count $fabric_mean $core_mean]
 detailed_placement
 
+# Scan order by clock leaf
+# Chain neighbours on two different leaf nets missed hold by up to 27 ps at
+# the fast corner before repair, from the skew between leaves and the derate
+# below their common point, while neighbours on one leaf net kept at least
+# 14 ps. So each run of one clock inside a chain is regrouped by leaf net:
+# the groups in the order of their flops' mean place in the stitched order,
+# and each group's flops in that order. Chains keep their flops, lengths and
+# lockup latches, and a synchronizer's first stage stays off a run's end.
+
+# Next element of a chain after a net: a scan input, a lockup latch or the
+# chain's output. Placement's repair left buffers and inverter pairs on long
+# scan nets, and may reach a scan input through an inverter of the logic, so
+# the search passes buffers and inverters and takes an element only at even
+# inversion. The cells passed are kept in link_cells, to be removed if the
+# new order leaves them without loads.
+proc scan_successor {net tail} {
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$iterm eq $tail || $pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
+        if {$inverted} continue
+        return $iterm
+      }
+      if {[string match clk* [$inst getName]]} continue
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        lappend ::link_cells $inst
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue [list $output [expr {$inverted ^ [string match INV* $master]}]]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# The chain's ports have buffers of their own, which stay where they are.
+proc port_buffer_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+proc port_buffer_input {bterm} {
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] findITerm A]
+  }
+  return $bterm
+}
+
+set regrouped 0
+set ::link_cells {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set head [port_buffer_net [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set tail [port_buffer_input [$block findBTerm "scan_out\[$chain\]"]]
+  set runs {}
+  set run {}
+  set net $head
+  while 1 {
+    set next [scan_successor $net $tail]
+    if {$next eq ""} {
+      error "scan order: chain $chain ends at [$net getName], away from its scan_out port"
+    }
+    if {$next eq $tail} {
+      lappend runs [list $head $run $tail]
+      break
+    }
+    set inst [$next getInst]
+    if {[[$next getMTerm] getName] eq "D"} {
+      lappend runs [list $head $run $next]
+      set run {}
+      set head [[$inst findITerm Q] getNet]
+      set net $head
+      continue
+    }
+    lappend run $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+
+  foreach entry $runs {
+    lassign $entry head run tail
+    array unset position
+    array unset members
+    set order {}
+    set index 0
+    foreach inst $run {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {![info exists members($leaf)]} {
+        lappend order $leaf
+        set position($leaf) 0
+      }
+      lappend members($leaf) $inst
+      set position($leaf) [expr {$position($leaf) + $index}]
+      incr index
+    }
+    set order [lsort -command {apply {{a b} {
+      upvar 1 position position members members
+      set mean_a [expr {double($position($a)) / [llength $members($a)]}]
+      set mean_b [expr {double($position($b)) / [llength $members($b)]}]
+      expr {$mean_a < $mean_b ? -1 : ($mean_a > $mean_b ? 1 : 0)}
+    }}} $order]
+    set grouped {}
+    foreach leaf $order {
+      set grouped [concat $grouped $members($leaf)]
+    }
+    set grouped [lmap inst [first_stage_inside [lmap inst $grouped {list $inst}]] {lindex $inst 0}]
+
+    foreach inst $run {
+      [$inst findITerm SI] disconnect
+    }
+    $tail disconnect
+    set net $head
+    foreach inst $grouped {
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    $tail connect $net
+    incr regrouped [llength $run]
+  }
+}
+set removed 0
+foreach inst [lreverse $::link_cells] {
+  set net [[$inst findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "scan order: $regrouped flops regrouped by clock leaf, $removed unloaded link cells removed"
+estimate_parasitics -placement
+
 # Clock network kept as built
 # Repair would otherwise resize leaf buffers and add hold buffers on clock
 # nets, which moved the arrivals by up to 100 ps.
@@ -311,14 +453,15 @@ puts "clock tree: $clock_cells cells and $clock_nets nets kept as built"
 estimate_parasitics -placement
 report_clock_arrivals tree
 
-# Timing repair in both modes
+# Setup repair in both modes
+# Hold waits for global routing: the clock nets' placement estimate put the
+# macro clock pins 12 ps later than routing did and the registers 11 ps
+# earlier, so hold buffers chosen here were partly wrong, and global route
+# then added 2,400 more on register inputs (run h3b).
 repair_timing -setup
-set hold_before [llength [get_cells hold*]]
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement
-puts "hold buffers: [expr {[llength [get_cells hold*]] - $hold_before}] added, [llength [get_cells hold*]] in the design"
 
 foreach mode {func shift} {
   set_mode $mode

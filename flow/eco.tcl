@@ -163,37 +163,83 @@ if {[llength $clock_cells] > 0} {
 }
 
 # Round 2
-global_route -start_incremental
-set new_cells {}
 
 # Hold buffers
-# Every endpoint under the margin at the fast corner, in either mode, gets a
+# Every endpoint under the margin at either corner, in either mode, gets a
 # buffer right at its pin, and again in the next pass while it is still
 # under, since the late clocks of round 1 can cost more than one buffer. An
 # endpoint with little setup slack is left alone and listed, because the
-# buffer adds about 20 ps at the slow corner. The margin is 16 ps because
-# sign-off, which times one corner at a time with its own extraction, read
-# up to 12.5 ps less hold than this stage (win_data inputs at the fast
-# corner: +7.7 ps here, -4.8 ps in sign-off, run s3).
+# buffer adds about 20 ps at the slow corner. Each pass is routed and
+# extracted before the next one reads hold: read with the new nets unrouted,
+# the nets that had just been cut lost their parasitics, endpoints looked up
+# to 15 ps faster than they were, and some took three buffers for one.
+# The endpoints are read in a session of each corner alone, as sign-off
+# reads them. The port budgets take their reference pin from the clock
+# arrivals of the session that reads the constraints, so with both corners
+# loaded the fast corner's input budgets rest on a pin that is at the mean
+# of the slow corner, which gave up to 10 ps more hold than sign-off found
+# (win_data[191] on run r16: +9.0 ps with both corners, -1.1 ps with the
+# fast corner alone, +3.2 ps in sign-off). Register to register paths read
+# the same in both sessions. The slow corner is read too, because in run
+# h5a a register input missed hold there alone (-6.4 ps), with the fast
+# corner met.
+# The margins cover what sign-off's extraction adds. It reads the clock
+# trunk's far taps up to 10 ps later at the fast corner than this flow's
+# extraction does (trunk 69.6 fF against 64.3 fF, run h6). Between registers
+# that mostly cancels, and 99% of register and macro endpoints read within
+# 7 ps of sign-off there, but against a port's budget, whose reference pin
+# sits at the mean arrival, it does not: ports' paths read 12 to 15 ps
+# better here than in sign-off.
 set hold_cell BUFx2_ASAP7_75t_L
-set eco_hold_margin 16.0
+set eco_hold_margin 8.0
+set eco_port_hold_margin 16.0
 set eco_setup_least 40.0
 set eco_hold_passes 4
+proc hold_endpoints {margin port_margin} {
+  set base $::env(OUT)_hold
+  extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+  write_db $base.odb
+  write_spef $base.spef
+  set pins {}
+  set names {}
+  foreach corner {slow fast} {
+    set ::env(IN) $base.odb
+    set ::env(SPEF) $base.spef
+    set ::env(LIST) $base.$corner.list
+    set ::env(MARGIN) [expr {max($margin, $port_margin)}]
+    set ::env(CORNER) $corner
+    exec {*}$::env(LAYOUT) flow/hold_read.tcl > $base.$corner.log 2>@1
+    set ::env(IN) $::env(ECO_IN)
+    foreach line [split [exec grep "^hold read" $base.$corner.log] \n] {
+      puts "eco: $line"
+    }
+    set file [open $base.$corner.list]
+    foreach line [split [read -nonewline $file] \n] {
+      lassign $line mode name slack start
+      if {$slack >= ($start eq "port" ? $port_margin : $margin) || $name in $names} continue
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0} {
+        set pin [get_ports -quiet $name]
+      }
+      if {[llength $pin] != 1} {
+        error "eco: hold endpoint $name of the $corner corner read is not in this session"
+      }
+      lappend pins $pin
+      lappend names $name
+    }
+    close $file
+  }
+  return $pins
+}
+set ::env(ECO_IN) $::env(IN)
 set hold_pins {}
 set index 0
 for {set pass 0} {$pass < $eco_hold_passes} {incr pass} {
-  set pass_pins {}
-  foreach {mode scene} {func fast shift shift_fast} {
-    set_mode $mode
-    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
-      set pin [get_property $path endpoint]
-      if {[get_full_name $pin] ni [lmap p $pass_pins {get_full_name $p}]} {
-        lappend pass_pins $pin
-      }
-    }
-  }
+  set pass_pins [hold_endpoints $eco_hold_margin $eco_port_hold_margin]
   set_mode func
-  puts "eco: hold pass $pass, [llength $pass_pins] endpoints under $eco_hold_margin ps"
+  puts "eco: hold pass $pass, [llength $pass_pins] endpoints under $eco_hold_margin ps, or $eco_port_hold_margin ps from a port"
+  global_route -start_incremental
+  set new_cells {}
   set inserted 0
   foreach pin $pass_pins {
     set setup [get_property $pin slack_max]
@@ -217,8 +263,16 @@ for {set pass 0} {$pass < $eco_hold_passes} {incr pass} {
     incr index
     incr inserted
   }
-  if {$inserted == 0} break
+  if {$inserted == 0} {
+    global_route -end_incremental
+    break
+  }
+  route_new_cells "hold_$pass" $new_cells
 }
+
+# Round 3
+global_route -start_incremental
+set new_cells {}
 
 # Port buffers
 # Some AHB address bits drive logic straight from the port. test_mode is
@@ -277,7 +331,7 @@ while {[llength $pending]} {
 }
 puts "eco: $resized scan_en drivers resized"
 
-route_new_cells 2 $new_cells
+route_new_cells 3 $new_cells
 
 # Fill and final check
 filler_placement -prefix FILLER_ $fill_cells
@@ -309,3 +363,8 @@ foreach {mode scene} [expr {[llength $eco_endpoints] ? {func fast shift shift_fa
 }
 set_mode func
 report_timing_summary eco
+report_design_area
+
+# Hold at each corner as sign-off reads it
+set misses [hold_endpoints 0.0 0.0]
+puts "eco: [llength $misses] endpoints under 0 ps, each corner read alone"

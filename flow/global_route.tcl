@@ -6,6 +6,9 @@ read_db $::env(IN).odb
 set ::clock_tree_built 1
 source flow/modes.tcl
 source flow/clock_report.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
@@ -16,8 +19,72 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+# Hold before repair, by endpoint class
+# Fast corner, both modes, every endpoint under the margin: scan inputs,
+# other register inputs, macro inputs and ports, with the worst slack of each.
+foreach mode {func shift} {
+  set_mode $mode
+  set scene [expr {$mode eq "func" ? "fast" : "shift_fast"}]
+  array unset classes
+  foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      set class port
+    } elseif {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set class macro
+    } elseif {[get_property $pin lib_pin_name] eq "SI"} {
+      set class scan
+    } else {
+      set class register
+    }
+    set slack [get_property $path slack]
+    lappend classes($class) $slack
+  }
+  foreach class {scan register macro port} {
+    if {![info exists classes($class)]} continue
+    puts [format "hold before repair: %s %-8s %6d endpoints under %.0f ps, worst %.1f ps" $mode $class \
+      [llength $classes($class)] $hold_margin [tcl::mathfunc::min {*}$classes($class)]]
+  }
+}
+set_mode func
+
+# Delay cells at the macro inputs
+# The fakeram views ask 50 ps of hold at every input, at every corner, which
+# took three or four hold buffers a pin at the fast corner (5,443 of the
+# 8,765 hold cells of the tree stage in run h1). An input that misses hold by
+# more than one buffer's delay gets one delay cell at its pin instead, and
+# the repair below tops it up. The cell adds about 30 ps at the fast corner
+# and 55 ps at the slow one, so inputs with little setup slack are left to
+# the repair.
+set macro_delay_cell HB4xp67_ASAP7_75t_L
+set macro_delay_short -12.0
+set macro_delay_setup_least 120.0
+set macro_delays {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set name [$iterm getName]
+    if {[[$iterm getMTerm] getName] eq "clk"} continue
+    set pin [get_pins $name]
+    if {[get_property $pin slack_min] > $macro_delay_short || [get_property $pin slack_max] < $macro_delay_setup_least} continue
+    set box [$iterm getBBox]
+    set index [llength $macro_delays]
+    set cell [insert_buffer -buffer_cell [lindex [get_lib_cells */$macro_delay_cell] 0] -load_pins $pin \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name hold_macro_$index -net_name hold_macro_${index}_out]
+    lappend macro_delays $cell
+  }
+}
+detailed_placement
+estimate_parasitics -global_routing
+puts "macro inputs: [llength $macro_delays] delay cells"
+
+# Timing repair in both modes
+repair_timing -setup -setup_margin $setup_margin
+set hold_before [llength [get_cells hold*]]
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+puts "hold buffers: [expr {[llength [get_cells hold*]] - $hold_before}] added"
 detailed_placement
 check_placement
 global_route -congestion_report_file $::env(OUT).congestion.rpt -verbose

@@ -3,6 +3,7 @@
 
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/scan_rules.tcl
 read_db $::env(IN).odb
 
 set db [ord::get_db]
@@ -75,25 +76,7 @@ set ordered [lsort -command {apply {{a b} {
 
 # Balanced chains
 # Each chain is a run of the order. Its hclk flops are gathered in the middle,
-# so every chain begins and ends on core_clk and crosses at most twice. A
-# synchronizer's first stage is never the last flop of a chain or of a
-# clock's group, because its output may then feed only the next stage: not a
-# scan output port, and not a lockup latch, whose data input is open in
-# functional mode.
-proc first_stage_inside {group} {
-  if {[llength $group] < 2 || ![string match *first_stage* [[lindex $group end 0] getName]]} {
-    return $group
-  }
-  for {set index [expr {[llength $group] - 2}]} {$index >= 0} {incr index -1} {
-    if {![string match *first_stage* [[lindex $group $index 0] getName]]} {
-      set last [lindex $group end]
-      set group [lreplace $group end end [lindex $group $index]]
-      return [lreplace $group $index $index $last]
-    }
-  }
-  error "scan stitch: a group of first stages alone"
-}
-
+# so every chain begins and ends on core_clk and crosses at most twice.
 set chains {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

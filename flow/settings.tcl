@@ -57,7 +57,7 @@ set trunk_layers M6-M7
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_skew_limit 40
 set macro_clock_buffer BUFx4_ASAP7_75t_L
-set macro_clock_lead 10
+set macro_clock_lead 15
 set macro_clock_reach 120
 set macro_clock_passes 6
 set macro_share_cost 10
@@ -65,7 +65,8 @@ set macro_buffer_delay 62
 set macro_wire_delay 0.3
 set hclk_delay_buffer BUFx2_ASAP7_75t_L
 set hclk_lag 15
-set hold_margin 12
+set hold_margin 4
+set setup_margin 40
 
 # Routing and fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
