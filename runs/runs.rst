@@ -228,3 +228,73 @@ The record of each run is the file named in the last column.
      - 0; sign-off drc passes
      - 19,715 (sign-off figure)
      - ``2026-12-23-signoff-pass.rst``
+   * - h1
+     - 6
+     - ECO, GDS
+     - +25.3 (flow)
+     - 0
+     - +3.1 (flow, fast corner read alone)
+     - not recorded
+     - 0
+     - 12,257 hold cells
+     - ``2026-12-23-hold-repair.rst``
+   * - h2
+     - 6
+     - ECO, GDS
+     - +42.9 (flow)
+     - 0
+     - +2.9 (flow, fast corner read alone)
+     - not recorded
+     - 0
+     - about 11,980 hold cells
+     - ``2026-12-23-hold-repair.rst``
+   * - h3a, h3b
+     - 6
+     - ECO, GDS
+     - +39.7, +58.6 (flow)
+     - 0
+     - +3.1, +3.0 (flow, fast corner read alone)
+     - not recorded
+     - 0
+     - 10,125 and 9,634 hold cells
+     - ``2026-12-23-hold-repair.rst``
+   * - h4
+     - 6
+     - ECO, GDS; skew 60.6 ps, over the limit
+     - +26.6 (flow)
+     - 0
+     - +2.9 (flow, fast corner read alone)
+     - not recorded
+     - 0
+     - 7,034 hold cells
+     - ``2026-12-23-hold-repair.rst``
+   * - h5a
+     - 6
+     - ECO, GDS
+     - +45.1 (flow)
+     - 0
+     - -6.4 at the slow corner (flow, read alone)
+     - not recorded
+     - 0
+     - 5,428 hold cells
+     - ``2026-12-23-hold-repair.rst``
+   * - h5b, h6
+     - 6
+     - ECO, GDS; sign-off timing groups
+     - +43.0 (flow), sign-off +54.3
+     - 0
+     - +3.1 (flow, each corner read alone), sign-off -7.5 at 134 endpoints
+     - not recorded
+     - 0
+     - 5,666 hold cells
+     - ``2026-12-23-hold-repair.rst``
+   * - r17
+     - 6
+     - ECO, GDS; sign-off timing groups
+     - +42.7 (flow), sign-off +54.3
+     - 0
+     - +7.9 (flow, each corner read alone), sign-off +0.9
+     - not recorded
+     - 0
+     - 6,614 hold cells; 40,867 with the macros
+     - ``2026-12-23-hold-repair.rst``
