@@ -325,8 +325,12 @@ A register-to-register hop the full height of the column (444 um) with
 repeaters in each lane channel is estimated at about 370 ps at the slow corner, against
 909 - 30 - 2 x 5% of derates, about 790 ps available. So:
 
-- the feedthrough takes exactly two cycles (north port register in lane 0's
-  channel, south port register in lane 5's), within the bound of three;
+- the feedthrough takes exactly two cycles, within the bound of three. The
+  RTL fixes the two registers (north and south port register) but not their
+  place, and the placer puts them where the timing wants them. In run r17 the
+  north register lies mostly in the gaps below lanes 0 and 1, and the south
+  register half in the gap below lane 3 and the rest between the hub channel
+  and lane 5's row (bus plan, Stations);
 - the window trunk writes the first word of a beat into the farthest lane's
   buffer three cycles after the beat is at the pins (south port register,
   lane intake register, buffer write), within the bound of four.
