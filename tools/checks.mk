@@ -3,7 +3,6 @@
 CHECKS = build/checks
 CHECK_THREADS = 3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
-final_or = $(firstword $(wildcard $(BUILD)/eco.$(1)) $(wildcard $(BUILD)/final.$(1)) $(2))
 
 .PHONY: check-scan check-scan-bad check-clock check-clock-bad check-vt check-vt-bad equivalence equivalence-bad
 
@@ -67,9 +66,11 @@ check-latency-bad: $(CHECKS)/scan/cells.v $(LATENCY_NETLIST)
 	grep "over the bound of 2" $(LATENCY)/netlist_bad.log
 
 # Clock tree
-CLOCK_DB ?= $(call final_or,odb,$(BUILD)/4_1_cts.odb)
+# The database is named, not found, so that a parallel or clean build
+# checks the ECO database and waits for it.
+CLOCK_DB ?= $(BUILD)/eco.odb
 CLOCK_PARASITICS ?= $(if $(filter %final.odb %eco.odb,$(CLOCK_DB)),extract,placement)
-check-clock:
+check-clock: $(CLOCK_DB)
 	DB=$(CLOCK_DB) PARASITICS=$(CLOCK_PARASITICS) $(LAYOUT) checks/clock_tree.tcl
 
 check-clock-bad:
@@ -77,8 +78,8 @@ check-clock-bad:
 	! DB=$(CLOCK_DB) INSERTION_LIMIT=200 SKEW_LIMIT=20 $(LAYOUT) checks/clock_tree.tcl
 
 # SLVT share
-VT_DESIGN ?= $(call final_or,def,$(BUILD)/3_3_place.def)
-check-vt:
+VT_DESIGN ?= $(BUILD)/eco.def
+check-vt: $(VT_DESIGN:.def=.odb)
 	python3 checks/vt_share.py $(VT_DESIGN)
 
 # Every third cell of the placed netlist turned SLVT
