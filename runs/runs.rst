@@ -298,3 +298,13 @@ The record of each run is the file named in the last column.
      - 0
      - 6,614 hold cells; 40,867 with the macros
      - ``2026-12-23-hold-repair.rst``
+   * - s5
+     - 6
+     - whole sign-off on r17 with ``--record``, SIGNOFF PASS
+     - sign-off +54.3
+     - 0
+     - sign-off +0.9
+     - n/a
+     - 0; sign-off drc passes
+     - 17,325 (sign-off figure)
+     - ``2026-12-23-signoff-r17.rst``
