@@ -315,8 +315,11 @@ Every register but the two synchronizer flops is a scan flop (SDFHx1, whose
 output is QN, so the chains invert). Sixteen chains, balanced within one
 flop, are stitched by location after the first global placement, with a
 DLLx1 lockup latch where a chain passes from ``hclk`` registers to
-``core_clk`` registers. Clock gates take ``scan_en`` as their test enable, and
-``scan_en`` gets a buffer tree.
+``core_clk`` registers. Once the clock tree is built, the flops of each run
+of one clock inside a chain are regrouped leaf net by leaf net, so that
+most chain neighbours share their clock leaf and need no hold cell. Clock
+gates take ``scan_en`` as their test enable, and ``scan_en`` gets a buffer
+tree.
 
 Bus latencies
 -------------
