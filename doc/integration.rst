@@ -12,8 +12,8 @@ Views
 ``make views`` builds the views from the ECO database into
 ``build/flow/views`` (``make eco`` first, from a clean checkout), and
 ``make check-views`` reads them back. The contents below are those of the
-views written from the ECO database of run r16, the database that the whole
-sign-off run s4 passed on.
+views written from the ECO database of run r17, the database that the whole
+sign-off run s5 passed on.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ sign-off run s4 passed on.
      - one extracted cell with 1,045 pins: setup and hold arcs at the inputs, clock-to-output arcs at the outputs, clock tree delays, minimum period and pulse width
    * - Parasitics, slow and fast corners
      - ``antshrike_bc_slow.spef``, ``antshrike_bc_fast.spef``
-     - 132,050 nets
+     - 102,707 nets
 
 The source constraints by mode are ``constraints/func.sdc`` and
 ``constraints/shift.sdc`` (with ``constraints/interface.sdc``). Only the
@@ -48,7 +48,7 @@ either: the slave treats NONSEQ like SEQ and IDLE like BUSY, so synthesis
 left that bit without a load.
 
 The platform has one extraction model, so both parasitics files carry the
-same values to four digits. The area in the timing models (42,418 um2) is
+same values to four digits. The area in the timing models (40,028 um2) is
 the sum of the instances' areas, so take the outline from the abstract.
 
 Pins
@@ -145,20 +145,20 @@ mean arrival behind it:
      - Mean arrival, slow
      - Mean arrival, fast
    * - ``core_clk``
-     - ``lanes[0].u_lane.u_packer.entries[2].data_q[119]``
-     - 282.2 ps
-     - 175.7 ps
+     - ``lanes[0].u_lane.u_packer.entries[7].data_q[87]``
+     - 288.6 ps
+     - 180.0 ps
    * - ``hclk``
-     - ``u_control_hub.u_ahb_slave.pair_high[22]``
-     - 272.7 ps
-     - 158.6 ps
+     - ``u_control_hub.u_ahb_slave.pair_high[28]``
+     - 276.1 ps
+     - 161.0 ps
 
 A budget with a reference pin needs the block's netlist. With the timing
 model, which has no internal pins, an input budget becomes an input delay
 of the budget plus the mean arrival, taken from the clock edge at the
 block's pin, and an output budget an output delay of the budget less the
-mean arrival. At the slow corner the 360 ps of ``ft_in_*`` thus become
-642.2 ps, and the 500 ps of ``call_*`` become 217.8 ps.
+mean arrival. At the slow corner of r17 the 360 ps of ``ft_in_*`` thus
+become 648.6 ps, and the 500 ps of ``call_*`` become 211.4 ps.
 
 Crossings at the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -172,7 +172,7 @@ hold arcs against ``core_clk`` as well as against ``hclk``. ``core_rst_n``
 has a setup arc against ``core_clk`` and no hold arc.
 
 Without a bound, the chip times ``hresetn`` into ``core_clk`` over the
-closest pair of edges of the two clocks. On the slow model that read
+closest pair of edges of the two clocks. On the slow model of r16 that read
 -1000.25 ps. The chip should give the bounds of the source constraints
 through the block's pin, with its own names for the clocks that drive
 ``hclk`` and ``core_clk`` (here ``fabric_clk`` and ``caller_clk``) and for
@@ -185,14 +185,17 @@ the instance:
    set_false_path -hold -from [get_clocks fabric_clk] \
        -through [get_pins u_caller/hresetn] -to [get_clocks caller_clk]
 
-With these two lines the same path met by 753.24 ps, and the ``hclk``
-checks of ``hresetn`` stayed as they were. ``core_rst_n`` is asynchronous to
-every clock. Its driver must reach the pin within 909 ps of the chip's
-clock edge (``set_max_delay 909 -ignore_clock_latency`` to
-``u_caller/core_rst_n``), and it needs no hold check. If the chip puts
-``fabric_clk`` and ``caller_clk`` into asynchronous clock groups, the groups
-win over the bound, and ``hresetn`` into ``core_clk`` is then not timed at
-all.
+With these two lines the same path met by 753.24 ps on the slow model of
+r16, and the ``hclk`` checks of ``hresetn`` stayed as they were. These two
+figures come from a separate session on r16's views and were not taken again
+on r17's.
+
+``core_rst_n`` is asynchronous to every clock. Its driver must reach the pin
+within 909 ps of the chip's clock edge (``set_max_delay 909
+-ignore_clock_latency`` to ``u_caller/core_rst_n``), and it needs no hold
+check. If the chip puts ``fabric_clk`` and ``caller_clk`` into asynchronous
+clock groups, the groups win over the bound, and ``hresetn`` into
+``core_clk`` is then not timed at all.
 
 Each timing model is written in a session with only its corner's
 libraries loaded, and from constraints without the ports' driving cells.
@@ -223,7 +226,7 @@ cut in half, on a missing abstract and on an SDC without the bound from
      - the kit's libraries, the netlist, the SDC view and the corner's SPEF
      - the SDC view against the source; every driver with a load annotated; worst slack and clock latency
 
-The figures that it printed on the views of r16:
+The figures that it printed on the views of r17:
 
 .. list-table::
    :header-rows: 1
@@ -232,49 +235,56 @@ The figures that it printed on the views of r16:
      - Slow
      - Fast
    * - clock to output, ``core_clk`` to ``call_valid``
-     - 480.58 ps
-     - 268.82 ps
+     - 487.49 ps
+     - 272.98 ps
    * - setup slack at ``win_valid`` through the model (the model's setup time)
-     - +309.36 ps (-120.99 ps)
-     - +385.61 ps (-91.42 ps)
+     - +314.24 ps (-132.30 ps)
+     - +388.95 ps (-99.07 ps)
    * - hold slack at ``win_valid`` through the model (the model's hold time)
-     - +73.73 ps (197.04 ps)
-     - +27.97 ps (137.89 ps)
+     - +68.34 ps (208.85 ps)
+     - +24.13 ps (146.04 ps)
+   * - ``hresetn`` into ``core_clk`` through the model, under the source's bound
+     - +742.92 ps
+     - +825.96 ps
    * - worst hold through the model
-     - +47.03 ps (``scan_in[4]``)
-     - +19.27 ps (``win_data[191]``)
+     - +55.45 ps (``haddr[6]``)
+     - +23.28 ps (``win_data[244]``)
    * - worst setup, netlist and SPEF
-     - +66.36 ps
-     - +209.95 ps
+     - +42.67 ps
+     - +208.20 ps
    * - worst hold, netlist and SPEF
-     - +24.50 ps
-     - +6.09 ps
+     - +11.63 ps
+     - +7.85 ps
    * - ``core_clk`` latency, netlist and SPEF (derated)
-     - 242.03 to 339.15 ps
-     - 145.26 to 217.35 ps
+     - 248.87 to 348.01 ps
+     - 146.47 to 221.63 ps
    * - drivers without parasitics
-     - 637, none with a load
-     - 637, none with a load
+     - 635, none with a load
+     - 635, none with a load
 
-The 637 drivers without parasitics drive nothing: 462 SRAM read bits that
-the logic never uses (reserved pulse bits, the metric stores' upper bits,
-table bits above each entry), 159 unused full-adder outputs and 16 BUFx2
-whose outputs are left open (``_138467_`` and the 15 after it).
+The drivers without parasitics drive nothing. On the views of r16 there were
+637 of them: 462 SRAM read bits that the logic never uses (reserved pulse
+bits, the metric stores' upper bits, table bits above each entry), 159
+unused full-adder outputs and 16 BUFx2 whose outputs are left open
+(``_138467_`` and the 15 after it). The read-back prints only the count, and
+the 635 of r17 were not sorted into these classes again.
 
 The session that writes the fast model has no driving cells, and it reads
-hold at ``u_feedthrough.north_data[42]`` as -6.03 ps. With BUFx2 on the
+hold at ``u_feedthrough.north_data[33]`` as -1.69 ps. With BUFx2 on the
 port, as the SDC view and sign-off have it, the worst hold at the fast
-corner is +6.09 ps in the read-back and +2.1 ps in sign-off.
+corner is +7.85 ps in the read-back and +0.9 ps in sign-off (s5).
 
 These were not read:
 
-* the GDS, which only sign-off's DRC and LVS read (both passed in s4)
+* the GDS, which only sign-off's DRC and LVS read (both passed in s5)
 * the shift mode, for which there is no view
 * the abstract in a placed top with routes to its pins
 * any view in a tool other than the one that wrote it
 
-The bound through ``hresetn`` above was tried in a separate session on the
-slow model and is not part of ``make check-views``.
+The two lines through ``hresetn`` under "Crossings at the top" are not part
+of ``make check-views``. The read-back times the same path under the
+source's own bound from ``hclk`` to ``core_clk`` instead (the row for
+``hresetn`` in the table above).
 
 Placement in the column
 -----------------------
@@ -293,8 +303,8 @@ Power
 
 Signals use M1 to M7. The block's grid is a mesh on M8 (horizontal) and M9
 (vertical) that the chip's bumps feed from above. With the sustained
-workload's activity at the slow corner (0.63 V), sign-off run s4 gives
-175.5 mW, which is 278.6 mA on each rail.
+workload's activity at the slow corner (0.63 V), sign-off run s5 on r17
+gives 175.0 mW, which is 277.8 mA on each rail.
 
 Sign-off analyses static drop with a source on each M9 strap of the rail
 under each bump, modelled as a 16 um pad. The chip must provide this bump
@@ -316,11 +326,11 @@ array, or a denser one, over the block:
    * - bumps
      - 22 of each rail, each over two M9 straps of its rail
    * - drop with this array
-     - 1.81% on ``VDD`` (11.4 mV), 1.41% on ``VSS`` (8.9 mV), against 2% of 0.63 V
+     - 1.94% on ``VDD`` (12.2 mV), 1.51% on ``VSS`` (9.5 mV), against 2% of 0.63 V (s5)
 
-The current of each bump was summed from sign-off's current files of s4
-(the currents of the grid resistors that leave each source). The bumps of a
-rail add up to 278.6 mA, the power over the supply voltage:
+The current of each bump was summed from the current files of s5 (the
+currents of the grid resistors that leave each source). The bumps of a rail
+add up to 277.8 mA, the power over the supply voltage:
 
 .. list-table::
    :header-rows: 1
@@ -332,9 +342,9 @@ rail add up to 278.6 mA, the power over the supply voltage:
      - ``VSS`` current per bump
    * - 14.0 um
      - 6
-     - 7.8 to 9.8 mA
+     - 7.8 to 9.7 mA
      - 5
-     - 9.4 to 10.1 mA
+     - 9.3 to 10.0 mA
    * - 54.0 um
      - 5
      - 12.1 to 13.9 mA
@@ -344,23 +354,25 @@ rail add up to 278.6 mA, the power over the supply voltage:
      - 6
      - 11.9 to 16.0 mA
      - 5
-     - 11.3 to 14.8 mA
+     - 11.3 to 14.7 mA
    * - 134.0 um
      - 5
      - 14.5 to 15.2 mA
      - 6
-     - 11.4 to 14.4 mA
+     - 11.4 to 14.3 mA
 
-The mean is 12.7 mA a bump and the largest 16.0 mA, and the bumps of the
+The mean is 12.6 mA a bump and the largest 16.0 mA, and the bumps of the
 west column carry the least. These are static averages of the workload.
 Peak and dynamic currents were not analysed, and the kit gives no current
 limits, so electromigration in the bumps and the top straps is unchecked.
 
 Both rails need bumps near every corner of the block. With three columns,
 ``VDD`` took all four corners and ``VSS`` missed the limit by 0.13 points at
-the east macros. The 2% drop limit of
-the specification is for the block alone; the chip's own grid and package
-share a separate budget, since the drops add.
+the east macros. With four, the worst ``VDD`` drop of s5 is at the
+south-east corner (``output6076``) and only 0.06 points under the limit, so
+the array leaves little room there. The 2% drop limit of the specification
+is for the block alone. The chip's own grid and package share a separate
+budget, since the drops add.
 
 Size and call rate
 ------------------
