@@ -308,3 +308,13 @@ The record of each run is the file named in the last column.
      - 0; sign-off drc passes
      - 17,325 (sign-off figure)
      - ``2026-12-23-signoff-r17.rst``
+   * - s6
+     - 6
+     - ``make signoff`` from a clean checkout of ``0d88b9e``, SIGNOFF PASS, own checks pass
+     - sign-off +54.3
+     - 0
+     - sign-off +0.9
+     - n/a
+     - 0; sign-off drc passes
+     - 17,325 (sign-off figure)
+     - ``2026-12-23-signoff-r17.rst``
