@@ -9,7 +9,8 @@ source flow/modes.tcl
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
+set_dont_use $dont_use_cells
+set_dont_use $slvt_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set db [ord::get_db]
@@ -458,7 +459,10 @@ report_clock_arrivals tree
 # macro clock pins 12 ps later than routing did and the registers 11 ps
 # earlier, so hold buffers chosen here were partly wrong, and global route
 # then added 2,400 more on register inputs (run h3b).
+unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
 repair_timing -setup
+set_dont_use $slvt_cells
 detailed_placement
 check_placement
 estimate_parasitics -placement

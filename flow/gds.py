@@ -30,6 +30,7 @@ options = technology.load_layout_options
 lef_files = [
     os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"),
     os.path.join(platform, "lef", "asap7sc7p5t_28_L_1x_220121a.lef"),
+    os.path.join(platform, "lef", "asap7sc7p5t_28_SL_1x_220121a.lef"),
 ] + [os.path.join(platform, "lef", name + ".lef") for name in macros]
 for path in lef_files:
     if not os.path.isfile(path):
@@ -51,10 +52,13 @@ if top is None:
 used = set()
 for index in top.each_child_cell():
     used.add(layout.cell(index).name)
-cell_gds = os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds")
 cell_options = pya.LoadLayoutOptions()
 cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.AddToCell
-layout.read(cell_gds, cell_options)
+for flavour in ("L", "SL"):
+    cell_gds = os.path.join(platform, "gds", "asap7sc7p5t_28_%s_220121a.gds" % flavour)
+    if not os.path.isfile(cell_gds):
+        fail("gds: missing cell layouts " + cell_gds)
+    layout.read(cell_gds, cell_options)
 
 for cell in list(layout.each_cell()):
     if cell.cell_index() != top.cell_index() and cell.is_top():

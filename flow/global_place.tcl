@@ -6,7 +6,7 @@ read_db $::env(IN).odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
+set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density

@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
+set_dont_use $dont_use_cells
+set_dont_use $slvt_cells
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $::env(OUT).congestion.rpt -verbose
@@ -81,7 +82,10 @@ estimate_parasitics -global_routing
 puts "macro inputs: [llength $macro_delays] delay cells"
 
 # Timing repair in both modes
+unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
+set_dont_use $slvt_cells
 set hold_before [llength [get_cells hold*]]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 puts "hold buffers: [expr {[llength [get_cells hold*]] - $hold_before}] added"

@@ -7,10 +7,12 @@ set corner $::env(CORNER)
 # One corner only
 set tag [dict get {slow SS fast FF} $corner]
 define_corners $corner
-foreach group {AO INVBUF OA SIMPLE} {
-  read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_${tag}_nldm_*.lib.gz]
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
-read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
 foreach master {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
   read_liberty -corner $corner $platform/lib/NLDM/$master.lib
 }

@@ -61,7 +61,8 @@ def plain(name):
 
 # Cell sizes and pin directions
 masters = {}
-lef_files = [os.path.join(platform, "lef", "asap7sc7p5t_28_L_1x_220121a.lef")]
+lef_files = [os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % flavour)
+             for flavour in ("L", "SL")]
 lef_files += [os.path.join(platform, "lef", name + ".lef")
               for name in ("fakeram_256x64", "fakeram_256x128", "fakeram7_256x32")]
 for path in lef_files:

@@ -6,7 +6,8 @@ read_db $::env(IN).odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
+set_dont_use $dont_use_cells
+set_dont_use $slvt_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 detailed_placement
@@ -21,7 +22,10 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
+unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
 repair_timing -setup
+set_dont_use $slvt_cells
 detailed_placement
 check_placement
 

@@ -46,6 +46,10 @@ set scan_buffer BUFx4_ASAP7_75t_L
 set scan_fanout 24
 
 # Placement
+# SLVT cells are used only by setup repair, which swaps a cell's threshold
+# where a path needs it; buffering, sizing for slew and hold repair keep LVT.
+set slvt_cells {*_ASAP7_75t_SL}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.70
@@ -69,5 +73,5 @@ set hold_margin 4
 set setup_margin 40
 
 # Routing and fill
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set route_top_layer M7
