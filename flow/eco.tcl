@@ -185,11 +185,12 @@ if {[llength $clock_cells] > 0} {
 # corner met.
 # The margins cover what sign-off's extraction adds. It reads the clock
 # trunk's far taps up to 10 ps later at the fast corner than this flow's
-# extraction does (trunk 69.6 fF against 64.3 fF, run h6). Between registers
-# that mostly cancels, and 99% of register and macro endpoints read within
-# 7 ps of sign-off there, but against a port's budget, whose reference pin
-# sits at the mean arrival, it does not: ports' paths read 12 to 15 ps
-# better here than in sign-off.
+# extraction does (trunk 69.6 fF against 64.3 fF, run h6), and no option of
+# the flow's extractor moves them (run g1). Between registers that mostly
+# cancels, and 99% of register and macro endpoints read within 7 ps of
+# sign-off there, but against a port's budget, whose reference pin sits at
+# the mean arrival, it does not: with the reference chosen on extracted
+# wires, port paths still read about 7 ps better here than in sign-off.
 set hold_cell BUFx2_ASAP7_75t_L
 set eco_hold_margin 8.0
 set eco_port_hold_margin 16.0

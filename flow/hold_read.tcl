@@ -21,6 +21,14 @@ set_thread_count $::env(THREADS)
 read_db $::env(IN)
 set ::clock_tree_built 1
 
+# Parasitics ahead of the constraints
+# The port budgets refer to the register nearest the mean clock arrival,
+# which the constraints choose when they are read. Read on unextracted wires
+# that was another register than sign-off's, and port paths read up to 20 ps
+# better here than in sign-off (scan_in[2] on run g1: +16 ps here, -3.6 ps
+# in sign-off).
+read_spef $::env(SPEF)
+
 # Both modes
 set_mode func
 read_sdc $::env(SDC)
@@ -32,6 +40,7 @@ set_mode shift
 read_sdc $::env(SHIFT_SDC)
 define_scene shift_$corner -mode shift -liberty $library_names
 set_mode func
+# Again for the shift scene, which the first read did not reach
 read_spef $::env(SPEF)
 
 # Endpoints, one line each: mode, pin or port, slack in ps, and whether the
