@@ -119,3 +119,45 @@ S1 to S6 follow the same form as above.
      - high
      - ``core_rst_n`` passes a plain two-flop synchronizer on both edges. The fabric reset is ``hresetn`` OR its synchronized copy, so its fall acts at an ``hclk`` edge and its release still acts at once.
      - The sign-off ``crossings`` check, which needed an entry for the asynchronous assertion path before and now finds only synchronized reset crossings; bench runs with reset falls at random points in a cycle.
+
+Review of the 1.25 GHz grade
+----------------------------
+
+The plan for a 1.25 GHz grade, one layout signed off at 1.25 and 1.1 GHz,
+was reviewed in the same way, by reading and arithmetic against the budgets
+and the records of release 1.0. Every finding was adopted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - Synthesis and every layout stage read the 909 ps constraints, so ``make signoff`` builds a database about 55 ps short of 800 ps, and a grade variable that swaps the constraints builds a second, different database.
+     - high
+     - The flow reads the grade's 800 ps constraints from synthesis to the ECO. The 909 ps constraints serve only the 1.1 GHz sign-off and its views. One build, both configurations on its ECO database.
+     - The sign-off records of both configurations, which name the same ECO database by checksum.
+   * - G2
+     - Sign-off passes the design description's first clock period to the bench, so with 0.909 ns the grade's workload activity and power are those of 1.1 GHz, and the power check finds the bench clock 13.6% away from the constraints.
+     - high
+     - The grade's configuration names its own design description, equal to the 1.1 GHz one except for ``core_clk`` at 0.800 ns.
+     - The grade's power check and its figures line (``period_ns=0.8``).
+   * - G3
+     - Calls per microsecond from the declared period give 2,266 on any database, even one that meets only 855 ps (2,121).
+     - medium
+     - The grade's goal divides by the period that the layout meets, the period less the setup slack.
+     - The goals check of the grade's sign-off.
+   * - G4
+     - Release 1.0 dropped 1.94% of VDD at 175 mW. With every dynamic term scaled by 1.25/1.1 the grade comes to about 2.2%, while scaling only the macro assumption gives about 2.0%, and the worst point is a standard-cell port buffer.
+     - medium
+     - The estimate before routing takes the whole power at 0.800 ns (workload activity at that period, the macros' Liberty power and the scaled macro assumption), and the grid or bump plan is sized for it.
+     - The grade's ``ir`` check, with the estimate beside it in the drop record in ``runs/``.
+   * - G5
+     - CI took 1,481 s of 1,800 s, and a second configuration's routed checks run one after the other add a single-threaded constraint audit of about 17 minutes.
+     - medium
+     - The database checks run once, and the constraint-dependent groups of the two configurations run side by side on separate cores.
+     - The clean-clone CI time in the README.
