@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the [power] source points of the chip's bumps over the block, for signoff/antshrike_bc.toml."""
+"""Print the [power.sources] table of the chip's bumps over the block, for signoff/antshrike_bc_common.toml."""
 import argparse
 import re
 

@@ -31,6 +31,10 @@ puts [format "power: bump rows from %.3f um, M8 offset %.3f um, M6 offset %.3f u
 # Core grid
 # The M7 straps stand halfway between a VDD and a VSS riser, so the risers'
 # stacks to M8 never meet an M7 strap of the other net.
+# M9 is at its 2 um maximum width, so more straps are the only way to lower
+# its resistance. At 6 um per net the straps of the two nets stand exactly
+# the 1 um apart that wide M9 needs. The offset keeps the outer VDD strap at
+# 144.16 um, over the output buffers in the south-east corner.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -38,7 +42,7 @@ add_pdn_stripe -grid core -layer M3 -width $riser_width -pitch $riser_pitch -off
 add_pdn_stripe -grid core -layer M6 -width $collector_width -pitch $mesh_pitch -offset $collector_offset
 add_pdn_stripe -grid core -layer M7 -width $spine_width -pitch $spine_pitch -offset [expr {$spine_pitch / 2}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -offset [expr {$top_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -offset $top_offset
 
 # Vias
 # Stacked cuts are 0.08 um apart, because the deck wants 45 nm between V6

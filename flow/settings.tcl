@@ -29,8 +29,11 @@ set spine_pitch 10.8
 set mesh_width 1.44
 set mesh_pitch 5.0
 set top_width 2.0
-set top_pitch 8.0
+set top_pitch 6.0
+set top_offset 1.0
 set bump_pitch 40.0
+set bump_pad 16.0
+set supply_volts 0.63
 set via_pitch 0.08
 set macro_stripe_width 0.12
 set macro_stripe_pitch 2.5
