@@ -11,17 +11,24 @@ BUILD ?= build/flow
 STAMPS = $(BUILD)/stamps
 
 include tools/checks.mk
-SDC = constraints/func.sdc
+
+# One database serves both grades. The flow reads the 1.25 GHz constraints
+# from synthesis to the ECO; the 1.1 GHz SDC is read only by its sign-off and
+# its views.
+SDC = constraints/func_g125.sdc
 SHIFT_SDC = constraints/shift.sdc
-SDC_FILES = constraints/func.sdc constraints/interface.sdc
+SDC_FILES = $(SDC) constraints/interface.sdc
 RTL = $(filter-out rtl/models/%,$(sort $(wildcard rtl/*.sv)))
 FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(TOOL_FILES)
 MODE_FILES = $(SHIFT_SDC) flow/modes.tcl flow/clock_report.tcl
 
 export PLATFORM_DIR THREADS LAYOUT
 
+# A job's CPU list, applied only when make ci sets PIN_CORES
+pin = $(if $(PIN_CORES),taskset -c $(1))
+
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
-layout = IN=$(BUILD)/$(1) OUT=$(BUILD)/$(2) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) NETLIST=$(BUILD)/1_synth.v $(LAYOUT) $(3) > $(BUILD)/logs/$(2).log 2>&1
+layout = IN=$(BUILD)/$(1) OUT=$(BUILD)/$(2) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) NETLIST=$(BUILD)/1_synth.v $(call pin,$(FLOW_CPUS)) $(LAYOUT) $(3) > $(BUILD)/logs/$(2).log 2>&1
 
 .PHONY: all synth floorplan place cts global_route route final eco picture check clean FORCE
 all: place
@@ -45,7 +52,7 @@ $(STAMPS)/%.sha256: % FORCE
 
 # Synthesis
 $(BUILD)/1_synth.v: $(call stamp,$(RTL) $(SDC_FILES) $(TOOL_FILES)) | $(BUILD)/logs
-	$(SYNTHESIS) $@ $(SDC) $(RTL) > $(BUILD)/logs/1_synth.log 2>&1
+	$(call pin,$(FLOW_CPUS)) $(SYNTHESIS) $@ $(SDC) $(RTL) > $(BUILD)/logs/1_synth.log 2>&1
 
 # Floorplan, scan swap, taps and power grid
 $(BUILD)/2_1_floorplan.odb: $(call stamp,$(BUILD)/1_synth.v flow/floorplan.tcl $(SDC_FILES) $(FLOW_COMMON))
@@ -88,84 +95,107 @@ $(BUILD)/final.odb: $(call stamp,$(BUILD)/5_2_route.odb flow/final.tcl $(SDC_FIL
 
 # GDS merged from the final DEF with the kit's cell layouts
 $(BUILD)/final.gds: $(call stamp,$(BUILD)/final.odb flow/gds.py)
-	$(GDS_MERGE) flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) > $(BUILD)/logs/final_gds.log 2>&1
+	$(call pin,$(FLOW_CPUS)) $(GDS_MERGE) flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) > $(BUILD)/logs/final_gds.log 2>&1
 
 # Engineering change on the routed design, with its own GDS
 $(BUILD)/eco.odb: $(call stamp,$(BUILD)/final.odb flow/eco.tcl flow/hold_read.tcl $(SDC_FILES) $(MODE_FILES) $(FLOW_COMMON)) | $(BUILD)/logs
 	$(call layout,final,eco,flow/eco.tcl)
 
 $(BUILD)/eco.gds: $(call stamp,$(BUILD)/eco.odb flow/gds.py)
-	$(GDS_MERGE) flow/gds.py -rd def_file=$(BUILD)/eco.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) > $(BUILD)/logs/eco_gds.log 2>&1
+	$(call pin,$(FLOW_CPUS)) $(GDS_MERGE) flow/gds.py -rd def_file=$(BUILD)/eco.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) > $(BUILD)/logs/eco_gds.log 2>&1
 
 # Hand-off views of the ECO database
-# The abstract, netlist and SDC come from one session with both corners, and
-# each corner's timing model and SPEF from a session of its own. The models
-# are written from the functional SDC without its set_driving_cell lines, so
-# that no port driver enters their arcs.
+# The abstract, netlist and parasitics do not depend on the clock and serve
+# both grades. Each grade gets its SDC from a session with both corners, and
+# its timing model at each corner from a session of its own. The models are
+# written from the grade's functional SDC without its set_driving_cell lines,
+# so that no port driver enters their arcs.
 VIEWS ?= $(BUILD)/views
 VIEW_WORK = $(VIEWS)/work
-VIEW_FILES = $(addprefix $(VIEWS)/antshrike_bc,.lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
-VIEW_INPUTS = $(call stamp,$(BUILD)/eco.odb flow/views.tcl $(SDC_FILES) $(MODE_FILES) $(FLOW_COMMON))
-views_layout = IN=$(BUILD)/eco.odb OUT=$(VIEWS) CORNER=$(1) SDC=$(2) SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT) flow/views.tcl > $(VIEW_WORK)/$(1).log 2>&1
+GRADES = antshrike_bc antshrike_bc_g125
+FUNC_SDC_antshrike_bc = constraints/func.sdc
+FUNC_SDC_antshrike_bc_g125 = $(SDC)
+SHARED_VIEWS = $(addprefix $(VIEWS)/antshrike_bc,.lef .v _slow.spef _fast.spef)
+VIEW_FILES = $(SHARED_VIEWS) $(foreach grade,$(GRADES),$(addprefix $(VIEWS)/$(grade),.sdc _slow.lib _fast.lib))
+VIEW_INPUTS = $(call stamp,$(BUILD)/eco.odb flow/views.tcl $(FLOW_COMMON))
+views_layout = IN=$(BUILD)/eco.odb OUT=$(VIEWS) PART=$(1) GRADE=$(2) CORNER=$(3) SDC=$(4) SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT) flow/views.tcl > $(VIEW_WORK)/$(2)_$(1)_$(3).log 2>&1
 
 .PHONY: views
 views: $(VIEW_FILES)
 	for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
 
-# Read-back of the views, one session a part as the chip reads them: the
-# abstract with the kit's technology, each timing model in a one-instance top
-# with the SDC, and the netlist with the SDC and each corner's SPEF
-VIEW_READ = $(VIEWS)/read
-VIEW_BAD = $(VIEWS)/bad
-read_view = VIEWS=$(1) WORK=$(2) PART=$(3) CORNER=$(4) $(LAYOUT) checks/read_views.tcl > $(2)/$(3)_$(4).log 2>&1
-
-.PHONY: check-views check-views-bad
-check-views: $(VIEW_FILES)
-	rm -rf $(VIEW_READ)
-	mkdir -p $(VIEW_READ)
-	$(call read_view,$(VIEWS),$(VIEW_READ),abstract,any) || { tail -20 $(VIEW_READ)/abstract_any.log; exit 1; }
-	$(call read_view,$(VIEWS),$(VIEW_READ),timing,slow) || { tail -20 $(VIEW_READ)/timing_slow.log; exit 1; }
-	$(call read_view,$(VIEWS),$(VIEW_READ),timing,fast) || { tail -20 $(VIEW_READ)/timing_fast.log; exit 1; }
-	$(call read_view,$(VIEWS),$(VIEW_READ),netlist,slow) || { tail -20 $(VIEW_READ)/netlist_slow.log; exit 1; }
-	$(call read_view,$(VIEWS),$(VIEW_READ),netlist,fast) || { tail -20 $(VIEW_READ)/netlist_fast.log; exit 1; }
-	grep -h "^read_views" $(VIEW_READ)/*.log | grep -v " source "
-
-# The slow model cut in half, the abstract left out and the SDC without the
-# bound from hclk to core_clk: each of the three reads must fail.
-check-views-bad: $(VIEW_FILES)
-	rm -rf $(VIEW_BAD)
-	mkdir -p $(VIEW_BAD)/views $(VIEW_BAD)/read
-	ln -s $(abspath $(filter-out %.lef %_slow.lib %.sdc,$(VIEW_FILES))) $(VIEW_BAD)/views/
-	head -c $$(( $$(stat -c %s $(VIEWS)/antshrike_bc_slow.lib) / 2 )) $(VIEWS)/antshrike_bc_slow.lib > $(VIEW_BAD)/views/antshrike_bc_slow.lib
-	grep -v '^set_max_delay .*-from \[get_clocks {hclk}\]' $(VIEWS)/antshrike_bc.sdc > $(VIEW_BAD)/views/antshrike_bc.sdc
-	! cmp -s $(VIEWS)/antshrike_bc.sdc $(VIEW_BAD)/views/antshrike_bc.sdc
-	! $(call read_view,$(VIEW_BAD)/views,$(VIEW_BAD)/read,timing,slow)
-	tail -2 $(VIEW_BAD)/read/timing_slow.log
-	! $(call read_view,$(VIEW_BAD)/views,$(VIEW_BAD)/read,abstract,any)
-	tail -1 $(VIEW_BAD)/read/abstract_any.log
-	! $(call read_view,$(VIEW_BAD)/views,$(VIEW_BAD)/read,netlist,slow)
-	grep -A3 "read_views FAIL" $(VIEW_BAD)/read/netlist_slow.log
-
 $(VIEW_WORK):
 	mkdir -p $@
 
-$(VIEWS)/antshrike_bc.lef $(VIEWS)/antshrike_bc.v $(VIEWS)/antshrike_bc.sdc &: $(VIEW_INPUTS) | $(VIEW_WORK)
-	rm -f $(VIEWS)/antshrike_bc.lef $(VIEWS)/antshrike_bc.v $(VIEWS)/antshrike_bc.sdc
-	$(call views_layout,both,$(SDC))
+$(SHARED_VIEWS) &: $(VIEW_INPUTS) | $(VIEW_WORK)
+	rm -f $(SHARED_VIEWS)
+	$(call views_layout,abstract,antshrike_bc,both,)
 
-$(VIEWS)/antshrike_bc_%.lib $(VIEWS)/antshrike_bc_%.spef: $(VIEW_INPUTS) $(VIEW_WORK)/func.sdc
-	rm -f $(VIEWS)/antshrike_bc_$*.lib $(VIEWS)/antshrike_bc_$*.spef
-	$(call views_layout,$*,$(VIEW_WORK)/func.sdc)
+# SDC and timing models of one grade
+define grade_views
+$(VIEWS)/$(1).sdc: $(VIEWS)/antshrike_bc_slow.spef $(VIEWS)/antshrike_bc_fast.spef $(call stamp,$(FUNC_SDC_$(1)) constraints/interface.sdc $(MODE_FILES)) $(VIEW_INPUTS)
+	rm -f $$@
+	$$(call views_layout,sdc,$(1),both,$(FUNC_SDC_$(1)))
+
+$(VIEWS)/$(1)_%.lib: $(VIEWS)/antshrike_bc_%.spef $(VIEW_WORK)/$(notdir $(FUNC_SDC_$(1))) $(VIEW_INPUTS)
+	rm -f $$@
+	$$(call views_layout,timing,$(1),$$*,$(VIEW_WORK)/$(notdir $(FUNC_SDC_$(1))))
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_views,$(grade))))
 
 $(VIEW_WORK)/interface.sdc: constraints/interface.sdc | $(VIEW_WORK)
 	grep -v '^set_driving_cell ' $< > $@.part
 	! grep -n set_driving_cell $@.part
 	mv $@.part $@
 
-$(VIEW_WORK)/func.sdc: constraints/func.sdc $(VIEW_WORK)/interface.sdc
+$(VIEW_WORK)/%.sdc: constraints/%.sdc $(VIEW_WORK)/interface.sdc
 	sed 's|^source constraints/interface.sdc$$|source $(VIEW_WORK)/interface.sdc|' $< > $@.part
 	grep -q '^source $(VIEW_WORK)/interface.sdc$$' $@.part
 	mv $@.part $@
+
+# Read-back of the views, one session a part as the chip reads them: the
+# abstract with the kit's technology, and for each grade its timing models in
+# a one-instance top with its SDC, and the netlist with its SDC and each
+# corner's SPEF
+VIEW_READ = $(VIEWS)/read
+VIEW_BAD = $(VIEWS)/bad
+read_view = VIEWS=$(1) WORK=$(2) GRADE=$(3) SOURCE_SDC=$(FUNC_SDC_$(3)) PART=$(4) CORNER=$(5) $(LAYOUT) checks/read_views.tcl > $(2)/$(3)_$(4)_$(5).log 2>&1
+read_back = $(call read_view,$(VIEWS),$(VIEW_READ),$(1),$(2),$(3)) || { tail -20 $(VIEW_READ)/$(1)_$(2)_$(3).log; exit 1; }
+
+.PHONY: check-views check-views-bad
+check-views: $(VIEW_FILES)
+	rm -rf $(VIEW_READ)
+	mkdir -p $(VIEW_READ)
+	$(call read_back,antshrike_bc,abstract,any)
+	$(call read_back,antshrike_bc,timing,slow)
+	$(call read_back,antshrike_bc,timing,fast)
+	$(call read_back,antshrike_bc,netlist,slow)
+	$(call read_back,antshrike_bc,netlist,fast)
+	$(call read_back,antshrike_bc_g125,timing,slow)
+	$(call read_back,antshrike_bc_g125,timing,fast)
+	$(call read_back,antshrike_bc_g125,netlist,slow)
+	$(call read_back,antshrike_bc_g125,netlist,fast)
+	grep -h "^read_views" $(VIEW_READ)/*.log | grep -v " source "
+
+# The slow model cut in half, the abstract left out, the SDC without the
+# bound from hclk to core_clk, and the 1.1 GHz SDC in place of the grade's:
+# each of the four reads must fail.
+check-views-bad: $(VIEW_FILES)
+	rm -rf $(VIEW_BAD)
+	mkdir -p $(VIEW_BAD)/views $(VIEW_BAD)/read
+	ln -s $(abspath $(filter-out %.lef %/antshrike_bc_slow.lib %.sdc,$(VIEW_FILES))) $(VIEW_BAD)/views/
+	head -c $$(( $$(stat -c %s $(VIEWS)/antshrike_bc_slow.lib) / 2 )) $(VIEWS)/antshrike_bc_slow.lib > $(VIEW_BAD)/views/antshrike_bc_slow.lib
+	grep -v '^set_max_delay .*-from \[get_clocks {hclk}\]' $(VIEWS)/antshrike_bc.sdc > $(VIEW_BAD)/views/antshrike_bc.sdc
+	! cmp -s $(VIEWS)/antshrike_bc.sdc $(VIEW_BAD)/views/antshrike_bc.sdc
+	cp $(VIEWS)/antshrike_bc.sdc $(VIEW_BAD)/views/antshrike_bc_g125.sdc
+	! $(call read_view,$(VIEW_BAD)/views,$(VIEW_BAD)/read,antshrike_bc,timing,slow)
+	tail -2 $(VIEW_BAD)/read/antshrike_bc_timing_slow.log
+	! $(call read_view,$(VIEW_BAD)/views,$(VIEW_BAD)/read,antshrike_bc,abstract,any)
+	tail -1 $(VIEW_BAD)/read/antshrike_bc_abstract_any.log
+	! $(call read_view,$(VIEW_BAD)/views,$(VIEW_BAD)/read,antshrike_bc,netlist,slow)
+	grep -A3 "read_views FAIL" $(VIEW_BAD)/read/antshrike_bc_netlist_slow.log
+	! $(call read_view,$(VIEW_BAD)/views,$(VIEW_BAD)/read,antshrike_bc_g125,netlist,slow)
+	grep -A3 "read_views FAIL" $(VIEW_BAD)/read/antshrike_bc_g125_netlist_slow.log
 
 # Bus tables of the bus plan, from the ECO database
 BUS_TABLES ?= doc/bus_tables.rst
@@ -197,42 +227,89 @@ picture: $(BUILD)/eco.odb
 clean:
 	rm -rf $(BUILD)
 
-# Sign-off command, by group
+# Sign-off
+# Each grade has a configuration of its own, and both judge the one ECO
+# database.
 SIGNOFF = signoff run signoff/antshrike_bc.toml
+GRADE_SIGNOFF = signoff run signoff/antshrike_bc_g125.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci function early layout-signoff signoff
-# Cores for each group of the sign-off command
+# Groups of the sign-off command
+# The database checks judge the layout alone and run once. The constraint
+# checks read a grade's SDC and run for each grade. A run extracts the
+# parasitics into its own folder and takes no other run's, so the grade's run
+# extracts them again (about a minute of one core) and times the shift mode,
+# which both configurations share, a second time.
+DATABASE_CHECKS = placement,macros,grid,routing,parasitics
+CONSTRAINT_CHECKS = sdc,constrained,exceptions,corners,slack,clocks,electrical
+FUNCTION_CHECKS = lock,design,bench,mutants,coverage
+GRADE_FUNCTION_CHECKS = lock,design,bench
+
+# Cores of make ci
+# Every part has a CPU list within the machine's 15 cores (0 to 14), and the
+# two constraint runs never share a core. Until the ECO database exists, the
+# flow has 0-7, the function checks and the short project checks 8-11, and
+# the grade's bench and the early checks 12-14. The two constraint runs then
+# take the flow's cores, 0-5 for the 1.1 GHz run with the database checks and
+# 6-7 with 12-14 for the grade's.
+FLOW_CPUS = 0-7
+FUNCTION_CPUS = 8-11
+CHECK_CPUS = 8-11
+GRADE_FUNCTION_CPUS = 12-14
+EARLY_CPUS = 12-14
+LAYOUT_CPUS = 0-5
+GRADE_LAYOUT_CPUS = 6,7,12-14
+
 FUNCTION_JOBS ?= 4
-EARLY_JOBS ?= 2
-LAYOUT_JOBS ?= 8
+GRADE_FUNCTION_JOBS ?= 3
+EARLY_JOBS ?= 1
+LAYOUT_JOBS ?= 6
+GRADE_LAYOUT_JOBS ?= 5
 SIGNOFF_JOBS ?= 8
 
-function:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function -j $(FUNCTION_JOBS)
+.PHONY: ci function function-g125 early early-g125 layout-signoff layout-signoff-g125 signoff
 
+# Function checks
+# The bench runs at each grade's own clock. Mutants and coverage don't
+# depend on it and run for the 1.1 GHz configuration only.
+function:
+	$(call pin,$(FUNCTION_CPUS)) $(SIGNOFF) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function -j $(FUNCTION_JOBS)
+
+function-g125:
+	$(call pin,$(GRADE_FUNCTION_CPUS)) $(GRADE_SIGNOFF) --only $(GRADE_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_g125 -j $(GRADE_FUNCTION_JOBS)
+
+# Constraints and taps on the placed design
 early: $(BUILD)/3_3_place.odb
-	$(SIGNOFF) --early $(BUILD)/3_3_place.def --out $(SIGNOFF_OUT)/early -j $(EARLY_JOBS)
+	$(call pin,$(EARLY_CPUS)) $(SIGNOFF) --early $(BUILD)/3_3_place.def --out $(SIGNOFF_OUT)/early -j $(EARLY_JOBS)
+
+early-g125: $(BUILD)/3_3_place.odb
+	$(call pin,$(EARLY_CPUS)) $(GRADE_SIGNOFF) --early $(BUILD)/3_3_place.def --out $(SIGNOFF_OUT)/early_g125 -j $(EARLY_JOBS)
 
 # The routed database against the sign-off limits: legal placement and
-# macros, tied supplies, routing without violations or opens, constraints that
-# match, and slack, with every miss listed in signoff/pending.
+# macros, tied supplies, routing without violations or opens, and parasitics,
+# once; then for each grade constraints that match, clocks, slew and load, and
+# slack, with every miss listed in signoff/pending.
 layout-signoff: $(BUILD)/eco.odb
-	$(SIGNOFF) --only lock,placement,macros,grid,routing,sdc,constrained,exceptions,parasitics,corners,slack --out $(SIGNOFF_OUT)/layout -j $(LAYOUT_JOBS)
+	$(call pin,$(LAYOUT_CPUS)) $(SIGNOFF) --only lock,$(DATABASE_CHECKS),$(CONSTRAINT_CHECKS) --out $(SIGNOFF_OUT)/layout -j $(LAYOUT_JOBS)
 
-# What CI runs: the function checks, the flow through detailed routing, the
-# floorplan and scan rules, the early constraint checks, the routed checks,
-# the project's own checks and the equivalence of the final netlist. The
-# function checks need no layout, so they run beside synthesis and the flow
-# (4 cores and 8), and the routed checks start as soon as the ECO database
-# is written. The routed checks take most of the time, because the routing
-# check reads its tiles one after another.
-CI_TARGETS = function eco check early layout-signoff xcheck check-vt equivalence
+layout-signoff-g125: $(BUILD)/eco.odb
+	$(call pin,$(GRADE_LAYOUT_CPUS)) $(GRADE_SIGNOFF) --only lock,$(CONSTRAINT_CHECKS) --out $(SIGNOFF_OUT)/layout_g125 -j $(GRADE_LAYOUT_JOBS)
+
+# What CI runs: the function checks, the flow through detailed routing and the
+# ECO, the floorplan and scan rules, the early and routed checks of both
+# grades, the four-state check, the Vt share and the equivalence of the final
+# netlist. Each part starts as soon as its inputs exist, on its own cores;
+# the CPU lists bound the load, not -j. The constraint audits at the slow
+# corner, one core each for about a quarter of an hour, take most of the time.
+CI_TARGETS = function function-g125 eco check early early-g125 layout-signoff layout-signoff-g125 xcheck check-vt equivalence
 ci:
-	$(MAKE) --no-print-directory -j 6 $(CI_TARGETS)
+	$(MAKE) --no-print-directory -j $(words $(CI_TARGETS)) PIN_CORES=1 $(CI_TARGETS)
 
-# Every level from a clean checkout to GDS, the whole sign-off and the
-# project's own checks; outside CI.
+# Every level from a clean checkout to GDS and the project's own checks, then
+# the whole sign-off of each grade on the same ECO database, one after the
+# other; outside CI. Both must pass. The grade's sign-off runs even when the
+# first has failed, so that one build gives both verdicts.
 signoff: eco views check-views check xcheck check-scan check-clock check-vt equivalence check-latency
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS)
-
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS); first=$$?; \
+	$(GRADE_SIGNOFF) --out $(SIGNOFF_OUT)/full_g125 -j $(SIGNOFF_JOBS); second=$$?; \
+	test $$first -eq 0 && test $$second -eq 0

@@ -7,6 +7,17 @@ set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 60.
 set largest_fanout 100
 set failures {}
 
+# Period that the SDC gives core_clk
+set sdc $::env(SDC)
+set handle [open $sdc]
+set periods [regexp -all -inline -line {^\s*create_clock\s.*-name core_clk\s.*-period\s+([\d.]+)} [read $handle]]
+close $handle
+if {[llength $periods] != 2} {
+  puts "clock check: FAIL, $sdc holds [expr {[llength $periods] / 2}] create_clock lines for core_clk with a -period, not one"
+  exit 1
+}
+set sdc_period [lindex $periods 1]
+
 # Slow corner, every threshold flavour
 foreach flavour {L SL R} {
   set vt [dict get {L LVT SL SLVT R RVT} $flavour]
@@ -19,7 +30,7 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_db $database
-read_sdc constraints/func.sdc
+read_sdc $sdc
 source $platform/setRC.tcl
 
 # The figures are the tree's own, so the SDC's derates are taken off and the
@@ -35,10 +46,11 @@ if {[info exists ::env(SPEF)]} {
   estimate_parasitics -placement
 }
 set period [get_property [get_clocks core_clk] period]
-if {abs($period - 909.0) > 0.5} {
-  puts "clock check: FAIL, core_clk period reads $period, not 909 ps"
+if {abs($period - $sdc_period) > 0.5} {
+  puts "clock check: FAIL, core_clk period reads $period, not the $sdc_period ps of $sdc"
   exit 1
 }
+puts "clock check: core_clk period $period ps, as $sdc gives it"
 
 # Tree structure
 # A database without a tree has the core_clk port drive its sinks through

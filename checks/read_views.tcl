@@ -1,6 +1,8 @@
 # Read-back of the hand-off views, one part of them per session
 
 set design antshrike_bc
+set grade $::env(GRADE)
+set source_sdc $::env(SOURCE_SDC)
 set views $::env(VIEWS)
 set work $::env(WORK)
 set part $::env(PART)
@@ -9,12 +11,18 @@ set platform $::env(PLATFORM_DIR)
 set tag [dict get {slow SS fast FF any {}} $corner]
 
 proc fail {message} {
-  puts "read_views FAIL $::part $::corner: $message"
+  puts "read_views FAIL $::grade $::part $::corner: $message"
   exit 1
 }
 
+# The abstract, netlist and parasitics serve every grade; the SDC and the
+# timing models are the grade's own.
 proc view {suffix} {
-  set file $::views/$::design$suffix
+  if {$suffix eq ".sdc" || [string match *.lib $suffix]} {
+    set file $::views/$::grade$suffix
+  } else {
+    set file $::views/$::design$suffix
+  }
   if {![file readable $file] || [file size $file] == 0} { fail "$file is missing or empty" }
   return $file
 }
@@ -69,11 +77,14 @@ proc edge_of {name} {
   }
 }
 
+# Every threshold flavour of the corner, since repair may use any of them
 proc read_kit {corner tag} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_LVT_${tag}_nldm_*.lib.gz]
+  foreach vt {LVT SLVT RVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+    }
+    read_liberty $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
-  read_liberty $::platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
   foreach master {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
     read_liberty $::platform/lib/NLDM/$master.lib
   }
@@ -215,12 +226,12 @@ timing {
   set ports [netlist_ports]
   set model_pins [llength [get_lib_pins -quiet -of_objects $model]]
   set bits [port_bits $ports]
-  puts "read_views timing $corner: the model has $model_pins pins, the netlist [dict size $bits] port bits"
+  puts "read_views $grade timing $corner: the model has $model_pins pins, the netlist [dict size $bits] port bits"
   foreach name [dict keys $bits] {
     if {[llength [get_lib_pins -quiet */$design/$name]] != 1} { fail "port $name of the netlist has no pin in the model" }
   }
 
-  set top [open $work/top_$corner.v w]
+  set top [open $work/top_${grade}_$corner.v w]
   puts $top "module ${design}_top ([join [dict keys $ports] {, }]);"
   dict for {name entry} $ports {
     lassign $entry direction range
@@ -229,7 +240,7 @@ timing {
   puts $top "  $design u_block ([join [lmap name [dict keys $ports] {string cat .$name ($name)}] {, }]);"
   puts $top "endmodule"
   close $top
-  read_verilog $work/top_$corner.v
+  read_verilog $work/top_${grade}_$corner.v
   link_design ${design}_top
 
   # Budgets without the block's own pins
@@ -239,7 +250,7 @@ timing {
   # corner: later for an input, earlier for an output.
   set arrivals {}
   set text [open [view .sdc]]
-  set sdc [open $work/top_$corner.sdc w]
+  set sdc [open $work/top_${grade}_$corner.sdc w]
   while {[gets $text line] >= 0} {
     if {[regexp {^# (\S+) port budgets refer to .* the tree reaches .* registers (.*) after the port} $line -> clock times]} {
       foreach {match time scene} [regexp -all -inline {([\d.]+) ps \((\w+)\)} $times] {
@@ -256,8 +267,8 @@ timing {
   }
   close $text
   close $sdc
-  puts "read_views timing $corner: budgets moved by the mean arrivals $arrivals"
-  read_sdc $work/top_$corner.sdc
+  puts "read_views $grade timing $corner: budgets moved by the mean arrivals $arrivals"
+  read_sdc $work/top_${grade}_$corner.sdc
 
   # Checks through the model
   foreach {title pin arguments} {
@@ -265,7 +276,7 @@ timing {
     "hold at win_valid" win_valid {-path_delay min -format full_clock_expanded}
     "hresetn into core_clk, under the crossing bound" hresetn {-path_delay max -group_path_count 2 -format end}
   } {
-    puts "read_views timing $corner: $title"
+    puts "read_views $grade timing $corner: $title"
     with_output_to_variable report {report_checks -to [get_pins u_block/$pin] {*}$arguments}
     puts $report
     if {![regexp {\(MET\)|\(VIOLATED\)|slack \(} $report]} { fail "no timed path ends at $pin" }
@@ -275,8 +286,8 @@ timing {
   with_output_to_variable arc {report_edges -from [get_pins u_block/core_clk] -to [get_pins u_block/call_valid]}
   puts $arc
   set clock_to_output [largest_number $arc "*^*"]
-  puts "read_views timing $corner: clock to output core_clk to call_valid $clock_to_output ps"
-  set figure [open $work/clock_to_output_$corner w]
+  puts "read_views $grade timing $corner: clock to output core_clk to call_valid $clock_to_output ps"
+  set figure [open $work/clock_to_output_${grade}_$corner w]
   puts $figure $clock_to_output
   close $figure
 
@@ -284,10 +295,10 @@ timing {
   report_checks -path_delay min -group_path_count 1 -format end
 
   if {$corner eq "fast"} {
-    if {![file readable $work/clock_to_output_slow]} { fail "no slow-corner figure to compare, run the slow corner first" }
-    set slow [string trim [read [open $work/clock_to_output_slow]]]
+    if {![file readable $work/clock_to_output_${grade}_slow]} { fail "no slow-corner figure to compare, run the slow corner first" }
+    set slow [string trim [read [open $work/clock_to_output_${grade}_slow]]]
     if {$clock_to_output > 0.8 * $slow} { fail "fast clock to output $clock_to_output ps is not clearly under the slow $slow ps" }
-    puts "read_views timing: clock to output $slow ps slow, $clock_to_output ps fast"
+    puts "read_views $grade timing: clock to output $slow ps slow, $clock_to_output ps fast"
   }
 }
 
@@ -304,12 +315,12 @@ netlist {
   set view_lines [sdc_lines [view .sdc]]
   set kinds {}
   foreach line $view_lines { dict incr kinds [lindex [split $line] 0] }
-  puts "read_views netlist $corner: SDC view holds $kinds"
-  set source_keys [lsort [lmap line [concat [sdc_lines constraints/func.sdc] [sdc_lines constraints/interface.sdc]] {canonical $line}]]
+  puts "read_views $grade netlist $corner: SDC view holds $kinds"
+  set source_keys [lsort [lmap line [concat [sdc_lines $source_sdc] [sdc_lines constraints/interface.sdc]] {canonical $line}]]
   set view_keys [lsort [lmap line $view_lines {canonical $line}]]
   set source_keys [lsearch -all -inline -not $source_keys {}]
   set view_keys [lsearch -all -inline -not $view_keys {}]
-  foreach key $source_keys { puts "read_views netlist $corner: source  $key" }
+  foreach key $source_keys { puts "read_views $grade netlist $corner: source  $key" }
   if {$source_keys ne $view_keys} {
     set missing {}
     foreach key $source_keys { if {$key ni $view_keys} { lappend missing "{$key}" } }
@@ -357,7 +368,7 @@ netlist {
     }
     if {$have ne $want} { fail "port $name ($direction) has {$have} in the SDC view, {$want} expected" }
   }
-  puts "read_views netlist $corner: every port has its budget: [llength $clocked] clocks and [llength $bounded] bounded input with a driver only, [llength $held] held by case analysis"
+  puts "read_views $grade netlist $corner: every port has its budget: [llength $clocked] clocks and [llength $bounded] bounded input with a driver only, [llength $held] held by case analysis"
 
   # Parasitics
   read_spef [view _$corner.spef]
@@ -365,7 +376,7 @@ netlist {
   set loose 0
   foreach line [split $annotation \n] {
     if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count partly]} {
-      puts "read_views netlist $corner: $line"
+      puts "read_views $grade netlist $corner: $line"
       continue
     }
     set name [string map {\\ {}} [string trim $line]]
@@ -378,7 +389,7 @@ netlist {
     }
     incr loose
   }
-  puts "read_views netlist $corner: $loose unannotated drivers, all without a load"
+  puts "read_views $grade netlist $corner: $loose unannotated drivers, all without a load"
   report_checks -path_delay max -group_path_count 1 -format end
   report_checks -path_delay min -group_path_count 1 -format end
   report_clock_latency
@@ -389,4 +400,4 @@ default {
 }
 }
 
-puts "read_views PASS $part $corner"
+puts "read_views PASS $grade $part $corner"

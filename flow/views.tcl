@@ -2,39 +2,51 @@
 
 source flow/settings.tcl
 set platform $::env(PLATFORM_DIR)
-set corner $::env(CORNER)
+set part $::env(PART)
 set out $::env(OUT)
 
-# Abstract, netlist and constraints
-# This session loads both corners and both modes as the flow does, so that
-# the written SDC holds the functional constraints with the port budgets
-# resolved against the built tree.
-if {$corner eq "both"} {
+switch $part {
+
+abstract {
+  # Abstract, netlist and parasitics
+  # None of them depends on the clock, so every grade shares them. The
+  # platform has one rules file with a single model, so one extraction serves
+  # both corners, and each corner gets its own copy under its own name.
   source flow/libraries.tcl
   read_db $::env(IN)
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  write_verilog $out/$design.v
 
-  # Parasitics ahead of the constraints
-  # The budgets' reference register is picked as the SDC is read, and the
-  # mean arrival in the header must include the wires, so both corners get
-  # the extracted parasitics first.
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/work/both.spef
-  read_spef -corner slow $out/work/both.spef
-  read_spef -corner fast $out/work/both.spef
-  file delete $out/work/both.spef
+  write_spef $out/work/$design.spef
+  foreach corner {slow fast} {
+    file copy -force $out/work/$design.spef $out/${design}_$corner.spef
+  }
+  file delete $out/work/$design.spef
+}
+
+sdc {
+  # Functional constraints of one grade
+  # This session loads both corners and both modes as the flow does, so that
+  # the written SDC holds the grade's constraints with the port budgets
+  # resolved against the built tree. The budgets' reference register is
+  # picked as the SDC is read, and the mean arrival in the header must include
+  # the wires, so both corners get the parasitics first.
+  set grade $::env(GRADE)
+  source flow/libraries.tcl
+  read_db $::env(IN)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/${design}_$corner.spef
+  }
 
   set ::clock_tree_built 1
   source flow/modes.tcl
 
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
-  write_verilog $out/$design.v
-
-  # Functional SDC
   # write_sdc names the slow library in every set_driving_cell, which a
   # session at the fast corner can't resolve, so the library is taken out and
   # each corner finds BUFx2 and BUFx4 in its own cells. The macro derates come
   # out once for each corner's copy of the same library, and the copies go.
-  set sdc_file $out/$design.sdc
+  set sdc_file $out/$grade.sdc
   write_sdc -mode func $sdc_file.body
   set body [open $sdc_file.body]
   regsub -all {\\\n\s*} [read $body] { } text
@@ -62,7 +74,7 @@ if {$corner eq "both"} {
   }
 
   set sdc [open $sdc_file w]
-  puts $sdc "# Functional constraints of $design: write_sdc of the ECO database after the clock tree, from $::env(SDC) and constraints/interface.sdc"
+  puts $sdc "# Functional constraints of $grade: write_sdc of the ECO database after the clock tree, from $::env(SDC) and constraints/interface.sdc"
   puts $sdc "# Driving cells carry no library name, and each macro derate is written once."
   dict for {clock pins} $references {
     foreach pin [dict keys $pins] {
@@ -75,40 +87,43 @@ if {$corner eq "both"} {
   }
   puts $sdc [join $kept \n]
   close $sdc
-  exit
 }
 
-# Libraries of one corner
-# With both corners loaded, the fast model would take the slow corner's clock
-# tree delay into its clock-to-output arcs, which hides hold misses at the
-# top. Each corner is therefore written in a session of its own.
-set tag [dict get {slow SS fast FF} $corner]
-define_corners $corner
-foreach group {AO INVBUF OA SIMPLE} {
-  read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_${tag}_nldm_*.lib.gz]
+timing {
+  # Timing model of one grade at one corner
+  # With both corners loaded, the fast model would take the slow corner's
+  # clock tree delay into its clock-to-output arcs, which hides hold misses at
+  # the top. Each model is therefore written in a session of its own, which
+  # reads every threshold flavour of its corner, since repair may use any.
+  set grade $::env(GRADE)
+  set corner $::env(CORNER)
+  set tag [dict get {slow SS fast FF} $corner]
+  define_corners $corner
+  foreach vt {LVT SLVT RVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach master {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
+    read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+  }
+  set_thread_count $::env(THREADS)
+
+  read_db $::env(IN)
+  set ::clock_tree_built 1
+  read_spef -corner $corner $out/${design}_$corner.spef
+
+  # Functional constraints without port drivers
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+
+  report_checks -path_delay max -group_path_count 1 -format end
+  report_checks -path_delay min -group_path_count 1 -format end
+  write_timing_model -corner $corner -library_name ${grade}_$corner -cell_name $design $out/${grade}_$corner.lib
 }
-read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
-foreach master {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
-  read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+
+default {
+  error "views: unknown part $part"
 }
-set_thread_count $::env(THREADS)
-
-read_db $::env(IN)
-set ::clock_tree_built 1
-
-# Parasitics
-# The platform has one rules file with a single model, so both corners are
-# extracted with the same rules. The SPEF is read back for the model, which
-# also shows that it parses.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/${design}_$corner.spef
-read_spef -corner $corner $out/${design}_$corner.spef
-
-# Functional constraints without port drivers
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-
-# Slack of the corner and the timing model
-report_checks -path_delay max -group_path_count 1 -format end
-report_checks -path_delay min -group_path_count 1 -format end
-write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+}
