@@ -16,7 +16,7 @@ scan_shift = python3 checks/scan_shift.py --netlist $(1) --simulator "$(SCAN_SIM
 
 $(CHECKS)/final.v: $(BUILD)/eco.odb
 	mkdir -p $(CHECKS)
-	DB=$< OUT=$@ $(LAYOUT) checks/write_netlist.tcl
+	DB=$< OUT=$@ $(call pin,$(CHECK_CPUS)) $(LAYOUT) checks/write_netlist.tcl
 
 $(CHECKS)/scan/cells.v: checks/cell_models.py
 	python3 checks/cell_models.py $@
@@ -67,39 +67,46 @@ check-latency-bad: $(CHECKS)/scan/cells.v $(LATENCY_NETLIST)
 
 # Clock tree
 # The database is named, not found, so that a parallel or clean build
-# checks the ECO database and waits for it.
+# checks the ECO database and waits for it. The period must be the one that
+# the flow's SDC gives.
 CLOCK_DB ?= $(BUILD)/eco.odb
 CLOCK_PARASITICS ?= $(if $(filter %final.odb %eco.odb,$(CLOCK_DB)),extract,placement)
 check-clock: $(CLOCK_DB)
-	DB=$(CLOCK_DB) PARASITICS=$(CLOCK_PARASITICS) $(LAYOUT) checks/clock_tree.tcl
+	DB=$(CLOCK_DB) SDC=$(SDC) PARASITICS=$(CLOCK_PARASITICS) $(LAYOUT) checks/clock_tree.tcl
 
+# The placed database without a tree, tighter limits, and the SDC without
+# core_clk's period: each must fail.
 check-clock-bad:
-	! DB=$(BUILD)/3_3_place.odb $(LAYOUT) checks/clock_tree.tcl
-	! DB=$(CLOCK_DB) INSERTION_LIMIT=200 SKEW_LIMIT=20 $(LAYOUT) checks/clock_tree.tcl
+	! DB=$(BUILD)/3_3_place.odb SDC=$(SDC) $(LAYOUT) checks/clock_tree.tcl
+	! DB=$(CLOCK_DB) SDC=$(SDC) INSERTION_LIMIT=200 SKEW_LIMIT=20 $(LAYOUT) checks/clock_tree.tcl
+	mkdir -p $(CHECKS)/clock
+	grep -v '^create_clock -name core_clk ' $(SDC) > $(CHECKS)/clock/no_period.sdc
+	! cmp -s $(SDC) $(CHECKS)/clock/no_period.sdc
+	! DB=$(CLOCK_DB) SDC=$(CHECKS)/clock/no_period.sdc $(LAYOUT) checks/clock_tree.tcl
 
-# SLVT share
+# SLVT share, in total and by unit
 VT_DESIGN ?= $(BUILD)/eco.def
 check-vt: $(VT_DESIGN:.def=.odb)
-	python3 checks/vt_share.py $(VT_DESIGN)
+	$(call pin,$(CHECK_CPUS)) python3 checks/vt_share.py $(VT_DESIGN)
 
-# Every third cell of the placed netlist turned SLVT
-check-vt-bad:
+# Every third logic cell of the DEF turned SLVT
+check-vt-bad: $(VT_DESIGN:.def=.odb)
 	mkdir -p $(CHECKS)/vt
-	awk '/^ [A-Z][A-Za-z0-9]*_ASAP7_75t_L / { if (++count % 3 == 0) sub(/_ASAP7_75t_L /, "_ASAP7_75t_SL ") } 1' \
-	  $(BUILD)/3_3_place.v > $(CHECKS)/vt/third_slvt.v
-	! python3 checks/vt_share.py $(CHECKS)/vt/third_slvt.v
+	awk '/^COMPONENTS /,/^END COMPONENTS/ { if ($$3 ~ /_ASAP7_75t_L$$/ && $$3 !~ /^(TAPCELL|FILLER|DECAP)/ && ++count % 3 == 0) sub(/_ASAP7_75t_L /, "_ASAP7_75t_SL ") } 1' \
+	  $(VT_DESIGN) > $(CHECKS)/vt/third_slvt.def
+	! python3 checks/vt_share.py $(CHECKS)/vt/third_slvt.def
 
 # Equivalence
 # Synthesis runs again with its stages kept, which guide eqcheck. The run is
 # byte for byte that of the flow, and cmp makes sure of it.
 EQUIVALENCE = build/equivalence
 LAYOUT_NETLIST ?= $(CHECKS)/final.v
-equivalence_job = THREADS=$(CHECK_THREADS) BUDGET=3600 PLATFORM_DIR=$(PLATFORM_DIR) tools/equivalence/run.sh $(1) $(EQUIVALENCE)/synthesis/stages $(2)
+equivalence_job = THREADS=$(CHECK_THREADS) BUDGET=3600 PLATFORM_DIR=$(PLATFORM_DIR) $(call pin,$(CHECK_CPUS)) tools/equivalence/run.sh $(1) $(EQUIVALENCE)/synthesis/stages $(2)
 
 $(EQUIVALENCE)/synthesis/1_synth.v: $(BUILD)/1_synth.v
 	mkdir -p $(dir $@)
 	rm -rf $(EQUIVALENCE)/synthesis/stages
-	STAGES=$(EQUIVALENCE)/synthesis/stages THREADS=$(CHECK_THREADS) $(SYNTHESIS) $@ $(SDC) $(RTL) > $(EQUIVALENCE)/synthesis/synth.log 2>&1
+	STAGES=$(EQUIVALENCE)/synthesis/stages THREADS=$(CHECK_THREADS) $(call pin,$(CHECK_CPUS)) $(SYNTHESIS) $@ $(SDC) $(RTL) > $(EQUIVALENCE)/synthesis/synth.log 2>&1
 	test -f $(EQUIVALENCE)/synthesis/stages/ladder.txt
 	cmp $@ $(BUILD)/1_synth.v
 
@@ -123,7 +130,7 @@ XCHECK_FILES = tests/xcheck/cells.sv $(filter-out rtl/models/%,$(sort $(wildcard
 .PHONY: xcheck
 xcheck:
 	mkdir -p $(CHECKS)
-	$(FOUR_STATE_SIM) --top xcheck_tb $(XCHECK_FILES) > $(CHECKS)/xcheck.log 2>&1 || { tail -20 $(CHECKS)/xcheck.log; exit 1; }
+	$(call pin,$(CHECK_CPUS)) $(FOUR_STATE_SIM) --top xcheck_tb $(XCHECK_FILES) > $(CHECKS)/xcheck.log 2>&1 || { tail -20 $(CHECKS)/xcheck.log; exit 1; }
 	grep "^XCHECK PASS" $(CHECKS)/xcheck.log
 
 # Surviving normalize3 mutant
