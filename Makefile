@@ -299,8 +299,9 @@ layout-signoff-g125: $(BUILD)/eco.odb
 # ECO, the floorplan and scan rules, the early and routed checks of both
 # grades, the four-state check, the Vt share and the equivalence of the final
 # netlist. Each part starts as soon as its inputs exist, on its own cores;
-# the CPU lists bound the load, not -j. The constraint audits at the slow
-# corner, one core each for about a quarter of an hour, take most of the time.
+# the CPU lists bound the load, not -j. The four constraint audits at the
+# slow corner, one core each for about 21 minutes side by side, take most of
+# the time.
 CI_TARGETS = function function-g125 eco check early early-g125 layout-signoff layout-signoff-g125 xcheck check-vt equivalence
 ci:
 	$(MAKE) --no-print-directory -j $(words $(CI_TARGETS)) PIN_CORES=1 $(CI_TARGETS)
