@@ -237,9 +237,10 @@ SIGNOFF_OUT = build/signoff
 # Groups of the sign-off command
 # The database checks judge the layout alone and run once. The constraint
 # checks read a grade's SDC and run for each grade. A run extracts the
-# parasitics into its own folder and takes no other run's, so the grade's run
-# extracts them again (about a minute of one core) and times the shift mode,
-# which both configurations share, a second time.
+# parasitics into its own folder and takes no other run's, so each of the
+# three runs extracts them (about a minute of one core a corner), and the
+# grade's run times the shift mode, which both configurations share, a
+# second time.
 DATABASE_CHECKS = placement,macros,grid,routing,parasitics
 CONSTRAINT_CHECKS = sdc,constrained,exceptions,corners,slack,clocks,electrical
 FUNCTION_CHECKS = lock,design,bench,mutants,coverage
@@ -250,24 +251,28 @@ GRADE_FUNCTION_CHECKS = lock,design,bench
 # two constraint runs never share a core. Until the ECO database exists, the
 # flow has 0-7, the function checks and the short project checks 8-11, and
 # the grade's bench and the early checks 12-14. The two constraint runs then
-# take the flow's cores, 0-5 for the 1.1 GHz run with the database checks and
-# 6-7 with 12-14 for the grade's.
+# take the flow's cores, 0-6 for the 1.1 GHz run and 7 with 12-14 for the
+# grade's, so that each starts all its timing sessions at once; the database
+# checks, whose routing check reads one tile after another, share 8-11 with
+# the function checks.
 FLOW_CPUS = 0-7
 FUNCTION_CPUS = 8-11
 CHECK_CPUS = 8-11
 GRADE_FUNCTION_CPUS = 12-14
 EARLY_CPUS = 12-14
-LAYOUT_CPUS = 0-5
-GRADE_LAYOUT_CPUS = 6,7,12-14
+DATABASE_CPUS = 8-11
+LAYOUT_CPUS = 0-6
+GRADE_LAYOUT_CPUS = 7,12-14
 
 FUNCTION_JOBS ?= 4
 GRADE_FUNCTION_JOBS ?= 3
 EARLY_JOBS ?= 1
-LAYOUT_JOBS ?= 6
-GRADE_LAYOUT_JOBS ?= 5
+DATABASE_JOBS ?= 4
+LAYOUT_JOBS ?= 7
+GRADE_LAYOUT_JOBS ?= 4
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci function function-g125 early early-g125 layout-signoff layout-signoff-g125 signoff
+.PHONY: ci function function-g125 early early-g125 layout-database layout-signoff layout-signoff-g125 signoff
 
 # Function checks
 # The bench runs at each grade's own clock. Mutants and coverage don't
@@ -289,8 +294,11 @@ early-g125: $(BUILD)/3_3_place.odb
 # macros, tied supplies, routing without violations or opens, and parasitics,
 # once; then for each grade constraints that match, clocks, slew and load, and
 # slack, with every miss listed in signoff/pending.
+layout-database: $(BUILD)/eco.odb
+	$(call pin,$(DATABASE_CPUS)) $(SIGNOFF) --only lock,$(DATABASE_CHECKS) --out $(SIGNOFF_OUT)/database -j $(DATABASE_JOBS)
+
 layout-signoff: $(BUILD)/eco.odb
-	$(call pin,$(LAYOUT_CPUS)) $(SIGNOFF) --only lock,$(DATABASE_CHECKS),$(CONSTRAINT_CHECKS) --out $(SIGNOFF_OUT)/layout -j $(LAYOUT_JOBS)
+	$(call pin,$(LAYOUT_CPUS)) $(SIGNOFF) --only lock,$(CONSTRAINT_CHECKS) --out $(SIGNOFF_OUT)/layout -j $(LAYOUT_JOBS)
 
 layout-signoff-g125: $(BUILD)/eco.odb
 	$(call pin,$(GRADE_LAYOUT_CPUS)) $(GRADE_SIGNOFF) --only lock,$(CONSTRAINT_CHECKS) --out $(SIGNOFF_OUT)/layout_g125 -j $(GRADE_LAYOUT_JOBS)
@@ -302,7 +310,7 @@ layout-signoff-g125: $(BUILD)/eco.odb
 # the CPU lists bound the load, not -j. The four constraint audits at the
 # slow corner, one core each for about 21 minutes side by side, take most of
 # the time.
-CI_TARGETS = function function-g125 eco check early early-g125 layout-signoff layout-signoff-g125 xcheck check-vt equivalence
+CI_TARGETS = function function-g125 eco check early early-g125 layout-database layout-signoff layout-signoff-g125 xcheck check-vt equivalence
 ci:
 	$(MAKE) --no-print-directory -j $(words $(CI_TARGETS)) PIN_CORES=1 $(CI_TARGETS)
 

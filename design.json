@@ -91,7 +91,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_g125.sdc"
     ]
   },
   "goal": {
