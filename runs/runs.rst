@@ -318,3 +318,43 @@ The record of each run is the file named in the last column.
      - 0; sign-off drc passes
      - 17,325 (sign-off figure)
      - ``2026-12-23-signoff-r17.rst``
+   * - r17 timed at 800 ps (reading, no change)
+     - 6
+     - ECO database of release 1.0
+     - -66.3 in the flow, -54.7 in sign-off
+     - -6,642 in the flow
+     - sign-off +0.9
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-23-grade-reading.rst``
+   * - g1, flow at 800 ps with SLVT in setup repair
+     - 6
+     - ECO; sign-off timing
+     - +6.8 in the flow, sign-off +13.5
+     - 0
+     - sign-off -3.6 (16 port endpoints)
+     - 2 edges
+     - 0
+     - 40,932 (flow)
+     - ``2026-12-23-grade-closure.rst``
+   * - g1b, g1's ECO again with parasitics read ahead of the constraints
+     - 6
+     - ECO; sign-off timing and layout checks
+     - sign-off +13.5
+     - 0
+     - sign-off +2.2
+     - n/a
+     - 0; sign-off drc passes
+     - 40,953 (flow)
+     - ``2026-12-23-grade-closure.rst``
+   * - r18, g1b with M9 straps every 6 um per net
+     - 6
+     - ECO, final database of release 1.1
+     - +6.8 in the flow
+     - 0
+     - +7.9 in the flow, each corner read alone
+     - 2 edges
+     - 0
+     - 40,954 (flow)
+     - ``2026-12-23-grade-closure.rst``
