@@ -207,6 +207,26 @@ bus-report: $(BUILD)/eco.odb
 	IN=$(BUILD)/eco TABLES=$(BUS_TABLES).part SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT) flow/report_buses.tcl > $(BUS_LOG) 2>&1 || { tail -20 $(BUS_LOG); exit 1; }
 	mv $(BUS_TABLES).part $(BUS_TABLES)
 
+# Static drop estimate of one grade, with wires estimated from placement
+# The workload's activity comes from a sign-off power run of that grade at its
+# own period (ACTIVITY, the run's activity/activity.tcl), and the macros take
+# their Liberty power plus the grade's macro power. The activity names the
+# final netlist's pins, so the estimate reads the ECO database and ignores its
+# routed wires; the placed database lacks the tree and the hold cells.
+DROP_GRADE ?= antshrike_bc_g125
+DROP_MACRO_MW_antshrike_bc = fakeram_256x64 2.0 fakeram_256x128 3.0 fakeram7_256x32 1.5
+DROP_MACRO_MW_antshrike_bc_g125 = fakeram_256x64 2.28 fakeram_256x128 3.41 fakeram7_256x32 1.71
+DROP_SDC_antshrike_bc = constraints/func.sdc
+DROP_SDC_antshrike_bc_g125 = constraints/func_g125.sdc
+
+.PHONY: drop-estimate
+drop-estimate: $(BUILD)/eco.odb
+	test -n "$(ACTIVITY)" && test -s "$(ACTIVITY)"
+	mkdir -p $(BUILD)/drop
+	IN=$(BUILD)/eco.odb SDC=$(DROP_SDC_$(DROP_GRADE)) ACTIVITY=$(ACTIVITY) MACRO_MW="$(DROP_MACRO_MW_$(DROP_GRADE))" \
+	  OUT=$(BUILD)/drop/$(DROP_GRADE) $(LAYOUT) flow/drop_estimate.tcl > $(BUILD)/drop/$(DROP_GRADE).log 2>&1 || { tail -20 $(BUILD)/drop/$(DROP_GRADE).log; exit 1; }
+	grep -E "^drop estimate|^Net |^Worstcase IR drop|^Percentage drop" $(BUILD)/drop/$(DROP_GRADE).log
+
 # Hold cells by the endpoint that they serve, in the ECO database
 .PHONY: hold-report
 hold-report: $(BUILD)/eco.odb

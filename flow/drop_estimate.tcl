@@ -6,6 +6,7 @@ source flow/libraries.tcl
 if {[string match *.def $::env(IN)]} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   foreach master $macro_masters {
     read_lef $platform/lef/$master.lef
   }
