@@ -2,7 +2,7 @@ Design plan of antshrike-bc
 ===========================
 
 antshrike-bc is the real-time base caller of the sequencing analysis chip. It
-is one flat ASAP7 block at 1.1 GHz in a tall column of the floorplan, between
+is one flat ASAP7 block in a tall column of the floorplan, between
 the sensor interface to the north and the DRAM controller to the south. The
 DRAM controller sends each well's pulses as 64-pulse windows; every lane
 labels the central 32 pulses of eight windows at a time with a linear-chain
@@ -10,6 +10,12 @@ CRF and sends 16-bit call records east to the host DMA. The pulse detector's
 256-bit write stream to DRAM passes through the column. What the ports and
 registers show is in the interface document; this plan gives the decode, the
 units, the memories, the floorplan, the clocks and the budgets.
+
+One layout serves two grades of the same silicon: ``antshrike_bc`` with
+``core_clk`` at 1.1 GHz (909 ps) and ``antshrike_bc_g125`` at 1.25 GHz
+(800 ps). The flow closes the layout at 800 ps from synthesis on, and each
+grade is signed off on that one database with its own constraints. Every
+latency in cycles is the same in both.
 
 Units
 -----
@@ -326,7 +332,8 @@ Bus latencies
 
 A register-to-register hop the full height of the column (444 um) with
 repeaters in each lane channel is estimated at about 370 ps at the slow corner, against
-909 - 30 - 2 x 5% of derates, about 790 ps available. So:
+800 - 30 - 2 x 5% of derates, about 690 ps available at the 1.25 GHz grade
+(790 ps at 1.1 GHz). So:
 
 - the feedthrough takes exactly two cycles, within the bound of three. The
   RTL fixes the two registers (north and south port register) but not their
@@ -343,11 +350,14 @@ The bus plan gives each bus's layers, stations, repeaters and routed slack.
 Power
 -----
 
-Cells are LVT; SLVT is allowed on at most 25% of cells. M1 and M2 rails
+Cells are LVT. SLVT is allowed on at most 25% of cells, and only setup
+repair may use it, on paths that miss 800 ps without it (6.6% of cells in
+run r18). M1 and M2 rails
 follow the rows. M3 risers every 5.4 um per net join them to M6 straps and,
 through via stacks, to the mesh on M8 (horizontal, 1.44 um every 5 um per
 net, phased so that each bump row has a strap of either rail beside it) and
-M9 (vertical, 2 um every 8 um per net). M7 straps join M6 to M8 between the
+M9 (vertical, 2 um every 6 um per net, at the 1 um space that wide M9
+needs). M7 straps join M6 to M8 between the
 macro columns, so the buses over the macros keep M7. The macros' M4 pins are
 joined to the mesh through M5 stripes of a macro grid. Every via stack keeps
 the deck's cut spacing and pad widths. The static drop is held to 2% of 0.63 V, 12.6 mV per rail, at the slow
