@@ -19,3 +19,24 @@ antshrike_bc,setup_slack_ns,0.122493
 antshrike_bc,synth_cells,83087
 antshrike_bc,timed_endpoints,127305
 antshrike_bc,wire_length_um,965609
+antshrike_bc_g125,bench_calls_per_kcycle,1815
+antshrike_bc_g125,bench_calls_per_kcycle_burst,1061
+antshrike_bc_g125,bench_credit_latency_data,7
+antshrike_bc_g125,bench_credit_latency_hdr,4
+antshrike_bc_g125,bench_ft_latency,2
+antshrike_bc_g125,bench_lanes,6
+antshrike_bc_g125,calls_per_lane_kcycle,302.5
+antshrike_bc_g125,calls_per_us,2307.67
+antshrike_bc_g125,cell_area_um2,17411.4
+antshrike_bc_g125,core_area_um2,63373.6
+antshrike_bc_g125,die_area_um2,65916.4
+antshrike_bc_g125,excepted_endpoints,260
+antshrike_bc_g125,exceptions,11
+antshrike_bc_g125,hold_slack_ns,0.00192
+antshrike_bc_g125,max_delays_ns,2.4
+antshrike_bc_g125,period_ns,0.8
+antshrike_bc_g125,power_mw,198.711
+antshrike_bc_g125,setup_slack_ns,0.013493
+antshrike_bc_g125,synth_cells,83087
+antshrike_bc_g125,timed_endpoints,127305
+antshrike_bc_g125,wire_length_um,965609
