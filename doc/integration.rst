@@ -2,9 +2,80 @@ Integration notes
 =================
 
 antshrike-bc is delivered as a hard block for the caller column of the
-floorplan. These notes give what the chip team needs to place it, feed it and
-time it against its neighbours. The ports and registers are in the interface
-document and the sizes in the design plan.
+floorplan. One layout is signed off in two speed grades: ``antshrike_bc`` at
+1.1 GHz and ``antshrike_bc_g125`` at 1.25 GHz. These notes give what the chip
+team needs to place it, feed it and time it against its neighbours. The ports
+and registers are in the interface document and the sizes in the design plan.
+
+Every figure here belongs to run r18, the ECO database that the flow builds
+at 800 ps with SLVT cells allowed in setup repair and M9 straps every 6 um per
+net (``eco.def`` SHA-256 ``35975815f6da7025``), or to the whole sign-off runs
+on it: s7 for 1.1 GHz and s8 for 1.25 GHz. Each figure names its run.
+
+Speed grades
+------------
+
+Both grades use the same GDS, abstract, netlist and parasitics. They differ
+in the clock period of their constraints, in the crossing bounds derived from
+it and in the macro powers that sign-off assumes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``antshrike_bc``
+     - ``antshrike_bc_g125``
+   * - core clock (period)
+     - 1.1 GHz (0.909 ns)
+     - 1.25 GHz (0.800 ns)
+   * - sign-off run on r18
+     - s7, SIGNOFF PASS
+     - s8, SIGNOFF PASS
+   * - calls per 1000 cycles, sign-off bench ``test=workload`` at the grade's clock
+     - 1,813
+     - 1,815
+   * - calls a second, the bench figure times the clock
+     - 1.99 billion
+     - 2.27 billion
+   * - goal ``calls_per_us``, calls per 1000 cycles over the period less the setup slack (at least 2,200)
+     - not a goal of this grade
+     - 2,308
+   * - worst setup slack (SS)
+     - +122.5 ps
+     - +13.5 ps
+   * - worst hold slack (FF)
+     - +1.9 ps
+     - +1.9 ps
+   * - power, total
+     - 175.7 mW
+     - 198.7 mW
+   * - power, macros
+     - 155.7 mW
+     - 176.5 mW
+   * - power, standard cells
+     - 20.0 mW
+     - 22.2 mW
+   * - power, leakage
+     - 5.84 mW
+     - 5.84 mW
+   * - current per rail, power over 0.63 V
+     - 278.8 mA
+     - 315.4 mA
+   * - current per bump, mean and largest
+     - 12.7 mA, 16.4 mA
+     - 14.3 mA, 18.5 mA
+   * - static drop, ``VDD``
+     - 1.49% (9.4 mV)
+     - 1.68% (10.6 mV)
+   * - static drop, ``VSS``
+     - 1.24% (7.8 mV)
+     - 1.41% (8.9 mV)
+
+Power is taken at the slow corner (0.63 V) with the sustained workload's
+activity, run at the grade's own clock. The macro powers of the specification
+(2.0, 3.0 and 1.5 mW for the three macro types) belong to 1.1 GHz, and the
+grade scales them by 1.25/1.1 (2.28, 3.41 and 1.71 mW). The currents per
+bump are summed from each run's current files (Power, below).
 
 Views
 -----
@@ -12,8 +83,7 @@ Views
 ``make views`` builds the views from the ECO database into
 ``build/flow/views`` (``make eco`` first, from a clean checkout), and
 ``make check-views`` reads them back. The contents below are those of the
-views written from the ECO database of run r17, the database that the whole
-sign-off run s5 passed on.
+views written from r18.
 
 .. list-table::
    :header-rows: 1
@@ -26,30 +96,61 @@ sign-off run s5 passed on.
      - the full layout, merged with the kit's cell and macro layouts
    * - Abstract
      - ``antshrike_bc.lef``
-     - class BLOCK, 148.068 x 444.150 um, 1,045 signal pins, ``VDD`` and ``VSS`` on M9 (18 straps each), obstructions over the whole outline on M1 to M9
+     - class BLOCK, 148.230 x 444.690 um, 1,045 signal pins, ``VDD`` and ``VSS`` on M9 (25 straps each), obstructions over the whole outline on M1 to M9 and the threshold-voltage layers
    * - Netlist
      - ``antshrike_bc.v``
      - the flat netlist with 1,045 port bits, fill and tap cells included
    * - Functional constraints
-     - ``antshrike_bc.sdc``
-     - clocks, uncertainty, case analysis, the crossing and reset bounds, port budgets, loads and driving cells
+     - ``antshrike_bc.sdc``, ``antshrike_bc_g125.sdc``
+     - clocks, uncertainty, case analysis, the crossing and reset bounds, port budgets, loads and driving cells, one file for each grade
    * - Timing, slow and fast corners
-     - ``antshrike_bc_slow.lib``, ``antshrike_bc_fast.lib``
+     - ``antshrike_bc_slow.lib``, ``antshrike_bc_fast.lib``, ``antshrike_bc_g125_slow.lib``, ``antshrike_bc_g125_fast.lib``
      - one extracted cell with 1,045 pins: setup and hold arcs at the inputs, clock-to-output arcs at the outputs, clock tree delays, minimum period and pulse width
    * - Parasitics, slow and fast corners
      - ``antshrike_bc_slow.spef``, ``antshrike_bc_fast.spef``
-     - 102,707 nets
+     - 102,496 nets
 
-The source constraints by mode are ``constraints/func.sdc`` and
-``constraints/shift.sdc`` (with ``constraints/interface.sdc``). Only the
-functional mode has views, so ``scan_en`` and ``test_mode`` have no arcs in
-the models and must be held at 0 outside test. ``htrans[0]`` has no arc
-either: the slave treats NONSEQ like SEQ and IDLE like BUSY, so synthesis
-left that bit without a load.
+The chip reads the views of the grade that it runs:
 
-The platform has one extraction model, so both parasitics files carry the
-same values to four digits. The area in the timing models (40,028 um2) is
-the sum of the instances' areas, so take the outline from the abstract.
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Constraints
+     - Timing models
+     - Shared by both grades
+   * - 1.1 GHz
+     - ``antshrike_bc.sdc``
+     - ``antshrike_bc_slow.lib``, ``antshrike_bc_fast.lib``
+     - GDS, abstract, netlist, both SPEF files
+   * - 1.25 GHz
+     - ``antshrike_bc_g125.sdc``
+     - ``antshrike_bc_g125_slow.lib``, ``antshrike_bc_g125_fast.lib``
+     - GDS, abstract, netlist, both SPEF files
+
+Every view comes from the one ECO database. The two SDC files differ only in
+the ``core_clk`` period and the three bounds derived from it (Constraints
+view, below). The two grades' timing models of a corner differ only in their
+library name, because the arcs do not depend on the period. Their minimum
+period for ``core_clk`` is 793.2 ps at the slow corner, which leaves the
+1.25 GHz grade 6.8 ps. The chip should still read the grade's own files, so
+that the library names match the grade in its reports.
+
+Each timing model is written in a session with only its corner's libraries
+loaded, and from the grade's constraints without the ports' driving cells. A
+second corner in the session, or a driving cell, would enter every arc of
+the model.
+
+The source constraints by mode are ``constraints/func.sdc`` (1.1 GHz),
+``constraints/func_g125.sdc`` (1.25 GHz) and ``constraints/shift.sdc``, each
+with ``constraints/interface.sdc``. Only the functional mode has views, so
+``scan_en`` and ``test_mode`` have no arcs in the models and must be held at
+0 outside test. ``htrans[0]`` has no arc either: the slave treats NONSEQ like
+SEQ and IDLE like BUSY, so synthesis left that bit without a load.
+
+The platform has one extraction model, and the two parasitics files of r18
+are identical. The area in the timing models (40,114 um2) is the sum of the
+instances' areas, so take the outline from the abstract.
 
 Pins
 ~~~~
@@ -68,11 +169,11 @@ and on M4 or M6 at the east and west edges:
    * - north
      - ``ft_in_*``
      - 257
-     - M5 (153), M7 (104)
+     - M5 (156), M7 (101)
    * - south
      - ``ft_out_*``, ``win_*``
      - 525
-     - M5 (294), M7 (231)
+     - M5 (303), M7 (222)
    * - east
      - ``call_*``
      - 135
@@ -80,7 +181,7 @@ and on M4 or M6 at the east and west edges:
    * - west
      - clocks, resets, AHB-Lite, ``scan_*``, ``test_mode``
      - 128
-     - M4 (72), M6 (56)
+     - M4 (76), M6 (52)
 
 Constraints view
 ~~~~~~~~~~~~~~~~
@@ -99,7 +200,8 @@ view were fixed:
 
 The check in ``make check-views`` compares the clock, uncertainty, case
 analysis and exception lines with the source line for line, after writing
-objects and numbers alike, and checks every port for its budget:
+objects and numbers alike, and checks every port for its budget. Both
+grades' views hold the same kinds and counts:
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +216,7 @@ objects and numbers alike, and checks every port for its budget:
      - 2 (``scan_en``, ``test_mode`` at 0)
      - 2
    * - ``set_max_delay``
-     - 3 (1818 ps from ``hclk`` to ``core_clk``, 909 ps back, 909 ps from ``core_rst_n``), all with ``-ignore_clock_latency``
+     - 3, all with ``-ignore_clock_latency``: two core periods from ``hclk`` to ``core_clk``, one back and one from ``core_rst_n`` (1818, 909 and 909 ps at 1.1 GHz, 1600, 800 and 800 ps at 1.25 GHz)
      - 3, the same
    * - ``set_false_path -hold``
      - 3 (both crossings and ``core_rst_n``)
@@ -132,10 +234,10 @@ objects and numbers alike, and checks every port for its budget:
      - 5% on cells and nets, 10% on the three macros
      - 8
 
-The source takes the port budgets from the register nearest the mean clock
-arrival (``at_mean_arrival``). The view resolves that into a fixed
-``-reference_pin`` on one register of each clock, and its header gives the
-mean arrival behind it:
+The port budgets are the same in both grades. The source takes them from the
+register nearest the mean clock arrival (``at_mean_arrival``). The view
+resolves that into a fixed ``-reference_pin`` on one register of each clock,
+and its header gives the mean arrival behind it:
 
 .. list-table::
    :header-rows: 1
@@ -145,20 +247,20 @@ mean arrival behind it:
      - Mean arrival, slow
      - Mean arrival, fast
    * - ``core_clk``
-     - ``lanes[0].u_lane.u_packer.entries[7].data_q[87]``
-     - 288.6 ps
-     - 180.0 ps
+     - ``lanes[1].u_lane.u_intake.halves[0].slots[0].fields_q[31]``
+     - 288.7 ps
+     - 181.2 ps
    * - ``hclk``
-     - ``u_control_hub.u_ahb_slave.pair_high[28]``
-     - 276.1 ps
-     - 161.0 ps
+     - ``u_control_hub.u_ahb_slave.hrdata[27]``
+     - 267.5 ps
+     - 156.4 ps
 
 A budget with a reference pin needs the block's netlist. With the timing
 model, which has no internal pins, an input budget becomes an input delay
 of the budget plus the mean arrival, taken from the clock edge at the
 block's pin, and an output budget an output delay of the budget less the
-mean arrival. At the slow corner of r17 the 360 ps of ``ft_in_*`` thus
-become 648.6 ps, and the 500 ps of ``call_*`` become 211.4 ps.
+mean arrival. At the slow corner of r18 the 360 ps of ``ft_in_*`` thus
+become 648.7 ps, and the 500 ps of ``call_*`` become 211.3 ps.
 
 Crossings at the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -176,7 +278,8 @@ closest pair of edges of the two clocks. On the slow model of r16 that read
 -1000.25 ps. The chip should give the bounds of the source constraints
 through the block's pin, with its own names for the clocks that drive
 ``hclk`` and ``core_clk`` (here ``fabric_clk`` and ``caller_clk``) and for
-the instance:
+the instance. The bound is two core periods, 1818 ps at 1.1 GHz as below and
+1600 ps at 1.25 GHz:
 
 .. code-block:: tcl
 
@@ -188,27 +291,25 @@ the instance:
 With these two lines the same path met by 753.24 ps on the slow model of
 r16, and the ``hclk`` checks of ``hresetn`` stayed as they were. These two
 figures come from a separate session on r16's views and were not taken again
-on r17's.
+on r18's. The read-back of r18 times the path under the source's own bound
+instead, and it meets by 755.12 ps at 1.1 GHz and 537.12 ps at 1.25 GHz on
+the slow models (Read-back, below).
 
 ``core_rst_n`` is asynchronous to every clock. Its driver must reach the pin
-within 909 ps of the chip's clock edge (``set_max_delay 909
--ignore_clock_latency`` to ``u_caller/core_rst_n``), and it needs no hold
-check. If the chip puts ``fabric_clk`` and ``caller_clk`` into asynchronous
-clock groups, the groups win over the bound, and ``hresetn`` into
-``core_clk`` is then not timed at all.
-
-Each timing model is written in a session with only its corner's
-libraries loaded, and from constraints without the ports' driving cells.
-A driving cell would otherwise enter every arc of the model.
+within one core period of the chip's clock edge (``set_max_delay 909
+-ignore_clock_latency`` to ``u_caller/core_rst_n`` at 1.1 GHz, 800 at
+1.25 GHz), and it needs no hold check. If the chip puts ``fabric_clk`` and
+``caller_clk`` into asynchronous clock groups, the groups win over the bound,
+and ``hresetn`` into ``core_clk`` is then not timed at all.
 
 Read-back
 ~~~~~~~~~
 
 ``make check-views`` reads each view in a session of its own, with the same
-layout tool that wrote it. It fails on a view that is missing, empty or
-does not parse, and ``make check-views-bad`` shows it failing on a slow model
-cut in half, on a missing abstract and on an SDC without the bound from
-``hclk`` to ``core_clk``.
+layout tool that wrote it, and does so for both grades. It fails on a view
+that is missing, empty or does not parse, and ``make check-views-bad`` shows
+it failing on a slow model cut in half, on a missing abstract and on an SDC
+without the bound from ``hclk`` to ``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -219,64 +320,84 @@ cut in half, on a missing abstract and on an SDC without the bound from
    * - abstract
      - the abstract with the kit's technology LEF
      - size, each pin on exactly one edge and one layer, the edge of each pin against the interface document, obstructions on M1 to M7, the pins against the netlist's ports by name and direction (1,045 both)
-   * - timing, each corner
-     - the kit's libraries and the model of one corner, a one-instance top written from the netlist's ports, the SDC view with its budgets moved as above
+   * - timing, each grade and corner
+     - the kit's libraries and the grade's model of one corner, a one-instance top written from the netlist's ports, the grade's SDC view with its budgets moved as above
      - one model pin for each port; setup and hold at ``win_valid`` (the south port register); ``hresetn`` under the crossing bound; clock to output of ``call_valid``, which must be at most 0.8 of the slow figure at the fast corner
-   * - netlist, each corner
-     - the kit's libraries, the netlist, the SDC view and the corner's SPEF
+   * - netlist, each grade and corner
+     - the kit's libraries, the netlist, the grade's SDC view and the corner's SPEF
      - the SDC view against the source; every driver with a load annotated; worst slack and clock latency
 
-The figures that it printed on the views of r17:
+The figures that it printed on the views of r18:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Slow
-     - Fast
+     - 1.1 GHz, slow
+     - 1.1 GHz, fast
+     - 1.25 GHz, slow
+     - 1.25 GHz, fast
    * - clock to output, ``core_clk`` to ``call_valid``
-     - 487.49 ps
-     - 272.98 ps
+     - 425.09 ps
+     - 240.69 ps
+     - 425.09 ps
+     - 240.69 ps
    * - setup slack at ``win_valid`` through the model (the model's setup time)
-     - +314.24 ps (-132.30 ps)
-     - +388.95 ps (-99.07 ps)
+     - +279.75 ps (-98.13 ps)
+     - +372.60 ps (-84.03 ps)
+     - +170.75 ps (-98.13 ps)
+     - +263.60 ps (-84.03 ps)
    * - hold slack at ``win_valid`` through the model (the model's hold time)
-     - +68.34 ps (208.85 ps)
-     - +24.13 ps (146.04 ps)
+     - +92.94 ps (184.60 ps)
+     - +35.59 ps (135.90 ps)
+     - +92.94 ps (184.60 ps)
+     - +35.59 ps (135.90 ps)
    * - ``hresetn`` into ``core_clk`` through the model, under the source's bound
-     - +742.92 ps
-     - +825.96 ps
+     - +755.12 ps
+     - +827.25 ps
+     - +537.12 ps
+     - +609.25 ps
    * - worst hold through the model
-     - +55.45 ps (``haddr[6]``)
-     - +23.28 ps (``win_data[244]``)
+     - +55.39 ps (``haddr[7]``)
+     - +20.11 ps (``call_data[80]``)
+     - +55.39 ps (``haddr[7]``)
+     - +20.11 ps (``call_data[80]``)
    * - worst setup, netlist and SPEF
-     - +42.67 ps
-     - +208.20 ps
+     - +115.79 ps
+     - +240.32 ps
+     - +6.79 ps
+     - +131.32 ps
    * - worst hold, netlist and SPEF
-     - +11.63 ps
-     - +7.85 ps
+     - +13.23 ps
+     - +7.90 ps
+     - +13.23 ps
+     - +7.90 ps
    * - ``core_clk`` latency, netlist and SPEF (derated)
-     - 248.87 to 348.01 ps
-     - 146.47 to 221.63 ps
+     - 249.86 to 350.22 ps
+     - 151.40 to 221.06 ps
+     - 249.86 to 350.22 ps
+     - 151.40 to 221.06 ps
    * - drivers without parasitics
-     - 635, none with a load
-     - 635, none with a load
+     - 506, none with a load
+     - 506, none with a load
+     - 506, none with a load
+     - 506, none with a load
 
 The drivers without parasitics drive nothing. On the views of r16 there were
 637 of them: 462 SRAM read bits that the logic never uses (reserved pulse
 bits, the metric stores' upper bits, table bits above each entry), 159
-unused full-adder outputs and 16 BUFx2 whose outputs are left open
-(``_138467_`` and the 15 after it). The read-back prints only the count, and
-the 635 of r17 were not sorted into these classes again.
+unused full-adder outputs and 16 BUFx2 whose outputs are left open. The
+read-back prints only the count, and the 506 of r18 were not sorted into
+these classes again.
 
-The session that writes the fast model has no driving cells, and it reads
-hold at ``u_feedthrough.north_data[33]`` as -1.69 ps. With BUFx2 on the
-port, as the SDC view and sign-off have it, the worst hold at the fast
-corner is +7.85 ps in the read-back and +0.9 ps in sign-off (s5).
+The sessions that write the fast models have no driving cells. On r18 they
+read the same worst hold as the read-back with BUFx2 on the ports, +7.90 ps
+at a scan input in lane 5's packer, against +1.9 ps in sign-off at the fast
+corner (s7 and s8).
 
 These were not read:
 
-* the GDS, which only sign-off's DRC and LVS read (both passed in s5)
+* the GDS, which only sign-off's DRC and LVS read (both passed in s7 and s8)
 * the shift mode, for which there is no view
 * the abstract in a placed top with routes to its pins
 * any view in a tool other than the one that wrote it
@@ -301,13 +422,13 @@ from its pin.
 Power
 -----
 
-Signals use M1 to M7. The block's grid is a mesh on M8 (horizontal) and M9
-(vertical) that the chip's bumps feed from above. With the sustained
-workload's activity at the slow corner (0.63 V), sign-off run s5 on r17
-gives 175.0 mW, which is 277.8 mA on each rail.
+Signals use M1 to M7. The block's grid is a mesh on M8 (horizontal, 1.44 um
+straps every 5 um per net) and M9 (vertical, 2 um straps every 6 um per net,
+25 of each rail) that the chip's bumps feed from above. The currents per rail
+are given under Speed grades.
 
 Sign-off analyses static drop with a source on each M9 strap of the rail
-under each bump, modelled as a 16 um pad. The chip must provide this bump
+under each bump, modelled as a 16 um pad. The chip must place this bump
 array, or a denser one, over the block:
 
 .. list-table::
@@ -317,62 +438,106 @@ array, or a denser one, over the block:
      - Value
    * - pitch
      - 40 um in both directions
+   * - pad
+     - 16 um square
    * - columns
-     - four, 14.0, 54.0, 94.0 and 134.0 um from the west edge
+     - four, 14.1, 54.1, 94.1 and 134.1 um from the west edge
    * - rows
-     - eleven, 22.1 um from the south edge and every 40 um to 422.1 um
+     - eleven, 22.3 um from the south edge and every 40 um to 422.3 um
    * - arrangement
      - checkerboard, ``VDD`` where the row and column numbers (from 0 at the south-west corner) add up to an even number
    * - bumps
-     - 22 of each rail, each over two M9 straps of its rail
-   * - drop with this array
-     - 1.94% on ``VDD`` (12.2 mV), 1.51% on ``VSS`` (9.5 mV), against 2% of 0.63 V (s5)
+     - 22 of each rail
+   * - straps under a pad
+     - three of its rail, except two under the ``VDD`` pads at 94.1 um and the ``VSS`` pads at 54.1 um (60 source points a rail)
 
-The current of each bump was summed from the current files of s5 (the
-currents of the grid resistors that leave each source). The bumps of a rail
-add up to 277.8 mA, the power over the supply voltage:
+The array is the one of release 1.0 (pitch, pad, checkerboard and parity),
+centred on the die as before. The die of r18 is 0.16 um wider and 0.54 um
+taller than r17's, so the columns and rows have moved by 0.08 and 0.27 um.
+With M9 straps every 6 um instead of 8, each pad now meets two or three
+straps of its rail where it met two.
+
+The specification allows 2% of 0.63 V (12.6 mV) of static drop on each rail
+of the block. With this array the block uses the following part of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - 1.1 GHz (s7)
+     - Part of the 2%
+     - 1.25 GHz (s8)
+     - Part of the 2%
+   * - ``VDD``
+     - 1.486% (9.36 mV at the clock tap buffer ``clkbuf_3_1_0_clock_tap_4_out``, (127.1, 106.7))
+     - 74%
+     - 1.684% (10.6 mV at the same buffer)
+     - 84%
+   * - ``VSS``
+     - 1.241% (7.82 mV at the macro clock buffer ``clock_macro_3``, (45.0, 323.5))
+     - 62%
+     - 1.405% (8.85 mV at the same buffer)
+     - 70%
+
+The 2% is the block's own share. The chip must keep the drop of its own grid,
+package and bumps within a separate budget, because the drops add.
+
+The current of each bump was summed from the current files of s7 and s8
+(the currents of the grid resistors that leave each of the bump's source
+points). The bumps of a rail add up to the power over the supply voltage,
+278.8 mA at 1.1 GHz and 315.4 mA at 1.25 GHz:
 
 .. list-table::
    :header-rows: 1
 
    * - Column
      - ``VDD`` bumps
-     - ``VDD`` current per bump
+     - ``VDD`` per bump, 1.1 GHz (s7)
+     - ``VDD`` per bump, 1.25 GHz (s8)
      - ``VSS`` bumps
-     - ``VSS`` current per bump
-   * - 14.0 um
+     - ``VSS`` per bump, 1.1 GHz (s7)
+     - ``VSS`` per bump, 1.25 GHz (s8)
+   * - 14.1 um
      - 6
-     - 7.8 to 9.7 mA
+     - 8.1 to 10.2 mA
+     - 9.2 to 11.5 mA
      - 5
-     - 9.3 to 10.0 mA
-   * - 54.0 um
+     - 9.9 to 10.8 mA
+     - 11.2 to 12.2 mA
+   * - 54.1 um
      - 5
-     - 12.1 to 13.9 mA
+     - 12.6 to 14.8 mA
+     - 14.2 to 16.8 mA
      - 6
-     - 12.3 to 15.3 mA
-   * - 94.0 um
+     - 11.2 to 13.1 mA
+     - 12.7 to 14.8 mA
+   * - 94.1 um
      - 6
-     - 11.9 to 16.0 mA
+     - 10.5 to 14.0 mA
+     - 11.9 to 15.9 mA
      - 5
-     - 11.3 to 14.7 mA
-   * - 134.0 um
+     - 11.8 to 15.4 mA
+     - 13.3 to 17.4 mA
+   * - 134.1 um
      - 5
-     - 14.5 to 15.2 mA
+     - 15.2 to 16.4 mA
+     - 17.2 to 18.5 mA
      - 6
-     - 11.4 to 14.3 mA
+     - 12.0 to 15.2 mA
+     - 13.6 to 17.3 mA
 
-The mean is 12.6 mA a bump and the largest 16.0 mA, and the bumps of the
-west column carry the least. These are static averages of the workload.
-Peak and dynamic currents were not analysed, and the kit gives no current
-limits, so electromigration in the bumps and the top straps is unchecked.
+The bumps of the west column carry the least, and the ``VDD`` bumps of the
+east column the most. These are static averages of the workload. Peak and
+dynamic currents were not analysed, and the kit gives no current limits, so
+electromigration in the bumps and the top straps is unchecked.
 
 Both rails need bumps near every corner of the block. With three columns,
 ``VDD`` took all four corners and ``VSS`` missed the limit by 0.13 points at
-the east macros. With four, the worst ``VDD`` drop of s5 is at the
-south-east corner (``output6076``) and only 0.06 points under the limit, so
-the array leaves little room there. The 2% drop limit of the specification
-is for the block alone. The chip's own grid and package share a separate
-budget, since the drops add.
+the east macros. With four columns and M9 at 8 um, release 1.0's worst
+``VDD`` point was a port buffer in the south-east corner (``output6076``),
+1.94% in s5. With M9 at 6 um the worst points of both rails are clock
+buffers inside the block (table above), and the south-east corner is no
+longer the worst.
 
 Size and call rate
 ------------------
@@ -380,20 +545,24 @@ Size and call rate
 The plan sized the block for eight lanes with five SRAMs each (40). The
 first synthesis gave about 13,100 cells a lane against the 9,000 estimated,
 so ``LANES`` was set to 6, the count nearest the estimate of 82,000 cells.
-The block has six lanes and 30 SRAMs at 82,599 synthesized cells.
+The block has six lanes and 30 SRAMs at 83,117 synthesized cells (r18).
 
 The specification asks for 250 calls per lane per 1000 cycles (a set of 256
 calls every 1,024 cycles), which is 2,000 calls per 1000 cycles at eight
-lanes and 1,500 at six. The sign-off bench run ``test=workload`` measured
-6,144 calls in 3,387 cycles with ``call_ready`` low for 299 of them, which
-is 1,813 calls per 1000 cycles, or 302 per lane. At 1.1 GHz that is about
-2.0 billion calls a second. The chip therefore gets about 9% fewer calls per
+lanes and 1,500 at six. The sign-off bench run ``test=workload`` of s7
+measured 6,144 calls in 3,387 cycles with ``call_ready`` low for 299 of
+them, which is 1,813 calls per 1000 cycles, or 302 per lane. The chip therefore gets about 9% fewer calls per
 cycle than the eight-lane plan promised, and a chip rate planned on 2,000
-must be cut to 1,813, or to the specified 1,500 where a margin is wanted.
+must be cut to 1,813, or to the specified 1,500 where a margin is wanted. The
+1.25 GHz grade makes up for it in calls a second. Its goal asks six lanes
+at 1.25 GHz for at least the 2,200 calls a microsecond of eight lanes at
+1.1 GHz, and s8 measured 2,308 (Speed grades).
 
 At 1,813 calls per 1000 cycles the block takes about 57 full windows (510
 beats of 256 bits) and sends about 283 call beats of 128 bits in every 1000
-cycles. That is about 18 GB/s read from DRAM and 5 GB/s to the host DMA.
+cycles. That is about 18 GB/s read from DRAM and 5 GB/s to the host DMA at
+1.1 GHz, and about 20 GB/s and 5.7 GB/s at 1.25 GHz, where the bench
+measured 1,815 calls per 1000 cycles (s8).
 
 The rate holds only with the sender order of the interface document
 ("Sender order"), described under Window sender below. A sender that sends
