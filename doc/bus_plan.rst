@@ -9,10 +9,14 @@ over a macro and M2 to M7 beside it. Registers sit only where the latency
 bounds allow them, and the layout adds repeaters between them. This plan
 gives each bus's layers, stations, repeaters, routed worst slack and latency.
 
-The figures come from the ECO database of run r17, the database with the
-reworked hold repair (run record "Hold repair at its cause"). The tables are
-generated from it by ``make bus-report`` (``flow/report_buses.tcl``) and must
-be generated again whenever the database changes.
+The figures come from the ECO database of run r18, which the flow builds
+with the 1.25 GHz grade's constraints and SLVT cells in setup repair (run
+record "Closing the layout at 800 ps"). The tables are generated from it by
+``make bus-report`` (``flow/report_buses.tcl``), which reads the same 800 ps
+constraints (``constraints/func_g125.sdc``), and must be generated again
+whenever the database changes. At 1.1 GHz each setup figure of a bus is
+109 ps larger, because the bus paths are single-cycle and the port budgets
+are the same in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -50,23 +54,24 @@ before its long wire.
    :start-after: .. layers start
    :end-before: .. layers end
 
-The long runs are on the upper signal layers. M5 and M7 carry 76% of the
-feedthrough's 119.5 mm and 70% of the window trunk's 75.3 mm. M3 carries 20%
-and 21%, about half of it in the gaps, where the repeaters and registers sit
-and the vias come down to them. Note that 115 feedthrough segments on M3 are
-longer than a gap (the longest 82.2 um), so a good number of bits take a long
-vertical run on M3 beside the macros. The call gather is mostly local to the
-hub gap and its neighbours, and almost half of its length is on M2 to M4
-there.
+The long runs are on the upper signal layers. M5 and M7 carry 84% of the
+feedthrough's 118.8 mm and 74% of the window trunk's 64.8 mm. M3 carries 12%
+and 14%, about half of it in the gaps, where the repeaters and registers sit
+and the vias come down to them. 77 feedthrough segments on M3 are longer than
+a gap (the longest 89.8 um), against 115 in r17 and 47 in r16. Most of them
+leave the north pins (Layer assignment, below). The call gather is mostly
+local to the hub gap and its neighbours, and half of its length is on M2 to
+M4, most of that in the gaps.
 
-Only 22% of the feedthrough, 9% of the window trunk and 16% of the gather lie
+Only 8% of the feedthrough, 10% of the window trunk and 14% of the gather lie
 over the macros. The buses follow their registers and repeaters, which the
 placement put in the west strip, the table channel and the gaps. Through the
-rows' height the west strip therefore carries on average 91 bus wires on M5
-and 67 on M7, and the unary column 48 on M5. The 12 um channels carry at most
-25, and the middle columns (``wbuf1``, the metric stores and the pair tables)
-fewer than ten. The table counts raw tracks, before the power straps and the
-clock trunk in the west strip take their share.
+rows' height the west strip therefore carries on average 87 bus wires on M5
+and 66 on M7, and the table channel 70 on M5 and 43 on M7, all of them
+feedthrough bits. The ``wbuf0`` column carries 34 on M5, and the other
+channels and the middle columns (``wbuf1``, the metric stores and the pair
+tables) at most 11. The table counts raw tracks, before the power straps and
+the clock trunk in the west strip take their share.
 
 .. include:: bus_tables.rst
    :start-after: .. beside start
@@ -84,13 +89,15 @@ Hold buffers are counted apart.
    :start-after: .. repeaters start
    :end-before: .. repeaters end
 
-The feedthrough has 1,612 repeaters on its 257 bits, about six a bit, 884 of
-them from the repair. The window trunk has 1,163, most of them between the
-south register and the lanes, and only one inverter between the lanes' credit
-registers and the south credit register. Of the gather's 1,905, 1,600 come
-from synthesis and are nearly all INVx1. The scan flops have only a QN
-output, and we take most of these to be the inverters behind it. The cells
-are small (BUFx2 and INVx1 to INVx3 for the most part, none above x8).
+The feedthrough has 1,573 repeaters on its 257 bits, about six a bit, 671 of
+them from the repair. The window trunk has 1,010, most of them between the
+south register and the lanes, and five between the lanes' credit registers
+and the south credit register. Of the gather's 1,922, 1,597 come from
+synthesis and are nearly all INVx1. The scan flops have only a QN output, and
+we take most of these to be the inverters behind it. The cells are small
+(BUFx2 and INVx1 to INVx3 for the most part), and the largest are one INVx13
+and one BUFx16f on the gather. The window trunk carries 1,398 hold buffers,
+the feedthrough 430 and the gather 11.
 
 .. include:: bus_tables.rst
    :start-after: .. places start
@@ -98,20 +105,20 @@ are small (BUFx2 and INVx1 to INVx3 for the most part, none above x8).
 
 The feedthrough's repeaters stand in every gap and beside the rows in the
 west strip and the table channel. The window trunk's stand in the west strip
-and the buffer channel from the south edge up to lane 2, and the gather's in
-the hub gap, the gaps 1/2 and 3/4, and the metric channel and metric columns
-of rows 1 to 3.
+and the buffer channel from the south edge up to the hub gap, and the
+gather's in the hub gap, the gaps 1/2 and 3/4, and the metric channel and
+metric columns of rows 1 to 3.
 
 A hop runs from a driver pin to one of its load pins. The lane pitch is
-73.3 um, and the macro rows between the gaps are 42 um deep.
+73.4 um, and the macro rows between the gaps are 42 um deep.
 
 .. include:: bus_tables.rst
    :start-after: .. hops start
    :end-before: .. hops end
 
-The longest hops are 132.1 um on the feedthrough (a repair buffer to an
-``ft_out_data`` port buffer), 103.6 um on the window trunk and 88.3 um on the
-gather, and 692 and 626 hops of the first two are longer than a lane pitch.
+The longest hops are 166.3 um on the feedthrough (a synthesis cell to an
+``ft_out_data`` port buffer), 123.2 um on the window trunk and 81.9 um on the
+gather, and 745 and 807 hops of the first two are longer than a lane pitch.
 So the repair did not need a repeater in every gap, and no repeater had to
 stand closer to the next one than the gaps allow.
 
@@ -128,16 +135,17 @@ follow the stations.
    :end-before: .. stations end
 
 The placement did not keep the feedthrough's registers at the edges. The
-north register is spread from y 120 to 378 um around a centre at y 312, in
-the gaps 0/1 and 1/2, and the south register from y 62 to 235 um around y
-147, half of it in the gap 3/4. Between the pins and these centres the column
-is therefore split into three hops of about 130, 165 and 150 um, each with at
-least 91 ps of slack. The window's south register sits by the south pins in
-the west strip. Each lane's intake registers sit mostly in the west strip,
-pulled south toward the trunk, lane 0's by about 130 um (centre at y 255,
-below lane 0's row at y 384 to 426). The gather's stations are drawn toward
-the hub in the same way, lane 0's around y 325 and lane 5's around y 151, and
-the merge sits in the hub gap.
+north register is spread from y 189 to 376 um around a centre at y 283, from
+the gap 0/1 down to row 3's table channel, and the south register from y 6 to
+169 um around y 108, mostly in the gap 4/5, row 4 and the gap 3/4. Between
+the pins and these centres the column is therefore split into three hops of
+about 160, 175 and 110 um, with 79.7, 275.5 and 56.5 ps of slack at 800 ps.
+The window's south register sits by the south pins in the west strip. Each
+lane's intake registers sit mostly in the west strip, pulled south toward the
+trunk, lane 0's by about 175 um (centre at y 210, below lane 0's row at y 385
+to 427). The gather's stations are drawn toward the hub in the same way,
+lane 0's around y 323 and lane 5's around y 155, and the merge sits in the
+hub gap.
 
 .. include:: bus_tables.rst
    :start-after: .. geometry start
@@ -146,18 +154,24 @@ the merge sits in the hub gap.
 Routed slack
 ------------
 
-Worst setup slack of each bus segment at the slow corner, with 5% derates,
-the locked uncertainty and parasitics extracted from the database.
+Worst setup slack of each bus segment at the slow corner and 800 ps, with
+5% derates, the locked uncertainty and parasitics extracted from the
+database by the layout tool.
 
 .. include:: bus_tables.rst
    :start-after: .. slack start
    :end-before: .. slack end
 
-Every segment meets the clock with at least 91 ps, so neither the
+Every segment meets the 800 ps clock with at least 56.5 ps, and the
+segments between registers with at least 122.7 ps, so neither the
 feedthrough nor the trunk needs a station between its end registers. The
-smallest figures are on the segments to and from the pins (91.3 ps from the
-feedthrough's south register, 118.2 ps from the call merge), which a station
-between the end registers would not change.
+smallest figures are on the segments to and from the pins (56.5 ps from the
+feedthrough's south register to ``ft_out_data[199]``, 67.4 ps from the call
+merge, 79.7 ps into the north register). They depend on the port budgets and
+on where the placer put the port registers, and a station between the end
+registers would not change them. Sign-off's own extraction reads the path to
+``ft_out_data[199]`` at +89.9 ps (s8), so the table's figure for it is the
+lower of the two.
 
 Latency
 -------
@@ -166,16 +180,16 @@ The latency probe wraps the top-level testbench's directed run
 (``test=directed``, seed 1) and watches the pins, the window buffers' write
 ports and each packer's output handshake. ``make check-latency`` runs it on
 the RTL and on the final netlist and requires both to print the same figures,
-and the table below comes from that run. Cycles are counted as in the
+and the table below comes from its run on the RTL and on r18's final
+netlist, which passed. Cycles are counted as in the
 interface document (Credits): a beat at the pins in cycle 0 whose first word
 is in the buffer from cycle 3 has a write latency of 3 cycles. The write
 latency is taken on each lane's first data beat, which meets an empty beat
 buffer. The credit latencies are checked on every lane by the testbench
 itself.
 
-The netlist run below was made on r16's final netlist, before r17's ECO
-database was written, and has not been repeated on r17's. The RTL has not
-changed since that run, and the testbench only in its reset tests.
+Both runs clock ``core_clk`` at 0.909 ns, the bench's default. The probe
+counts cycles, and it was not run at 0.800 ns.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +198,7 @@ changed since that run, and the testbench only in its reset tests.
      - Lane
      - Bound
      - RTL (cycles)
-     - Final netlist of r16 (cycles)
+     - Final netlist of r18 (cycles)
    * - feedthrough, ``ft_in_*`` to ``ft_out_*``
      - all
      - 3 cycles
@@ -269,9 +283,10 @@ chain ends. The largest figures include waits behind other lanes' beats.
 
 Note that the two runs do not agree everywhere. The largest gather latency of
 lanes 0, 1 and 5 is 15, 8 and 23 cycles on the RTL and 25, 11 and 26 on the
-netlist, and the netlist run saw 336 more feedthrough beats. The check
-compares only the least gather figures, so it passes, and we have not
-looked for the cause of the difference.
+netlist, and the netlist run saw 336 more feedthrough beats. r16's netlist
+gave the same figures as r18's. The check compares only the least gather
+figures, so it passes, and the cause of the difference has not been looked
+for.
 
 Call burst and FIFO depth
 -------------------------
@@ -286,21 +301,59 @@ forward pass runs. Each lane's call FIFO holds 8 beats, enough for its own
 headers, and the lane stalls as a whole when the FIFO is full. In the
 workload run (``test=workload``) with ``call_ready`` dropped during the burst
 the throughput was 1,813 calls per 1000 cycles at six lanes, 302 per lane,
-against the required 250 (sign-off bench run, figure ``calls_per_kcycle``).
+against the required 250 (figure ``calls_per_kcycle`` of the sign-off bench
+in s7 at 1.1 GHz, and 1,815 in s8 at 1.25 GHz).
 
 Layer assignment
 ----------------
 
 The router's result is right for this database, and the flow sets no layer
 range or routing guide of its own for the buses. The long runs are on M5 and
-M7, every segment has at least 91 ps of slack, the ECO's last detailed route
-reported no violations, and no repeater had to stand closer than a lane
-pitch. Two things are worth watching if the floorplan or the lane count
-changes. The first is the feedthrough's long M3 runs beside the macros, 115
-segments longer than a gap in r17, where r16 had 47. The second is the west
-strip, where the window trunk and the feedthrough take about a quarter of the
-raw M5 tracks beside the clock trunk, the reset and the configuration bus.
-Should either grow into a problem, we would lower M3's capacity in the west
-strip and the table channel for the global router, so that the long runs move
-up to M5 and M7 over the middle columns, which carry almost no bus wiring
-now. That has not been tried.
+M7, every segment has at least 56.5 ps of slack at 800 ps, the ECO's last
+detailed route reported no violations, and no repeater had to stand closer
+than a lane pitch.
+
+The feedthrough's M3 segments longer than a gap were read on r18 at 800 ps,
+with the bus report's own net walk and a query of the worst setup path
+through each of their nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment of the feedthrough
+     - Long M3 segments
+     - Where
+     - Worst slack through them
+     - Worst slack of the segment
+   * - pins to north register
+     - 59
+     - row 0, west strip (38) and table channel (21), from the north pins down
+     - +115.7 ps
+     - +79.7 ps
+   * - north to south register
+     - 8
+     - west strip beside rows 2 and 3 and in the gap 1/2 (6), table channel beside rows 3 and 5 (2)
+     - +303.5 ps
+     - +275.5 ps
+   * - south register to pins
+     - 10
+     - west strip from row 4 to row 5 (6), table channel at row 5 and the gap 4/5 (4)
+     - +105.7 ps
+     - +56.5 ps
+
+The 77 segments lie on 76 nets. The wire delay of each of these nets on its
+worst path is 3.7 to 36.0 ps (13.5 ps in the median), so moving the runs up
+to M5 or M7 could gain no more than that, and the worst path through them
+has 49 ps more slack than the feedthrough's worst. The long M3 runs therefore
+cost no slack that matters at either grade, and nothing needs to be done
+about them on r18.
+
+Two things are worth watching if the floorplan or the lane count changes. The
+first is the same long M3 runs, which went from 47 in r16 to 115 in r17 and
+77 in r18. The second is the west strip and the table channel, where the
+feedthrough and the window trunk take about a quarter of the raw M5 and M7
+tracks, in the west strip beside the clock trunk, the reset and the
+configuration bus. Should either grow into a problem, M3's capacity in the
+west strip and the table channel can be lowered for the global router, so
+that the long runs move up to M5 and M7 over the middle columns, which carry
+almost no bus wiring now. That has not been tried.
