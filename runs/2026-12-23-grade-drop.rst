@@ -288,5 +288,32 @@ Open and unchecked
   to do so once on a file with a broken line (``build/drop/bad.log``).
 - The estimate reads activity from a sign-off power run rather than from its
   own simulation, so it cannot run before the first sign-off of a netlist.
-  No make target calls it yet.
-- The integration notes still quote the drop of s5.
+  The activity names the final netlist's pins, so it runs on the ECO
+  database with the routed wires ignored, not on the placed one, whose
+  netlist lacks the tree and the hold cells.
+
+On the new database (r18)
+-------------------------
+
+The flow was run again with the M9 change (run r18, record
+``2026-12-23-grade-closure.rst``), so pdngen drew the new straps and sign-off
+checked them: grid, routing, drc and lvs pass in s7 and s8. The bump table
+was generated again from r18's DEF. r18's placement also differs from r17's
+(it was closed at 800 ps), and its drop is lower than the rebuilt r17 copy's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Estimate, ``make drop-estimate`` on r18 (VDD, VSS)
+     - Sign-off ir on r18 (VDD, VSS)
+   * - 1.1 GHz
+     - 1.30%, 1.26% (activity of s7)
+     - 1.49% at ``clkbuf_3_1_0_clock_tap_4_out``, 1.24% at ``clock_macro_3`` (s7)
+   * - 1.25 GHz
+     - 1.47%, 1.43% (activity of s8)
+     - 1.68% at ``clkbuf_3_1_0_clock_tap_4_out``, 1.41% at ``clock_macro_3`` (s8)
+
+The estimate reads VDD about 0.2 points under sign-off in both grades and
+VSS about equal, so a VDD estimate near 1.8% would be the warning sign. Before the M9 change g1, the same placement with r17's grid, read
+1.91% on VDD at 1.25 GHz in sign-off, so the bump parity was not changed.

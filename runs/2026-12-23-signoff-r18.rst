@@ -1,0 +1,92 @@
+Sign-off of both grades on r18 (runs s7, s8 and s9)
+===================================================
+
+Both configurations were run whole on the ECO database of r18 (record
+``2026-12-23-grade-closure.rst``), one after the other, each with
+``--record``: s7 for ``antshrike_bc`` at 1.1 GHz and s8 for
+``antshrike_bc_g125`` at 1.25 GHz. Both report the same inputs, among them
+``build/flow/eco.def`` with SHA-256
+``35975815f6da7025adc0af675170d1765bb6cd25d8f7ad9f7e96557fd9444f35``,
+``eco.gds`` ``8835aae52d1890de`` and ``1_synth.v`` ``882fc0981e056dcc``.
+s7 ran at commit ``2ea160a`` and s8 at ``e25b623``; between them only the
+design descriptions' flow constraints (now the 800 ps file in both) and
+make's CI targets changed.
+
+Verdict lines::
+
+    s7: SIGNOFF PASS antshrike_bc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    s8: SIGNOFF PASS antshrike_bc_g125: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record check is not applicable in a ``--record`` run: it wrote 20 and
+21 figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s7, 1.1 GHz
+     - s8, 1.25 GHz
+     - s5, release 1.0 (r17)
+   * - period (ns)
+     - 0.909
+     - 0.800
+     - 0.909
+   * - setup slack (ps)
+     - +122.5
+     - +13.5
+     - +54.3
+   * - hold slack (ps), fast corner
+     - +1.9
+     - +1.9
+     - +0.9
+   * - calls per 1000 cycles (bench)
+     - 1,813
+     - 1,815
+     - 1,813
+   * - calls a microsecond at the period met (goal of the grade, at least 2,200)
+     - n/a
+     - 2,307.7
+     - n/a
+   * - power (mW)
+     - 175.7
+     - 198.7
+     - 175.0
+   * - of it macros, leakage (mW)
+     - 155.7, 5.8
+     - 176.5, 5.8
+     - 155.7, 5.4
+   * - static drop VDD, VSS
+     - 1.49%, 1.24%
+     - 1.68%, 1.41%
+     - 1.94%, 1.51%
+   * - worst data slew (ns, limit 0.32)
+     - 0.24
+     - 0.24
+     - 0.3195
+   * - port register skew (ps, limit 5% of the period)
+     - 31.4 of 45.5
+     - 31.4 of 40.0
+     - not recorded
+   * - clock slew at TT (ps, limit 60)
+     - 56.8
+     - 56.8
+     - not recorded
+   * - cell area (um2), die (um2)
+     - 17,411, 65,916
+     - 17,411, 65,916
+     - 17,325, 65,764
+
+None of release 1.0's thin figures is thinner at 1.1 GHz on r18: hold rose
+from +0.9 to +1.9 ps, the VDD drop fell from 1.94% to 1.49% and the worst
+slew from 0.3195 to 0.24 ns. The thinnest figures now are the grade's setup
+(+13.5 ps), hold in both grades (+1.9 ps) and the clock slew at the typical
+corner (56.8 of 60 ps).
+
+A first try of s8 timed the grade at SS and FF alone and failed the corners
+check (``fail used: 1 corners are in no mode: TT``); it was stopped and run
+again with all three corners.
+
+Clean checkout (s9)
+-------------------
+
+S9_TEXT
