@@ -358,3 +358,23 @@ The record of each run is the file named in the last column.
      - 0
      - 40,954 (flow)
      - ``2026-12-23-grade-closure.rst``
+   * - s7, whole sign-off of the 1.1 GHz configuration on r18 with ``--record``
+     - 6
+     - SIGNOFF PASS, 28 checks
+     - sign-off +122.5
+     - 0
+     - sign-off +1.9
+     - n/a
+     - 0; sign-off drc passes
+     - 17,411 (sign-off figure)
+     - ``2026-12-23-signoff-r18.rst``
+   * - s8, whole sign-off of the 1.25 GHz grade on r18 with ``--record``
+     - 6
+     - SIGNOFF PASS, 28 checks
+     - sign-off +13.5
+     - 0
+     - sign-off +1.9
+     - n/a
+     - 0; sign-off drc passes
+     - 17,411 (sign-off figure)
+     - ``2026-12-23-signoff-r18.rst``
