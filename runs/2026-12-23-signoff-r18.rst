@@ -89,4 +89,21 @@ again with all three corners.
 Clean checkout (s9)
 -------------------
 
-S9_TEXT
+``make signoff`` ran in a clean clone of ``main`` under the project's folder,
+with an empty ``HOME``, ``make -j 3 signoff THREADS=8 SIGNOFF_JOBS=13``. It
+was cloned at ``cd4944e`` and brought forward to ``57c1b4b``, which adds
+only s8's rows of ``runs/signoff.csv``, while its first sign-off ran, so that
+the grade's record check had rows to compare. It rebuilt every stage; the
+ECO DEF came out byte for byte r18's (SHA-256 ``35975815f6da7025``). The
+project's own checks passed: floorplan and scan rules, four-state check,
+scan shift (16 chains, 2,159 shift cycles), clock tree (333.5 ps, 51.9 ps),
+Vt share (6.63%), equivalence of the synthesized and the final netlist with
+the RTL, view read-back of both grades (nine sessions), latencies
+(feedthrough 2, window write 3, equal on the RTL and the netlist). Then::
+
+    SIGNOFF PASS antshrike_bc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS antshrike_bc_g125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    s9: exit 0 after 4707 s
+
+The record checks compared 22 and 23 items against ``runs/signoff.csv`` and
+passed.

@@ -378,3 +378,13 @@ The record of each run is the file named in the last column.
      - 0; sign-off drc passes
      - 17,411 (sign-off figure)
      - ``2026-12-23-signoff-r18.rst``
+   * - s9, ``make signoff`` from a clean clone, both grades
+     - 6
+     - SIGNOFF PASS for each grade (29 checks), own checks pass
+     - sign-off +122.5 and +13.5
+     - 0
+     - sign-off +1.9
+     - n/a
+     - 0; sign-off drc passes
+     - 17,411 (sign-off figure)
+     - ``2026-12-23-signoff-r18.rst``
