@@ -107,3 +107,14 @@ the RTL, view read-back of both grades (nine sessions), latencies
 
 The record checks compared 22 and 23 items against ``runs/signoff.csv`` and
 passed.
+
+CI
+--
+
+``.ci/run`` in a clean clone of ``284f770`` with an empty ``HOME``, on an
+otherwise idle machine, passed in 2,009 s (``ci: exit 0 after 2009 s``),
+over the 30 minutes aimed at. The grade's constraint run finished last, at
+1,642 s of its own time, its clocks, sdc, constrained and exceptions checks
+waiting on the slow-corner audit. Giving the database checks a run of their
+own did not shorten CI (1,971 s before, at ``8d962c3``): the database run's
+parasitics took 782 s beside the function checks on the same cores.
