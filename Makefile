@@ -22,6 +22,8 @@ RTL = $(filter-out rtl/models/%,$(sort $(wildcard rtl/*.sv)))
 FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(TOOL_FILES)
 MODE_FILES = $(SHIFT_SDC) flow/modes.tcl flow/clock_report.tcl
 
+include eco/eco1.mk
+
 export PLATFORM_DIR THREADS LAYOUT
 
 # A job's CPU list, applied only when make ci sets PIN_CORES

@@ -377,14 +377,15 @@ states.
      - ``ID``
      - R
      - fabric
-     - ``0x4243_0100 + LANES``
-     - block identity and lane count
+     - see below
+     - block identity, metal revision and lane count
    * - 0x0004
      - ``STATUS``
      - R
      - core
      - 0
-     - bit ``i``: lane ``i`` is decoding a set
+     - bit ``i``: lane ``i`` is decoding a set; bit ``8+i`` (from release
+       1.2.1): lane ``i`` holds a complete set that it has not started
    * - 0x0008
      - ``CTRL``
      - RW
@@ -457,6 +458,36 @@ the earlier pulse and ``j`` of the later one, in bits ``7k+6:7k`` with
 ``k = 3i + j``. Both are signed two's complement in units of 1/8 nat. The
 tables are SRAM: no reset clears them, and a table that has not been written
 holds unknown values.
+
+``ID`` is a constant made of three fields. Software takes the lane count from
+bits 7:0 and nothing else, because the revision field changes with every
+metal-only release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:16
+     - block code
+     - 0x4243
+   * - 15:8
+     - metal revision
+     - 0x01 up to release 1.2, 0x02 from release 1.2.1
+   * - 7:0
+     - ``LANES``
+     - 6 in this build
+
+So release 1.2 reads ``0x4243_0106`` and release 1.2.1 reads ``0x4243_0206``.
+
+``STATUS`` bits ``i`` and ``8+i`` are registered in the same ``core_clk``
+cycle, from the lane's busy flag and from its window intake's complete-set
+flag. A read therefore never shows a lane that has just started as both idle
+and without a set: in the cycle where lane ``i`` starts, bit ``8+i`` falls
+and bit ``i`` rises together. Bits of lanes that the build does not have, and
+every other bit, read 0. Up to release 1.2, bits 31:8 read 0. The layout of
+bits ``8+i`` holds for up to 8 lanes.
 
 Table writes. A table write is done only while its lane is stopped: ``CTRL``
 bit ``L`` is 0 and the lane is not decoding a set (``STATUS`` bit ``L`` is
