@@ -4,9 +4,18 @@ source flow/settings.tcl
 source flow/libraries.tcl
 read_db $::env(IN).odb
 set ::clock_tree_built 1
-source flow/modes.tcl
+
+# Parasitics ahead of the constraints
+# The port budgets refer to the register nearest the mean clock arrival,
+# which the constraints choose when they are read, so the wires are
+# extracted first, as in sign-off. Sign-off's timer still reads the output
+# ports about 40 ps better than this one with the same parasitics and
+# reference register, because it takes the reference's late clock arrival
+# where this one takes the early arrival with pessimism removed
+# (ft_out_data[199] on r18: +49.0 ps here, +89.9 ps in sign-off).
 source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source flow/modes.tcl
 set_mode func
 
 set block [ord::get_db_block]
