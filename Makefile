@@ -32,11 +32,11 @@ pin = $(if $(PIN_CORES),taskset -c $(1))
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
 layout = IN=$(BUILD)/$(1) OUT=$(BUILD)/$(2) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) NETLIST=$(BUILD)/1_synth.v $(call pin,$(FLOW_CPUS)) $(LAYOUT) $(3) > $(BUILD)/logs/$(2).log 2>&1
 
-.PHONY: all synth floorplan place cts global_route route final eco picture check clean FORCE
+.PHONY: all synth floorplan place cts global_route route final eco picture check check-bad clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
-floorplan: $(BUILD)/2_4_power.odb
+floorplan: $(BUILD)/2_5_spares.odb
 place: $(BUILD)/3_3_place.odb
 cts: $(BUILD)/4_1_cts.odb
 global_route: $(BUILD)/5_1_global_route.odb
@@ -69,9 +69,13 @@ $(BUILD)/2_3_taps.odb: $(call stamp,$(BUILD)/2_2_scan_swap.odb flow/taps.tcl $(F
 $(BUILD)/2_4_power.odb: $(call stamp,$(BUILD)/2_3_taps.odb flow/power.tcl $(FLOW_COMMON))
 	$(call layout,2_3_taps,2_4_power,flow/power.tcl)
 
+# Spare cell modules, fixed before the first placement
+$(BUILD)/2_5_spares.odb: $(call stamp,$(BUILD)/2_4_power.odb flow/spares.tcl $(FLOW_COMMON))
+	$(call layout,2_4_power,2_5_spares,flow/spares.tcl)
+
 # Placement
-$(BUILD)/3_1_global_place.odb: $(call stamp,$(BUILD)/2_4_power.odb flow/global_place.tcl $(SDC_FILES) $(FLOW_COMMON))
-	$(call layout,2_4_power,3_1_global_place,flow/global_place.tcl)
+$(BUILD)/3_1_global_place.odb: $(call stamp,$(BUILD)/2_5_spares.odb flow/global_place.tcl $(SDC_FILES) $(FLOW_COMMON))
+	$(call layout,2_5_spares,3_1_global_place,flow/global_place.tcl)
 
 $(BUILD)/3_2_scan_stitch.odb: $(call stamp,$(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_rules.tcl $(FLOW_COMMON))
 	$(call layout,3_1_global_place,3_2_scan_stitch,flow/scan_stitch.tcl)
@@ -238,6 +242,11 @@ hold-report: $(BUILD)/eco.odb
 check: $(BUILD)/3_3_place.odb
 	$(call layout,3_3_place,check_floorplan,flow/check_floorplan.tcl) || { cat $(BUILD)/logs/check_floorplan.log; exit 1; }
 	grep "^check" $(BUILD)/logs/check_floorplan.log
+
+# The spare modules' reach tightened to 20 um: the check must fail
+check-bad: $(BUILD)/3_3_place.odb
+	! SPARE_REACH=20 $(call layout,3_3_place,check_floorplan_bad,flow/check_floorplan.tcl)
+	grep "^check spares *FAIL" $(BUILD)/logs/check_floorplan_bad.log
 
 # Floorplan and bus pictures of the ECO database; this target writes
 # runs/layout.png and runs/buses.png

@@ -45,8 +45,88 @@ set used [expr {($cell_area + $macro_area) / $core_area}]
 set ratio [expr {double([$die dy]) / [$die dx]}]
 verdict outline [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
   [format "die %.2f x %.2f um, height over width %.3f" [microns [$die dx]] [microns [$die dy]] $ratio]
+set spare_area 0.0
+foreach cell $cells {
+  if {[string match spare_* [$cell getName]]} {
+    set master [$cell getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
 verdict utilization [expr {$used >= $utilization - 0.01 && $used <= $utilization + 0.08}] \
-  [format "%.1f%% of %.0f um2 (cells and taps %.0f, macros %.0f)" [expr {100 * $used}] $core_area $cell_area $macro_area]
+  [format "%.1f%% of %.0f um2 (cells and taps %.0f, macros %.0f), %.1f%% without the spare cells" \
+    [expr {100 * $used}] $core_area $cell_area $macro_area [expr {100 * ($used - $spare_area / $core_area)}]]
+
+# Spare cells
+# Every module is complete and fixed, its flops hang on an ungated clock
+# port, the hub has its core_clk and hclk modules, and every register of the
+# design has a module centre within reach.
+set reach [expr {[info exists ::env(SPARE_REACH)] ? $::env(SPARE_REACH) : $spare_reach}]
+set module_cells [llength [concat {*}$spare_rows]]
+array set members {}
+array set centre_x {}
+array set centre_y {}
+set problems {}
+foreach cell $cells {
+  set name [$cell getName]
+  if {![regexp {^(spare_.+)_[a-z0-9]+_\d+$} $name -> module]} continue
+  lappend members($module) $cell
+  set box [$cell getBBox]
+  lappend centre_x($module) [expr {([$box xMin] + [$box xMax]) / 2}]
+  lappend centre_y($module) [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$cell getPlacementStatus] ne "FIRM"} {
+    lappend problems "$name is [$cell getPlacementStatus]"
+  }
+  if {[string match SDF* [[$cell getMaster] getName]]} {
+    set net [[$cell findITerm CLK] getNet]
+    set ports [expr {$net eq "NULL" ? {} : [lmap bterm [$net getBTerms] {$bterm getName}]}]
+    if {[lsearch -exact {core_clk hclk} [lindex $ports 0]] < 0} {
+      lappend problems "$name is not clocked from a clock port"
+    } elseif {[string match spare_hub_fabric* $name] != ([lindex $ports 0] eq "hclk")} {
+      lappend problems "$name is on [lindex $ports 0]"
+    }
+  }
+}
+set modules [array names members]
+set hub_core [llength [lsearch -all $modules spare_hub_core*]]
+set hub_fabric [llength [lsearch -all $modules spare_hub_fabric*]]
+foreach module $modules {
+  if {[llength $members($module)] != $module_cells} {
+    lappend problems "$module has [llength $members($module)] cells"
+  }
+  set centre_x($module) [expr {[tcl::mathop::+ {*}$centre_x($module)] / [llength $centre_x($module)]}]
+  set centre_y($module) [expr {[tcl::mathop::+ {*}$centre_y($module)] / [llength $centre_y($module)]}]
+}
+if {$hub_core < 4 || $hub_fabric < 2} {
+  lappend problems "the hub has $hub_core core_clk and $hub_fabric hclk modules"
+}
+set farthest 0.0
+set farthest_name ""
+foreach cell $cells {
+  set name [$cell getName]
+  if {[string match spare_* $name] || ![string match SDF* [[$cell getMaster] getName]]} continue
+  set box [$cell getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach module $modules {
+    set distance [expr {hypot($x - $centre_x($module), $y - $centre_y($module))}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest ne "" && $nearest > $farthest} {
+    set farthest $nearest
+    set farthest_name $name
+  }
+}
+if {[llength $modules] == 0} {
+  lappend problems "no spare modules"
+} elseif {[microns $farthest] > $reach} {
+  lappend problems [format "%s is %.1f um from the nearest module" $farthest_name [microns $farthest]]
+}
+verdict spares [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 3] "; "] : [format "%d modules of %d cells (%d core_clk and %d hclk at the hub), %.1f um2, every register within %.1f um of one" \
+    [llength $modules] $module_cells $hub_core $hub_fabric $spare_area [microns $farthest]]}]
 
 # Keep-outs: no cell in a macro's halo
 set intruders 0

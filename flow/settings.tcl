@@ -48,6 +48,25 @@ set lockup_latch DLLx1_ASAP7_75t_L
 set scan_buffer BUFx4_ASAP7_75t_L
 set scan_fanout 24
 
+# Spare cells
+# Modules of twenty cells on two rows, inserted before global placement and
+# fixed. The regular pattern has one column in the west strip and three over
+# the rest of the core, on twelve rows. The hub modules sit where the core
+# registers and the AHB slave's read data were placed in release 1.1: between
+# 58% and 79% of the core width, in the upper half of the hub channel.
+set spare_rows {
+  {SDFHx1 NAND2x1 NAND2x1 NAND2x1 NAND2x1 INVx1 INVx1 BUFx4 AOI22x1 TIELOx1}
+  {SDFHx1 NOR2x1 NOR2x1 NOR2x1 NOR2x1 INVx1 INVx1 BUFx4 OAI22x1 XOR2x1 TIEHIx1}
+}
+set spare_tied_high {NAND2x1 AOI22x1 OAI22x1}
+set spare_columns 3
+set spare_grid_rows 12
+set spare_reach 30.0
+set spare_hub_core_x {0.58 0.65 0.72 0.79}
+set spare_hub_core_y 0.75
+set spare_hub_fabric_x {0.68 0.75}
+set spare_hub_fabric_y 0.45
+
 # Placement
 # SLVT cells are used only by setup repair, which swaps a cell's threshold
 # where a path needs it; buffering, sizing for slew and hold repair keep LVT.
