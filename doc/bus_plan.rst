@@ -9,14 +9,17 @@ over a macro and M2 to M7 beside it. Registers sit only where the latency
 bounds allow them, and the layout adds repeaters between them. This plan
 gives each bus's layers, stations, repeaters, routed worst slack and latency.
 
-The figures come from the ECO database of run r18, which the flow builds
-with the 1.25 GHz grade's constraints and SLVT cells in setup repair (run
-record "Closing the layout at 800 ps"). The tables are generated from it by
-``make bus-report`` (``flow/report_buses.tcl``), which reads the same 800 ps
-constraints (``constraints/func_g125.sdc``), and must be generated again
-whenever the database changes. At 1.1 GHz each setup figure of a bus is
-109 ps larger, because the bus paths are single-cycle and the port budgets
-are the same in both grades.
+The tables, and the figures quoted from them, come from release 1.2's ECO
+database (the flow of run r18 with the spare cells, ECO DEF SHA-256
+``b3414e0f8770f89d``), which the flow builds with the 1.25 GHz grade's
+constraints and SLVT cells in setup repair (run record "Closing the layout
+at 800 ps"). They are generated from it by ``make bus-report``
+(``flow/report_buses.tcl``), which reads the same 800 ps constraints
+(``constraints/func_g125.sdc``), and must be generated again whenever the
+database changes. The latency table and the study of the long M3 runs
+(Layer assignment) were made on r18. At 1.1 GHz each setup figure of a bus
+is 109 ps larger, because the bus paths are single-cycle and the port
+budgets are the same in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -55,23 +58,24 @@ before its long wire.
    :end-before: .. layers end
 
 The long runs are on the upper signal layers. M5 and M7 carry 84% of the
-feedthrough's 118.8 mm and 74% of the window trunk's 64.8 mm. M3 carries 12%
-and 14%, about half of it in the gaps, where the repeaters and registers sit
-and the vias come down to them. 77 feedthrough segments on M3 are longer than
-a gap (the longest 89.8 um), against 115 in r17 and 47 in r16. Most of them
-leave the north pins (Layer assignment, below). The call gather is mostly
-local to the hub gap and its neighbours, and half of its length is on M2 to
-M4, most of that in the gaps.
+feedthrough's 118.5 mm and 74% of the window trunk's 63.0 mm. M3 carries 12%
+and 15%, about half of it in the gaps, where the repeaters and registers sit
+and the vias come down to them. 74 feedthrough segments on M3 are longer than
+a gap (the longest 91.2 um), against 77 in r18, 115 in r17 and 47 in r16. In
+r18 most of them left the north pins (Layer assignment, below). The call
+gather is mostly local to the hub gap and its neighbours, and half of its
+length is on M2 to M4, most of that in the gaps.
 
-Only 8% of the feedthrough, 10% of the window trunk and 14% of the gather lie
+Only 8% of the feedthrough, 10% of the window trunk and 13% of the gather lie
 over the macros. The buses follow their registers and repeaters, which the
 placement put in the west strip, the table channel and the gaps. Through the
 rows' height the west strip therefore carries on average 87 bus wires on M5
-and 66 on M7, and the table channel 70 on M5 and 43 on M7, all of them
-feedthrough bits. The ``wbuf0`` column carries 34 on M5, and the other
+and 68 on M7, and the table channel 61 on M5 and 51 on M7, all of them
+feedthrough bits. The ``wbuf0`` column carries 31 on M5, and the other
 channels and the middle columns (``wbuf1``, the metric stores and the pair
-tables) at most 11. The table counts raw tracks, before the power straps and
-the clock trunk in the west strip take their share.
+tables) at most 12, gather wires on M5 in the metric channel. The table counts
+raw tracks, before the power straps and the clock trunk in the west strip
+take their share.
 
 .. include:: bus_tables.rst
    :start-after: .. beside start
@@ -89,15 +93,16 @@ Hold buffers are counted apart.
    :start-after: .. repeaters start
    :end-before: .. repeaters end
 
-The feedthrough has 1,573 repeaters on its 257 bits, about six a bit, 671 of
-them from the repair. The window trunk has 1,010, most of them between the
+The feedthrough has 1,568 repeaters on its 257 bits, about six a bit, 668 of
+them from the repair. The window trunk has 1,041, most of them between the
 south register and the lanes, and five between the lanes' credit registers
-and the south credit register. Of the gather's 1,922, 1,597 come from
+and the south credit register. Of the gather's 1,960, 1,593 come from
 synthesis and are nearly all INVx1. The scan flops have only a QN output, and
 we take most of these to be the inverters behind it. The cells are small
-(BUFx2 and INVx1 to INVx3 for the most part), and the largest are one INVx13
-and one BUFx16f on the gather. The window trunk carries 1,398 hold buffers,
-the feedthrough 430 and the gather 11.
+(BUFx2 and INVx1 to INVx3 for the most part), and the largest are an INVx13
+on the feedthrough and one on the window trunk, and BUFx12f (nine on the
+window trunk, one on the gather). The window trunk carries 1,213 hold
+buffers, the feedthrough 414 and the gather 2.
 
 .. include:: bus_tables.rst
    :start-after: .. places start
@@ -106,8 +111,8 @@ the feedthrough 430 and the gather 11.
 The feedthrough's repeaters stand in every gap and beside the rows in the
 west strip and the table channel. The window trunk's stand in the west strip
 and the buffer channel from the south edge up to the hub gap, and the
-gather's in the hub gap, the gaps 1/2 and 3/4, and the metric channel and
-metric columns of rows 1 to 3.
+gather's in the hub gap, the gaps 1/2 and 3/4, the metric channel and
+metric columns of rows 1 to 3 and the buffer channel of rows 1 and 2.
 
 A hop runs from a driver pin to one of its load pins. The lane pitch is
 73.4 um, and the macro rows between the gaps are 42 um deep.
@@ -116,9 +121,9 @@ A hop runs from a driver pin to one of its load pins. The lane pitch is
    :start-after: .. hops start
    :end-before: .. hops end
 
-The longest hops are 166.3 um on the feedthrough (a synthesis cell to an
-``ft_out_data`` port buffer), 123.2 um on the window trunk and 81.9 um on the
-gather, and 745 and 807 hops of the first two are longer than a lane pitch.
+The longest hops are 157.5 um on the feedthrough (a synthesis cell to an
+``ft_out_data`` port buffer), 121.3 um on the window trunk and 79.8 um on the
+gather, and 710 and 575 hops of the first two are longer than a lane pitch.
 So the repair did not need a repeater in every gap, and no repeater had to
 stand closer to the next one than the gaps allow.
 
@@ -135,16 +140,16 @@ follow the stations.
    :end-before: .. stations end
 
 The placement did not keep the feedthrough's registers at the edges. The
-north register is spread from y 189 to 376 um around a centre at y 283, from
+north register is spread from y 185 to 379 um around a centre at y 280, from
 the gap 0/1 down to row 3's table channel, and the south register from y 6 to
-169 um around y 108, mostly in the gap 4/5, row 4 and the gap 3/4. Between
+173 um around y 119, over rows 3 and 4 and the gaps 3/4 and 4/5. Between
 the pins and these centres the column is therefore split into three hops of
-about 160, 175 and 110 um, with 79.7, 275.5 and 56.5 ps of slack at 800 ps.
+about 165, 160 and 120 um, with 99.3, 260.5 and 69.1 ps of slack at 800 ps.
 The window's south register sits by the south pins in the west strip. Each
 lane's intake registers sit mostly in the west strip, pulled south toward the
-trunk, lane 0's by about 175 um (centre at y 210, below lane 0's row at y 385
+trunk, lane 0's by about 175 um (centre at y 211, below lane 0's row at y 385
 to 427). The gather's stations are drawn toward the hub in the same way,
-lane 0's around y 323 and lane 5's around y 155, and the merge sits in the
+lane 0's around y 326 and lane 5's around y 155, and the merge sits in the
 hub gap.
 
 .. include:: bus_tables.rst
@@ -162,16 +167,24 @@ database by the layout tool.
    :start-after: .. slack start
    :end-before: .. slack end
 
-Every segment meets the 800 ps clock with at least 56.5 ps, and the
-segments between registers with at least 122.7 ps, so neither the
+Every segment meets the 800 ps clock with at least 69.1 ps, and the
+segments between registers with at least 108.5 ps, so neither the
 feedthrough nor the trunk needs a station between its end registers. The
-smallest figures are on the segments to and from the pins (56.5 ps from the
-feedthrough's south register to ``ft_out_data[199]``, 67.4 ps from the call
-merge, 79.7 ps into the north register). They depend on the port budgets and
+smallest figures are on the segments to and from the pins (69.1 ps from the
+feedthrough's south register to ``ft_out_data[181]``, 80.8 ps from the call
+merge, 99.3 ps into the north register). They depend on the port budgets and
 on where the placer put the port registers, and a station between the end
-registers would not change them. Sign-off's own extraction reads the path to
-``ft_out_data[199]`` at +89.9 ps (s8), so the table's figure for it is the
-lower of the two.
+registers would not change them.
+
+The report extracts the wires before it reads the constraints, so the
+register that the port budgets refer to is chosen on extracted wires, as in
+sign-off. Sign-off's timer still reads the output ports better. It counts an
+output budget from the late clock arrival at that register, where the layout
+tool takes the early arrival less the common path's pessimism. On r18, with
+sign-off's parasitics and its reference register in both, ``ft_out_data[199]``
+read +49.0 ps in the layout tool and +89.9 ps in sign-off (s8), and the bus
+report gave +51.9 ps. The input ports go the other way by a few picoseconds
+(``ft_in_data[0]`` on r18: +89.9 ps in the report, +80.6 ps in sign-off).
 
 Latency
 -------
@@ -285,8 +298,11 @@ Note that the two runs do not agree everywhere. The largest gather latency of
 lanes 0, 1 and 5 is 15, 8 and 23 cycles on the RTL and 25, 11 and 26 on the
 netlist, and the netlist run saw 336 more feedthrough beats. r16's netlist
 gave the same figures as r18's. The check compares only the least gather
-figures, so it passes, and the cause of the difference has not been looked
-for.
+figures, so it passes. The difference lies in the simulation, not in the
+design (run record "Latency probe: why the RTL and netlist runs part"). The
+netlist's register models switch 50 ps after their clock, so an acknowledge
+that falls 10 ps before an ``hclk`` edge is taken there one ``hclk`` cycle
+later, and every later access and random draw of the bench moves with it.
 
 Call burst and FIFO depth
 -------------------------
@@ -309,7 +325,7 @@ Layer assignment
 
 The router's result is right for this database, and the flow sets no layer
 range or routing guide of its own for the buses. The long runs are on M5 and
-M7, every segment has at least 56.5 ps of slack at 800 ps, the ECO's last
+M7, every segment has at least 69.1 ps of slack at 800 ps, the ECO's last
 detailed route reported no violations, and no repeater had to stand closer
 than a lane pitch.
 
@@ -348,12 +364,12 @@ has 49 ps more slack than the feedthrough's worst. The long M3 runs therefore
 cost no slack that matters at either grade, and nothing needs to be done
 about them on r18.
 
-Two things are worth watching if the floorplan or the lane count changes. The
-first is the same long M3 runs, which went from 47 in r16 to 115 in r17 and
-77 in r18. The second is the west strip and the table channel, where the
-feedthrough and the window trunk take about a quarter of the raw M5 and M7
-tracks, in the west strip beside the clock trunk, the reset and the
-configuration bus. Should either grow into a problem, M3's capacity in the
+Two things are worth watching if the floorplan or the lane count changes.
+The first is the same long M3 runs, which went from 47 in r16 to 115 in r17,
+77 in r18 and 74 in release 1.2. The second is the west strip and the table
+channel, where the feedthrough and the window trunk take about a quarter of
+the raw M5 and M7 tracks, in the west strip beside the clock trunk, the
+reset and the configuration bus. Should either grow into a problem, M3's capacity in the
 west strip and the table channel can be lowered for the global router, so
 that the long runs move up to M5 and M7 over the middle columns, which carry
 almost no bus wiring now. That has not been tried.
