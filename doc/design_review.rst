@@ -161,3 +161,51 @@ and the records of release 1.0. Every finding was adopted.
      - medium
      - The database checks run once, and the constraint-dependent groups of the two configurations run side by side on separate cores.
      - The clean-clone CI time in the README.
+
+Review of the spare-cell and metal-only ECO plan
+------------------------------------------------
+
+The plan for spare cells (release 1.2) and a first metal-only change of
+``ID`` and ``STATUS`` (release 1.2.1) was reviewed by reading it against the
+built design, its flow and the sign-off command's frozen comparison. Every
+finding was adopted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``ID`` was defined as the sum ``0x4243_0100 + LANES``, and the bench's workload run took ``id - 0x4243_0100`` as the lane count. With ``ID`` = ``0x4243_0206`` it reads 262 lanes, fails its check, and the goal ``calls_per_lane_kcycle`` reads 6.9 against a minimum of 250.
+     - medium
+     - ``ID`` is three fields (block code, metal revision, ``LANES``), and the patched bench takes the lane count from bits 7:0.
+     - The workload run of the ECO's bench (``FIGURE lanes 6``) and the goals check of the ECO's sign-off.
+   * - E2
+     - The chains are stitched after the first global placement, before the clock tree exists, and the stitch stops on a flop whose clock pin reaches no clock port. Spares hung on tree leaves afterwards stay out of the 16 chains, and a gated leaf clocks a spare only while its gate is open.
+     - medium
+     - Each spare flop's clock pin joins the ungated ``core_clk`` net (``hclk`` for the two fabric modules) and its scan enable joins ``scan_en`` when the spares are inserted, before global placement.
+     - The scan shift check through all 16 chains, the floorplan check's spare item (clock port of every spare flop), and the frozen clock tree in the ECO's sign-off.
+   * - E3
+     - Bit ``i`` of ``STATUS`` is ``busy`` registered one cycle late, while a live ``set_ready`` for bit ``8+i`` clears at the start edge. A read captured in the cycle after a start shows both bits 0, and software that waits for both before loading tables gets an ERROR and a ``REFUSED`` count.
+     - medium
+     - Both halves are registered in the same cycle (``status <= {set_ready, busy}``), the new half in spare flops of the hub modules.
+     - A test of the ECO's bench that reads ``STATUS`` in every cycle around a lane's start.
+   * - E4
+     - About 47 modules of 2.36 um2 add about 111 um2 of cells. Sized at 62%, the core grows by about 179 um2 and the die from 65,916 to about 66,095 um2, over the goal of 66,000.
+     - medium
+     - The outline is sized from the netlist without spares, and the spares are inserted once it is fixed. Utilization is reported with and without them.
+     - The goals check (``die_area_um2``) of release 1.2's sign-off and the floorplan check's utilization item.
+   * - E5
+     - CI took 2,009 s on one database. A metal ECO after release 1.2's database needs an incremental route, and the ECO configurations' constraint audits can start only after it: about 2,900 s.
+     - medium
+     - CI builds release 1.2's database and runs the function checks of the frozen and the patched RTL. The metal ECO with its frozen, equivalence and timing checks runs in ``make signoff``.
+     - The clean-clone CI time in the README.
+
+Also noted: if every spare flop were on ``core_clk``, a later change in the
+fabric domain would find none, so two hub modules have ``hclk`` flops.
+Inputs that an ECO frees must go to a spare tie cell, or the structure check
+finds them undriven. The change needs about 20 to 25 gates at the hub.

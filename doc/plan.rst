@@ -381,3 +381,61 @@ synchronizers and the late initial credits (commit ``6f14373``), and the
 credit timing that the testbench found one cycle late against the interface
 text (commit ``9cbca56``). Synthesis now gives 82,599 cells; the outline is
 unchanged.
+
+Spare cells
+-----------
+
+A block that has taped out can only be changed in metal, so from release 1.2
+the layout carries spare cells. They are grouped in 54 modules of 21 cells:
+two scan flops, four NAND2, four NOR2, four inverters, two BUFx4, an AOI22,
+an OAI22, an XOR2, a TIEHI and a TIELO. Every combinational input is tied,
+the NAND2, AOI22 and OAI22 inputs to the module's TIEHI and the rest to its
+TIELO, and every output except the flops' scan output floats. A module takes
+two rows and about 4.7 um, 2.36 um2 of cells.
+
+The flow inserts the modules in a stage of its own, after the power grid and
+before the first global placement, and fixes them there. The outline is
+therefore sized from the netlist without them, as the die goal needs: they
+add 127.5 um2 and raise the starting utilization from 62.20% to 62.41%. Each
+spare flop's clock pin joins the ungated ``core_clk`` net, or ``hclk`` in the
+two fabric modules, and its scan enable joins ``scan_en``, so the stitch puts
+the spares in the 16 chains and the tree builder takes them as ordinary sinks.
+
+48 modules stand in a regular pattern: one column in the west strip and
+three over the rest of the core, at twelve heights. A point that falls on a
+macro moves to the nearest free place, which puts the three eastern columns
+in the channels between macro columns. Six more modules serve the hub: four
+with ``core_clk`` flops in the upper half of the hub channel beside the core
+registers, and two with ``hclk`` flops beside the AHB slave's read data. The
+hub registers are placed between 55% and 90% of the core width, east of the
+channel's middle rather than at its west end, and the hub modules follow
+them. Every register of the design then has a module centre within 28.8 um.
+
+Cells with shapes on M2 (the flops and the XOR2) may not overlap the M3
+risers' via stacks. The VDD and VSS risers alternate every 2.7 um, closer
+than a module is wide, so the stage packs each module row from the left and
+moves such a cell past a riser, with a site to spare, where it would touch
+one.
+
+ECO 1
+-----
+
+Release 1.2.1 changes two registers of the interface in metal and via layers
+alone. ``ID`` becomes three fields with the metal revision 0x02 in bits 15:8,
+and ``STATUS`` bit ``8+i`` shows that lane ``i`` holds a complete set that
+it has not started. The new half of ``STATUS`` is registered beside the busy
+half, in the same cycle, in spare flops of the hub modules, and each lane's
+complete-set register reaches them through spare buffers where the distance
+needs repeaters. The response word takes the existing handshake to ``hclk``,
+so no new crossing arises. ``ID`` is served from a constant in the fabric
+domain, so its change is a few gates before the read data register.
+
+The frozen RTL, bench and flow scripts stay as they are, and ``make``
+still builds release 1.2's database from them. The RTL and bench changes are
+patches in ``eco/`` that ``make`` applies to a copy, and the metal change is
+a script on release 1.2's routed database. It reconnects spare inputs from
+their ties to the nets of the change, moves every input that the change frees
+onto a spare tie, and routes the touched nets again. No cell is added,
+removed, moved or resized. Each grade has an ECO sign-off configuration with
+the same limits and a frozen table that holds the cells, the clock tree, the
+pins, the outline and the upper metal layers to release 1.2.
