@@ -32,7 +32,7 @@ pin = $(if $(PIN_CORES),taskset -c $(1))
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
 layout = IN=$(BUILD)/$(1) OUT=$(BUILD)/$(2) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) NETLIST=$(BUILD)/1_synth.v $(call pin,$(FLOW_CPUS)) $(LAYOUT) $(3) > $(BUILD)/logs/$(2).log 2>&1
 
-.PHONY: all synth floorplan place cts global_route route final eco picture check check-bad clean FORCE
+.PHONY: all synth floorplan place cts global_route route final eco picture spare-table check check-bad clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -255,6 +255,10 @@ picture: $(BUILD)/eco.odb
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/eco.def -rd platform=$(PLATFORM_DIR) \
 	  -rd layout_png=$(PICTURES)/layout.png -rd buses_png=$(PICTURES)/buses.png
 
+# Spare module table of the integration notes
+spare-table: $(BUILD)/2_5_spares.odb
+	python3 checks/spare_table.py $(BUILD)/2_5_spares.def doc/spare_table.rst
+
 clean:
 	rm -rf $(BUILD)
 
@@ -345,11 +349,14 @@ CI_TARGETS = function function-g125 eco check early early-g125 layout-database l
 ci:
 	$(MAKE) --no-print-directory -j $(words $(CI_TARGETS)) PIN_CORES=1 $(CI_TARGETS)
 
+# RECORD=1 renews runs/signoff.csv with the figures of the run.
+SIGNOFF_RECORD = $(if $(RECORD),--record)
+
 # Every level from a clean checkout to GDS and the project's own checks, then
 # the whole sign-off of each grade on the same ECO database, one after the
 # other; outside CI. Both must pass. The grade's sign-off runs even when the
 # first has failed, so that one build gives both verdicts.
 signoff: eco views check-views check xcheck check-scan check-clock check-vt equivalence check-latency
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS); first=$$?; \
-	$(GRADE_SIGNOFF) --out $(SIGNOFF_OUT)/full_g125 -j $(SIGNOFF_JOBS); second=$$?; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); first=$$?; \
+	$(GRADE_SIGNOFF) --out $(SIGNOFF_OUT)/full_g125 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); second=$$?; \
 	test $$first -eq 0 && test $$second -eq 0

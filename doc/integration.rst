@@ -419,6 +419,32 @@ clock tree must deliver ``core_clk`` to the block's pin aligned with the
 neighbours' own registers; the block's insertion delay is at most 380 ps
 from its pin.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries 54 spare modules for metal-only changes.
+Each holds 21 cells: two scan flops (``SDFHx1``, output ``QN`` only), four
+``NAND2x1``, four ``NOR2x1``, four ``INVx1``, two ``BUFx4``, an ``AOI22x1``,
+an ``OAI22x1``, an ``XOR2x1``, a ``TIEHIx1`` and a ``TIELOx1``, all of the LVT
+library. A cell is named ``MODULE_KIND_N``, for example
+``spare_hub_core0_nand2_3``, and the tie nets are ``MODULE_one`` and
+``MODULE_zero``. The NAND2, AOI22 and OAI22 inputs hang on ``MODULE_one``, every
+other combinational input and each flop's ``D`` on ``MODULE_zero``. The flops
+are clocked from the ungated clock tree, take ``scan_en`` and sit in the scan
+chains, so an ECO that uses one keeps full scan. Outputs other than the
+flops' scan output are free. An ECO moves each input that it frees to a tie
+net of a nearby module.
+
+The modules are fixed in two rows each, in a regular pattern (``spare_rRR_cC``,
+with column 0 in the west strip) and six at the hub: ``spare_hub_core0`` to
+``3`` with ``core_clk`` flops beside the core registers, and
+``spare_hub_fabric0`` and ``1`` with ``hclk`` flops beside the AHB slave. Every
+register has a module centre within 28.8 um (floorplan check of release 1.2's
+database). The layout picture marks the modules in red. The table gives each
+module's lower left corner in the block's coordinates.
+
+.. include:: spare_table.rst
+
 Power
 -----
 

@@ -358,6 +358,19 @@ for name in macros:
     if unit == "u_pair":
         label("lane label", "lane %d" % lane, box.center().x, box.center().y, 3600, vertical=True)
 
+# Spare modules, each drawn as a square mark over its cells
+spare_modules = {}
+for name in components:
+    found = re.match(r"(spare_.+)_[a-z0-9]+_\d+$", plain(name))
+    if found:
+        box = cell_box(name)
+        module = found.group(1)
+        spare_modules[module] = box if module not in spare_modules else spare_modules[module] + box
+for module, box in spare_modules.items():
+    centre = box.center()
+    shapes("spare").insert(pya.Box(centre.x - 2500, centre.y - 2500, centre.x + 2500, centre.y + 2500))
+print("picture: %d spare modules" % len(spare_modules))
+
 
 def render(path, names, styles, box):
     view = pya.LayoutView()
@@ -387,11 +400,12 @@ styles = {
     "logic": ("#c8c8c8", "#c8c8c8"),
     "macro edge": ("#303030", "#303030"),
     "macro label": ("#101010", "#101010"),
+    "spare": ("#d01c1c", "#d01c1c"),
 }
 for role, colour in role_colours.items():
     styles["macro " + role] = (colour, colour)
 render(os.path.abspath(layout_png),
-       ["die", "logic"] + ["macro " + role for role in role_colours] + ["macro edge", "macro label"],
+       ["die", "logic"] + ["macro " + role for role in role_colours] + ["macro edge", "macro label", "spare"],
        styles, die_box)
 
 # Bus picture, wires and cells over a faint floorplan, legend above the die
