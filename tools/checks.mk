@@ -130,7 +130,7 @@ XCHECK_FILES = tests/xcheck/cells.sv $(filter-out rtl/models/%,$(sort $(wildcard
 .PHONY: xcheck
 xcheck:
 	mkdir -p $(CHECKS)
-	$(call pin,$(CHECK_CPUS)) $(FOUR_STATE_SIM) --top xcheck_tb $(XCHECK_FILES) > $(CHECKS)/xcheck.log 2>&1 || { tail -20 $(CHECKS)/xcheck.log; exit 1; }
+	$(call pin,$(XCHECK_CPUS)) $(FOUR_STATE_SIM) --top xcheck_tb $(XCHECK_FILES) > $(CHECKS)/xcheck.log 2>&1 || { tail -20 $(CHECKS)/xcheck.log; exit 1; }
 	grep "^XCHECK PASS" $(CHECKS)/xcheck.log
 
 # Surviving normalize3 mutant
