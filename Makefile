@@ -264,59 +264,67 @@ clean:
 
 # Sign-off
 # Each grade has a configuration of its own, and both judge the one ECO
-# database.
+# database. ECO 1's two configurations judge the patched RTL and bench.
 SIGNOFF = signoff run signoff/antshrike_bc.toml
 GRADE_SIGNOFF = signoff run signoff/antshrike_bc_g125.toml
+ECO1_SIGNOFF = signoff run signoff/antshrike_bc_eco1.toml
+ECO1_GRADE_SIGNOFF = signoff run signoff/antshrike_bc_g125_eco1.toml
 SIGNOFF_OUT = build/signoff
 
 # Groups of the sign-off command
-# The database checks judge the layout alone and run once. The constraint
-# checks read a grade's SDC and run for each grade. A run extracts the
-# parasitics into its own folder and takes no other run's, so each of the
-# three runs extracts them (about a minute of one core a corner), and the
-# grade's run times the shift mode, which both configurations share, a
-# second time.
+# The database checks judge the layout alone, and the constraint checks read
+# a grade's SDC. The constraint audits at the slow corner take about 20
+# minutes of one core each and the database run's extraction about 13, so
+# both groups run only in the whole sign-off of make signoff, and the
+# layout-* targets below serve a run by hand.
 DATABASE_CHECKS = placement,macros,grid,routing,parasitics
 CONSTRAINT_CHECKS = sdc,constrained,exceptions,corners,slack,clocks,electrical
-FUNCTION_CHECKS = lock,design,bench,mutants,coverage
-GRADE_FUNCTION_CHECKS = lock,design,bench
+BENCH_CHECKS = lock,design,bench
+ECO1_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 
 # Cores of make ci
-# Every part has a CPU list within the machine's 15 cores (0 to 14), and the
-# two constraint runs never share a core. Until the ECO database exists, the
-# flow has 0-7, the function checks and the short project checks 8-11, and
-# the grade's bench and the early checks 12-14. The two constraint runs then
-# take the flow's cores, 0-6 for the 1.1 GHz run and 7 with 12-14 for the
-# grade's, so that each starts all its timing sessions at once; the database
-# checks, whose routing check reads one tile after another, share 8-11 with
-# the function checks.
+# Every part has a CPU list within the machine's 15 cores (0 to 14). The flow
+# has 0-7 until the ECO database exists, and the checks of that database (the
+# flow check, the netlist, the Vt share and the equivalence) then take 0-3.
+# Mutants and coverage of the patched RTL, the longest part, have 4-11 with
+# eight jobs and share 4-7 with the flow for its first minutes. The four
+# benches compile one model each on one core, so the three bench runs share
+# 12-14 with the early checks and the four-state check. The equivalence's
+# second synthesis runs on 0-3 beside the flow's.
 FLOW_CPUS = 0-7
-FUNCTION_CPUS = 8-11
-CHECK_CPUS = 8-11
-GRADE_FUNCTION_CPUS = 12-14
+CHECK_CPUS = 0-3
+FLOW_CHECK_CPUS = 0-3
+ECO1_FUNCTION_CPUS = 4-11
+BENCH_CPUS = 12-14
 EARLY_CPUS = 12-14
-DATABASE_CPUS = 8-11
-LAYOUT_CPUS = 0-6
-GRADE_LAYOUT_CPUS = 7,12-14
+XCHECK_CPUS = 12-14
 
-FUNCTION_JOBS ?= 4
-GRADE_FUNCTION_JOBS ?= 3
+ECO1_FUNCTION_JOBS ?= 8
+BENCH_JOBS ?= 3
 EARLY_JOBS ?= 1
+FLOW_CHECK_THREADS ?= 4
 DATABASE_JOBS ?= 4
 LAYOUT_JOBS ?= 7
-GRADE_LAYOUT_JOBS ?= 4
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci function function-g125 early early-g125 layout-database layout-signoff layout-signoff-g125 signoff
+.PHONY: ci function function-g125 function-eco1 function-eco1-g125 early early-g125 flow-check flow-check-bad
+.PHONY: layout-database layout-signoff layout-signoff-g125 signoff
 
 # Function checks
-# The bench runs at each grade's own clock. Mutants and coverage don't
-# depend on it and run for the 1.1 GHz configuration only.
+# The bench runs at each grade's own clock, on the frozen RTL and on ECO 1's
+# patched RTL. Mutants and coverage don't depend on the clock and run for the
+# patched RTL at 1.1 GHz only.
 function:
-	$(call pin,$(FUNCTION_CPUS)) $(SIGNOFF) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function -j $(FUNCTION_JOBS)
+	$(call pin,$(BENCH_CPUS)) $(SIGNOFF) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/function -j $(BENCH_JOBS)
 
 function-g125:
-	$(call pin,$(GRADE_FUNCTION_CPUS)) $(GRADE_SIGNOFF) --only $(GRADE_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_g125 -j $(GRADE_FUNCTION_JOBS)
+	$(call pin,$(BENCH_CPUS)) $(GRADE_SIGNOFF) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/function_g125 -j $(BENCH_JOBS)
+
+function-eco1: eco1-sources
+	$(call pin,$(ECO1_FUNCTION_CPUS)) $(ECO1_SIGNOFF) --only $(ECO1_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_eco1 -j $(ECO1_FUNCTION_JOBS)
+
+function-eco1-g125: eco1-sources
+	$(call pin,$(BENCH_CPUS)) $(ECO1_GRADE_SIGNOFF) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/function_eco1_g125 -j $(BENCH_JOBS)
 
 # Constraints and taps on the placed design
 early: $(BUILD)/3_3_place.odb
@@ -325,27 +333,74 @@ early: $(BUILD)/3_3_place.odb
 early-g125: $(BUILD)/3_3_place.odb
 	$(call pin,$(EARLY_CPUS)) $(GRADE_SIGNOFF) --early $(BUILD)/3_3_place.def --out $(SIGNOFF_OUT)/early_g125 -j $(EARLY_JOBS)
 
-# The routed database against the sign-off limits: legal placement and
-# macros, tied supplies, routing without violations or opens, and parasitics,
-# once; then for each grade constraints that match, clocks, slew and load, and
-# slack, with every miss listed in signoff/pending.
+# The flow's own findings on the ECO database: legal placement, fixed macros
+# on the grid and apart, every supply pin on its supply, every net routed,
+# no router violation, and for each grade at each corner constraints that
+# read without a warning, no unconstrained endpoint or unclocked register,
+# and no negative setup or hold slack in either mode that signoff/pending
+# does not list
+FLOW_CHECK ?= $(CHECKS)/flow
+flow_check = IN=$(1) PART=$(2) GRADE=$(3) CORNER=$(4) SDC=$(5) SHIFT_SDC=$(SHIFT_SDC) PENDING=$(6) THREADS=$(FLOW_CHECK_THREADS) \
+  $(call pin,$(FLOW_CHECK_CPUS)) $(LAYOUT) flow/flow_checks.tcl > $(FLOW_CHECK)/$(7).log 2>&1
+flow_check_failed = { grep -h "^flow check" $(FLOW_CHECK)/$(1).log; tail -3 $(FLOW_CHECK)/$(1).log; exit 1; }
+
+flow-check: $(BUILD)/eco.odb
+	rm -rf $(FLOW_CHECK)
+	mkdir -p $(FLOW_CHECK)
+	$(call flow_check,$(BUILD)/eco,layout,,,,,layout) || $(call flow_check_failed,layout)
+	$(call flow_check,$(BUILD)/eco,timing,antshrike_bc,slow,$(FUNC_SDC_antshrike_bc),signoff/pending,antshrike_bc_slow) || $(call flow_check_failed,antshrike_bc_slow)
+	$(call flow_check,$(BUILD)/eco,timing,antshrike_bc,fast,$(FUNC_SDC_antshrike_bc),signoff/pending,antshrike_bc_fast) || $(call flow_check_failed,antshrike_bc_fast)
+	$(call flow_check,$(BUILD)/eco,timing,antshrike_bc_g125,slow,$(FUNC_SDC_antshrike_bc_g125),signoff/pending,antshrike_bc_g125_slow) || $(call flow_check_failed,antshrike_bc_g125_slow)
+	$(call flow_check,$(BUILD)/eco,timing,antshrike_bc_g125,fast,$(FUNC_SDC_antshrike_bc_g125),signoff/pending,antshrike_bc_g125_fast) || $(call flow_check_failed,antshrike_bc_g125_fast)
+	grep -h "^flow check" $(FLOW_CHECK)/*.log
+
+# The global-route database, the grade's SDC with a delay on a port that
+# does not exist, the same without the bound on core_rst_n, and at a 600 ps
+# period: each must fail. The last passes once a pending row lists its
+# setup miss.
+FLOW_BAD = $(FLOW_CHECK)/bad
+flow-check-bad: $(BUILD)/eco.odb $(BUILD)/5_1_global_route.odb
+	rm -rf $(FLOW_BAD)
+	mkdir -p $(FLOW_BAD)
+	! $(call flow_check,$(BUILD)/5_1_global_route,layout,,,,,bad/unrouted)
+	grep -m 3 "^flow check FAIL net .* is not routed" $(FLOW_BAD)/unrouted.log
+	sed '$$a set_input_delay 100 -clock core_clk [get_ports no_such_port]' $(SDC) > $(FLOW_BAD)/missing_port.sdc
+	! $(call flow_check,$(BUILD)/eco,timing,antshrike_bc_g125,slow,$(FLOW_BAD)/missing_port.sdc,signoff/pending,bad/missing_port)
+	grep "^flow check FAIL .*no_such_port" $(FLOW_BAD)/missing_port.log
+	grep -v '^set_max_delay .* -from \[get_ports core_rst_n\]' $(SDC) > $(FLOW_BAD)/no_reset_bound.sdc
+	! cmp -s $(SDC) $(FLOW_BAD)/no_reset_bound.sdc
+	! $(call flow_check,$(BUILD)/eco,timing,antshrike_bc_g125,slow,$(FLOW_BAD)/no_reset_bound.sdc,signoff/pending,bad/no_reset_bound)
+	grep "^flow check FAIL func: unconstrained endpoint" $(FLOW_BAD)/no_reset_bound.log
+	sed 's/^create_clock -name core_clk -period 800 /create_clock -name core_clk -period 600 /' $(SDC) > $(FLOW_BAD)/period_600.sdc
+	! cmp -s $(SDC) $(FLOW_BAD)/period_600.sdc
+	! $(call flow_check,$(BUILD)/eco,timing,antshrike_bc_g125,slow,$(FLOW_BAD)/period_600.sdc,signoff/pending,bad/period_600)
+	grep "^flow check FAIL antshrike_bc_g125 setup/func/SS" $(FLOW_BAD)/period_600.log
+	cat signoff/pending > $(FLOW_BAD)/pending
+	echo "antshrike_bc_g125:slack:setup/func/SS  the 600 ps trial" >> $(FLOW_BAD)/pending
+	$(call flow_check,$(BUILD)/eco,timing,antshrike_bc_g125,slow,$(FLOW_BAD)/period_600.sdc,$(FLOW_BAD)/pending,bad/period_600_pending)
+	grep "^flow check: pending" $(FLOW_BAD)/period_600_pending.log
+
+# The routed database against the sign-off limits, outside CI: legal
+# placement and macros, tied supplies, routing without violations or opens,
+# and parasitics, once; then for each grade constraints that match, clocks,
+# slew and load, and slack, with every miss listed in signoff/pending.
 layout-database: $(BUILD)/eco.odb
-	$(call pin,$(DATABASE_CPUS)) $(SIGNOFF) --only lock,$(DATABASE_CHECKS) --out $(SIGNOFF_OUT)/database -j $(DATABASE_JOBS)
+	$(SIGNOFF) --only lock,$(DATABASE_CHECKS) --out $(SIGNOFF_OUT)/database -j $(DATABASE_JOBS)
 
 layout-signoff: $(BUILD)/eco.odb
-	$(call pin,$(LAYOUT_CPUS)) $(SIGNOFF) --only lock,$(CONSTRAINT_CHECKS) --out $(SIGNOFF_OUT)/layout -j $(LAYOUT_JOBS)
+	$(SIGNOFF) --only lock,$(CONSTRAINT_CHECKS) --out $(SIGNOFF_OUT)/layout -j $(LAYOUT_JOBS)
 
 layout-signoff-g125: $(BUILD)/eco.odb
-	$(call pin,$(GRADE_LAYOUT_CPUS)) $(GRADE_SIGNOFF) --only lock,$(CONSTRAINT_CHECKS) --out $(SIGNOFF_OUT)/layout_g125 -j $(GRADE_LAYOUT_JOBS)
+	$(GRADE_SIGNOFF) --only lock,$(CONSTRAINT_CHECKS) --out $(SIGNOFF_OUT)/layout_g125 -j $(LAYOUT_JOBS)
 
-# What CI runs: the function checks, the flow through detailed routing and the
-# ECO, the floorplan and scan rules, the early and routed checks of both
-# grades, the four-state check, the Vt share and the equivalence of the final
-# netlist. Each part starts as soon as its inputs exist, on its own cores;
-# the CPU lists bound the load, not -j. The four constraint audits at the
-# slow corner, one core each for about 21 minutes side by side, take most of
-# the time.
-CI_TARGETS = function function-g125 eco check early early-g125 layout-database layout-signoff layout-signoff-g125 xcheck check-vt equivalence
+# What CI runs: lock, design and bench of the frozen and the patched RTL at
+# both grades, mutants and coverage of the patched RTL, the flow through
+# detailed routing to the ECO database with the flow check on it, the
+# floorplan and scan rules and the early checks of both grades on the placed
+# design, the four-state check, the Vt share and the equivalence of the final
+# netlist. Each part starts as soon as its inputs exist, on its CPU list; the
+# lists bound the load, not -j. The mutants set the time.
+CI_TARGETS = function function-g125 function-eco1 function-eco1-g125 eco check early early-g125 flow-check xcheck check-vt equivalence
 ci:
 	$(MAKE) --no-print-directory -j $(words $(CI_TARGETS)) PIN_CORES=1 $(CI_TARGETS)
 
