@@ -116,6 +116,7 @@ $(BUILD)/eco.gds: $(call stamp,$(BUILD)/eco.odb flow/gds.py)
 # its timing model at each corner from a session of its own. The models are
 # written from the grade's functional SDC without its set_driving_cell lines,
 # so that no port driver enters their arcs.
+VIEW_DB ?= $(BUILD)/eco
 VIEWS ?= $(BUILD)/views
 VIEW_WORK = $(VIEWS)/work
 GRADES = antshrike_bc antshrike_bc_g125
@@ -123,8 +124,8 @@ FUNC_SDC_antshrike_bc = constraints/func.sdc
 FUNC_SDC_antshrike_bc_g125 = $(SDC)
 SHARED_VIEWS = $(addprefix $(VIEWS)/antshrike_bc,.lef .v _slow.spef _fast.spef)
 VIEW_FILES = $(SHARED_VIEWS) $(foreach grade,$(GRADES),$(addprefix $(VIEWS)/$(grade),.sdc _slow.lib _fast.lib))
-VIEW_INPUTS = $(call stamp,$(BUILD)/eco.odb flow/views.tcl $(FLOW_COMMON))
-views_layout = IN=$(BUILD)/eco.odb OUT=$(VIEWS) PART=$(1) GRADE=$(2) CORNER=$(3) SDC=$(4) SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT) flow/views.tcl > $(VIEW_WORK)/$(2)_$(1)_$(3).log 2>&1
+VIEW_INPUTS = $(call stamp,$(VIEW_DB).odb flow/views.tcl $(FLOW_COMMON))
+views_layout = IN=$(VIEW_DB).odb OUT=$(VIEWS) PART=$(1) GRADE=$(2) CORNER=$(3) SDC=$(4) SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT) flow/views.tcl > $(VIEW_WORK)/$(2)_$(1)_$(3).log 2>&1
 
 .PHONY: views
 views: $(VIEW_FILES)
