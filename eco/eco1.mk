@@ -38,6 +38,29 @@ $(ECO1_EQUIVALENCE)/synthesis/1_synth.v: $(ECO1)/1_synth.v
 	test -f $(ECO1_EQUIVALENCE)/synthesis/stages/ladder.txt
 	cmp $@ $(ECO1)/1_synth.v
 
-.PHONY: eco1-synth-equivalence
+.PHONY: eco1-synth-equivalence eco1-equivalence eco1-equivalence-bad
 eco1-synth-equivalence: $(ECO1_EQUIVALENCE)/synthesis/1_synth.v
 	$(call eco1_equivalence_job,$(ECO1)/1_synth.v,synthesis)
+
+eco1-equivalence: $(ECO1_EQUIVALENCE)/synthesis/1_synth.v $(ECO1)/eco1.v
+	$(call eco1_equivalence_job,$(ECO1)/eco1.v,layout)
+
+# The ECO's netlist with ID bit 9 fed from bit 8's new next state must fail.
+eco1-equivalence-bad: $(ECO1_EQUIVALENCE)/synthesis/1_synth.v $(ECO1)/eco1.v
+	mkdir -p $(ECO1_EQUIVALENCE)/bad
+	sed 's/\.D(eco1_hrdata_9_d)/.D(eco1_hrdata_8_d)/' $(ECO1)/eco1.v > $(ECO1_EQUIVALENCE)/bad/id_bit9.v
+	! cmp -s $(ECO1)/eco1.v $(ECO1_EQUIVALENCE)/bad/id_bit9.v
+	! $(call eco1_equivalence_job,$(ECO1_EQUIVALENCE)/bad/id_bit9.v,id_bit9)
+
+# Metal-only change on release 1.2's routed database, with its own GDS
+# The script edits, routes and checks in one session and writes the
+# database, DEF and netlist.
+$(ECO1)/eco1.odb $(ECO1)/eco1.def $(ECO1)/eco1.v &: $(BUILD)/eco.odb eco/eco1.tcl $(SDC_FILES) $(MODE_FILES) $(FLOW_COMMON)
+	mkdir -p $(ECO1)/logs
+	IN=$(BUILD)/eco.odb OUT=$(ECO1)/eco1 SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT) eco/eco1.tcl > $(ECO1)/logs/eco1.log 2>&1
+
+$(ECO1)/eco1.gds: $(ECO1)/eco1.def flow/gds.py
+	$(GDS_MERGE) flow/gds.py -rd def_file=$(ECO1)/eco1.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) > $(ECO1)/logs/eco1_gds.log 2>&1
+
+.PHONY: eco1
+eco1: $(ECO1)/eco1.gds
