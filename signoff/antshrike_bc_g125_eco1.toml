@@ -13,7 +13,7 @@ gds = "build/eco1/eco1.gds"
 [frozen]
 start = "build/flow/eco.def"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
+layers = ["V0", "M5", "M6", "M7", "M8", "M9", "Pad", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "a metal-only change on release 1.2: cells, places, clock tree, pins and the upper supply layers stay as taped out"
 
 [[goal]]
