@@ -64,3 +64,16 @@ $(ECO1)/eco1.gds: $(ECO1)/eco1.def flow/gds.py
 
 .PHONY: eco1
 eco1: $(ECO1)/eco1.gds
+
+# Mutants of the two registers, each a patch in tests/eco1_mutants on a copy
+# of the patched sources. The -bad twin adds a copy with no change, which
+# survives, so it must fail.
+ECO1_MUTANTS = build/eco1_mutants
+eco1_mutants = SIMULATOR="$(FOUR_STATE_SIM) --top antshrike_bc_tb" $(call pin,$(CHECK_CPUS)) tests/eco1_mutants/run.sh $(ECO1_SRC) $(1)
+
+.PHONY: eco1-mutants eco1-mutants-bad
+eco1-mutants: $(ECO1_SRC)/patched
+	$(call eco1_mutants,$(ECO1_MUTANTS)/check)
+
+eco1-mutants-bad: $(ECO1_SRC)/patched
+	! $(call eco1_mutants,$(ECO1_MUTANTS)/bad bad)
