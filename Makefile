@@ -408,11 +408,31 @@ ci:
 # RECORD=1 renews runs/signoff.csv with the figures of the run.
 SIGNOFF_RECORD = $(if $(RECORD),--record)
 
-# Every level from a clean checkout to GDS and the project's own checks, then
-# the whole sign-off of each grade on the same ECO database, one after the
-# other; outside CI. Both must pass. The grade's sign-off runs even when the
-# first has failed, so that one build gives both verdicts.
-signoff: eco views check-views check xcheck check-scan check-clock check-vt equivalence check-latency
+# Release 1.2: every level from a clean checkout to GDS and the project's
+# own checks, then the whole sign-off of each grade on the same ECO
+# database, one after the other; outside CI. Both must pass. The grade's
+# sign-off runs even when the first has failed, so that one build gives both
+# verdicts.
+RELEASE_CHECKS = eco views check-views check xcheck check-scan check-clock check-vt equivalence check-latency
+
+signoff-1.2: $(RELEASE_CHECKS)
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); first=$$?; \
 	$(GRADE_SIGNOFF) --out $(SIGNOFF_OUT)/full_g125 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); second=$$?; \
+	test $$first -eq 0 && test $$second -eq 0
+
+# Release 1.2.1: release 1.2's database from the frozen files, checked
+# against the checksum of its record, then the metal change of ECO 1 on it
+# with its proofs, scan shift, mutants and views, and the whole sign-off of
+# each grade's ECO configuration.
+.PHONY: signoff-1.2 eco1-start eco1-checks
+eco1-start: $(BUILD)/eco.odb
+	sha256sum -c eco/start.sha256
+
+eco1-checks: eco1-start eco1 eco1-synth-equivalence eco1-equivalence eco1-mutants
+	$(MAKE) --no-print-directory views check-views VIEW_DB=$(ECO1)/eco1 VIEWS=$(ECO1)/views
+	$(MAKE) --no-print-directory check-scan CHECKS=$(ECO1)/checks SCAN_NETLIST=$(ECO1)/eco1.v
+
+signoff: $(RELEASE_CHECKS) eco1-checks
+	$(ECO1_SIGNOFF) --out $(SIGNOFF_OUT)/eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); first=$$?; \
+	$(ECO1_GRADE_SIGNOFF) --out $(SIGNOFF_OUT)/eco1_g125 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); second=$$?; \
 	test $$first -eq 0 && test $$second -eq 0
