@@ -388,3 +388,23 @@ The record of each run is the file named in the last column.
      - 0; sign-off drc passes
      - 17,411 (sign-off figure)
      - ``2026-12-23-signoff-r18.rst``
+   * - r19, release 1.2: r18's flow with the spare stage
+     - 6
+     - ECO database (``eco.def`` ``b3414e0f8770f89d``)
+     - flow +32.9 at 800 ps
+     - 0
+     - flow +7.1
+     - 0
+     - 0
+     - 17,400 (sign-off figure)
+     - ``2026-12-24-signoff-spares.rst``
+   * - s10, ``make signoff RECORD=1`` from a clean clone of ``a3882b4``, both grades
+     - 6
+     - SIGNOFF PASS for each grade (28 checks), own checks pass
+     - sign-off +147.5 and +38.5
+     - 0
+     - sign-off +0.3
+     - n/a
+     - 0; sign-off drc passes
+     - 17,400 (sign-off figure)
+     - ``2026-12-24-signoff-spares.rst``

@@ -6,19 +6,19 @@ antshrike_bc,bench_credit_latency_hdr,4
 antshrike_bc,bench_ft_latency,2
 antshrike_bc,bench_lanes,6
 antshrike_bc,calls_per_lane_kcycle,302.167
-antshrike_bc,cell_area_um2,17411.4
+antshrike_bc,cell_area_um2,17400
 antshrike_bc,core_area_um2,63373.6
 antshrike_bc,die_area_um2,65916.4
 antshrike_bc,excepted_endpoints,260
 antshrike_bc,exceptions,11
-antshrike_bc,hold_slack_ns,0.00192
+antshrike_bc,hold_slack_ns,0.000311
 antshrike_bc,max_delays_ns,2.727
 antshrike_bc,period_ns,0.909
-antshrike_bc,power_mw,175.666
-antshrike_bc,setup_slack_ns,0.122493
+antshrike_bc,power_mw,175.566
+antshrike_bc,setup_slack_ns,0.147491
 antshrike_bc,synth_cells,83087
-antshrike_bc,timed_endpoints,127305
-antshrike_bc,wire_length_um,965609
+antshrike_bc,timed_endpoints,127521
+antshrike_bc,wire_length_um,950374
 antshrike_bc_g125,bench_calls_per_kcycle,1815
 antshrike_bc_g125,bench_calls_per_kcycle_burst,1061
 antshrike_bc_g125,bench_credit_latency_data,7
@@ -26,17 +26,17 @@ antshrike_bc_g125,bench_credit_latency_hdr,4
 antshrike_bc_g125,bench_ft_latency,2
 antshrike_bc_g125,bench_lanes,6
 antshrike_bc_g125,calls_per_lane_kcycle,302.5
-antshrike_bc_g125,calls_per_us,2307.67
-antshrike_bc_g125,cell_area_um2,17411.4
+antshrike_bc_g125,calls_per_us,2383.43
+antshrike_bc_g125,cell_area_um2,17400
 antshrike_bc_g125,core_area_um2,63373.6
 antshrike_bc_g125,die_area_um2,65916.4
 antshrike_bc_g125,excepted_endpoints,260
 antshrike_bc_g125,exceptions,11
-antshrike_bc_g125,hold_slack_ns,0.00192
+antshrike_bc_g125,hold_slack_ns,0.000311
 antshrike_bc_g125,max_delays_ns,2.4
 antshrike_bc_g125,period_ns,0.8
-antshrike_bc_g125,power_mw,198.711
-antshrike_bc_g125,setup_slack_ns,0.013493
+antshrike_bc_g125,power_mw,198.61
+antshrike_bc_g125,setup_slack_ns,0.038492
 antshrike_bc_g125,synth_cells,83087
-antshrike_bc_g125,timed_endpoints,127305
-antshrike_bc_g125,wire_length_um,965609
+antshrike_bc_g125,timed_endpoints,127521
+antshrike_bc_g125,wire_length_um,950374
