@@ -22,8 +22,6 @@ RTL = $(filter-out rtl/models/%,$(sort $(wildcard rtl/*.sv)))
 FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(TOOL_FILES)
 MODE_FILES = $(SHIFT_SDC) flow/modes.tcl flow/clock_report.tcl
 
-include eco/eco1.mk
-
 export PLATFORM_DIR THREADS LAYOUT
 
 # A job's CPU list, applied only when make ci sets PIN_CORES
@@ -34,6 +32,10 @@ layout = IN=$(BUILD)/$(1) OUT=$(BUILD)/$(2) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) NE
 
 .PHONY: all synth floorplan place cts global_route route final eco picture spare-table check check-bad clean FORCE
 all: place
+.DEFAULT_GOAL := all
+
+# ECO 1, after the stamp macro that its rules read and after the default goal
+include eco/eco1.mk
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_5_spares.odb
