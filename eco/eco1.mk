@@ -42,20 +42,34 @@ $(ECO1_EQUIVALENCE)/synthesis/1_synth.v: $(ECO1)/1_synth.v
 eco1-synth-equivalence: $(ECO1_EQUIVALENCE)/synthesis/1_synth.v
 	$(call eco1_equivalence_job,$(ECO1)/1_synth.v,synthesis)
 
-eco1-equivalence: $(ECO1_EQUIVALENCE)/synthesis/1_synth.v $(ECO1)/eco1.v
-	$(call eco1_equivalence_job,$(ECO1)/eco1.v,layout)
+# The new STATUS registers are spare flops by name, which the checker does
+# not pair with the RTL's registers on its own (it gave no answer in 11
+# minutes), so the check reads a copy with the names from the ECO's map.
+ECO1_RENAMED = $(ECO1_EQUIVALENCE)/eco1_renamed.v
 
-# The ECO's netlist with ID bit 9 fed from bit 8's new next state must fail.
-eco1-equivalence-bad: $(ECO1_EQUIVALENCE)/synthesis/1_synth.v $(ECO1)/eco1.v
+$(ECO1_RENAMED): $(ECO1)/eco1.v $(ECO1)/eco1.registers eco/eco1_registers.py
+	python3 eco/eco1_registers.py $(ECO1)/eco1.v $(ECO1)/eco1.registers $@
+
+eco1-equivalence: $(ECO1_EQUIVALENCE)/synthesis/1_synth.v $(ECO1_RENAMED)
+	$(call eco1_equivalence_job,$(ECO1_RENAMED),layout)
+
+# ID bit 9 fed from bit 8's new next state, and the flops of lanes 0 and 1
+# named the other way round: both must fail.
+eco1-equivalence-bad: $(ECO1_EQUIVALENCE)/synthesis/1_synth.v $(ECO1_RENAMED)
 	mkdir -p $(ECO1_EQUIVALENCE)/bad
-	sed 's/\.D(eco1_hrdata_9_d)/.D(eco1_hrdata_8_d)/' $(ECO1)/eco1.v > $(ECO1_EQUIVALENCE)/bad/id_bit9.v
-	! cmp -s $(ECO1)/eco1.v $(ECO1_EQUIVALENCE)/bad/id_bit9.v
+	sed 's/\.D(eco1_hrdata_9_d)/.D(eco1_hrdata_8_d)/' $(ECO1_RENAMED) > $(ECO1_EQUIVALENCE)/bad/id_bit9.v
+	! cmp -s $(ECO1_RENAMED) $(ECO1_EQUIVALENCE)/bad/id_bit9.v
 	! $(call eco1_equivalence_job,$(ECO1_EQUIVALENCE)/bad/id_bit9.v,id_bit9)
+	sed -e '1s/status\[6\]/status[7]/' -e '2s/status\[7\]/status[6]/' $(ECO1)/eco1.registers > $(ECO1_EQUIVALENCE)/bad/swapped.registers
+	! cmp -s $(ECO1)/eco1.registers $(ECO1_EQUIVALENCE)/bad/swapped.registers
+	python3 eco/eco1_registers.py $(ECO1)/eco1.v $(ECO1_EQUIVALENCE)/bad/swapped.registers $(ECO1_EQUIVALENCE)/bad/swapped.v
+	! $(call eco1_equivalence_job,$(ECO1_EQUIVALENCE)/bad/swapped.v,swapped)
 
 # Metal-only change on release 1.2's routed database, with its own GDS
 # The script edits, routes and checks in one session and writes the
-# database, DEF and netlist.
-$(ECO1)/eco1.odb $(ECO1)/eco1.def $(ECO1)/eco1.v &: $(BUILD)/eco.odb eco/eco1.tcl $(SDC_FILES) $(MODE_FILES) $(FLOW_COMMON)
+# database, DEF, netlist and the map of the spare flops to the registers
+# that they hold.
+$(ECO1)/eco1.odb $(ECO1)/eco1.def $(ECO1)/eco1.v $(ECO1)/eco1.registers &: $(BUILD)/eco.odb eco/eco1.tcl $(SDC_FILES) $(MODE_FILES) $(FLOW_COMMON)
 	mkdir -p $(ECO1)/logs
 	IN=$(BUILD)/eco.odb OUT=$(ECO1)/eco1 SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT) eco/eco1.tcl > $(ECO1)/logs/eco1.log 2>&1
 

@@ -492,6 +492,13 @@ write_db $::env(OUT).odb
 write_def $::env(OUT).def
 write_verilog $::env(OUT).v
 
+# The RTL register that each spare flop now holds, for the equivalence check
+set registers [open $::env(OUT).registers w]
+foreach {lane repeaters flop nor oai} $status_cells {
+  puts $registers "$flop u_control_hub.u_core_registers.status\[[expr {$lanes + $lane}]\]\$_DFF_P_"
+}
+close $registers
+
 # Timing of the new logic at the flow's constraints
 set ::clock_tree_built 1
 source flow/modes.tcl
