@@ -220,6 +220,7 @@ set id_cells {
 # edit and set again after it.
 set touched {}
 set spare_cells {}
+set kept_dont_touch {}
 set tie_nets {}
 proc pins_of {net} {
   set pins {}
@@ -244,15 +245,18 @@ proc touch {net} {
 }
 
 proc hook {name pin net} {
-  global spare_cells
+  global spare_cells kept_dont_touch
   set inst [cell $name]
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     error "eco1: $name has no pin $pin"
   }
+  if {[string match spare_* $name]} {
+    lappend spare_cells $inst
+  }
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
-    lappend spare_cells $inst
+    lappend kept_dont_touch $inst
   }
   if {[$iterm getNet] ne "NULL"} {
     touch [$iterm getNet]
@@ -320,7 +324,7 @@ foreach {bit xor} $id_cells {
   hook [$register($bit) getName] D $new_d
 }
 
-foreach inst $spare_cells {
+foreach inst $kept_dont_touch {
   $inst setDoNotTouch 1
 }
 foreach net $tie_nets {
