@@ -91,3 +91,15 @@ eco1-mutants: $(ECO1_SRC)/patched
 
 eco1-mutants-bad: $(ECO1_SRC)/patched
 	! $(call eco1_mutants,$(ECO1_MUTANTS)/bad bad)
+
+# Drawn layers that differ from release 1.2's GDS, by XOR; a report only,
+# since sign-off's frozen check judges the layers
+.PHONY: eco1-masks eco1-masks-bad
+eco1-masks: $(ECO1)/eco1.gds
+	klayout -zz -r eco/eco1_masks.py -rd before=$(BUILD)/eco.gds -rd after=$(ECO1)/eco1.gds -rd threads=$(THREADS) > $(ECO1)/logs/eco1_masks.log 2>&1
+	grep "^masks:" $(ECO1)/logs/eco1_masks.log
+
+# A square of M1 drawn into the ECO's GDS must show as an M1 change.
+eco1-masks-bad: $(ECO1)/eco1.gds
+	klayout -zz -r eco/eco1_masks.py -rd before=$(BUILD)/eco.gds -rd after=$(ECO1)/eco1.gds -rd threads=$(THREADS) -rd plant=1 > $(ECO1)/logs/eco1_masks_bad.log 2>&1
+	grep "^masks: changed.* M1 " $(ECO1)/logs/eco1_masks_bad.log
