@@ -17,10 +17,11 @@ so a rebuild of release 1.2 with other buffers keeps the script valid. On
 this database the queries found the complete-set flags as the QN nets of
 ``lanes[i].u_lane.u_intake.set_ready``, the core reset as the input of each
 busy bit's register gate that does not come from the busy flop (the
-branches ``net3173`` and ``net3102`` serve the three hub inverters), the complement of the STATUS read
-select as the one net shared by the busy bits' read gates (``_060898_``),
-and the load of ID as the one net that reaches exactly the read data bits
-that are 1 in 0x4243_0106 (``_060804_``).
+branches ``net3173`` and ``net3102`` serve the three hub inverters), the
+complement of the STATUS read select as the one net shared by the busy
+bits' read gates (``_060898_``), and the load of ID as the one net that
+reaches exactly the read data bits that are 1 in 0x4243_0106
+(``_060804_``).
 
 A STATUS flop takes ``set_ready & !reset`` from a NOR2 of the inverted flag
 and the reset, so it holds the register's own value and its QN the
@@ -209,8 +210,8 @@ repeaters. No hold buffer was needed.
 Against release 1.2 itself, timed by the same checks on its ECO DEF (runs
 ``signoff_timing_release12`` and ``signoff_timing_release12_g125``), the
 design's worst slacks do not move. The response and ID bits lose setup to
-their longer cones, and 744 of 63,762 setup endpoints moved by more than
-1 ps at SS, most of them around the hub and the set_ready flops.
+their longer cones, and at 1.1 GHz 744 of 63,762 setup endpoints moved by
+more than 1 ps at SS.
 
 .. list-table::
    :header-rows: 1
