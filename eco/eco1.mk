@@ -103,3 +103,8 @@ eco1-masks: $(ECO1)/eco1.gds
 eco1-masks-bad: $(ECO1)/eco1.gds
 	klayout -zz -r eco/eco1_masks.py -rd before=$(BUILD)/eco.gds -rd after=$(ECO1)/eco1.gds -rd threads=$(THREADS) -rd plant=1 > $(ECO1)/logs/eco1_masks_bad.log 2>&1
 	grep "^masks: changed.* M1 " $(ECO1)/logs/eco1_masks_bad.log
+
+# Picture of the nets that ECO 1 routed, over the macros; writes runs/eco1_nets.png
+.PHONY: eco1-picture
+eco1-picture: $(ECO1)/eco1.def $(BUILD)/eco.odb
+	$(GDS_MERGE) eco/eco1_picture.py -rd start_def=$(BUILD)/eco.def -rd eco_def=$(ECO1)/eco1.def -rd png=runs/eco1_nets.png
