@@ -7,10 +7,14 @@ floorplan. One layout is signed off in two speed grades: ``antshrike_bc`` at
 team needs to place it, feed it and time it against its neighbours. The ports
 and registers are in the interface document and the sizes in the design plan.
 
-Every figure here belongs to run r18, the ECO database that the flow builds
-at 800 ps with SLVT cells allowed in setup repair and M9 straps every 6 um per
-net (``eco.def`` SHA-256 ``35975815f6da7025``), or to the whole sign-off runs
-on it: s7 for 1.1 GHz and s8 for 1.25 GHz. Each figure names its run.
+The notes describe release 1.2.1: release 1.2's layout, which carries spare
+cells, with the metal-only change ECO 1 (``ID`` revision field and
+``STATUS`` bits ``8+i``). The grade table, the power figures and the views
+belong to s11, the whole sign-off of both grades' ECO configurations on
+``build/eco1/eco1.def`` (start: release 1.2's ``eco.def``, SHA-256
+``b3414e0f8770f89d``). Sections that give figures of the earlier databases
+r18 (release 1.1) or r19 (release 1.2, s10) say so. Each figure names its
+run.
 
 Speed grades
 ------------
@@ -28,9 +32,9 @@ it and in the macro powers that sign-off assumes.
    * - core clock (period)
      - 1.1 GHz (0.909 ns)
      - 1.25 GHz (0.800 ns)
-   * - sign-off run on r18
-     - s7, SIGNOFF PASS
-     - s8, SIGNOFF PASS
+   * - sign-off run on release 1.2.1
+     - s11, SIGNOFF PASS
+     - s11, SIGNOFF PASS
    * - calls per 1000 cycles, sign-off bench ``test=workload`` at the grade's clock
      - 1,813
      - 1,815
@@ -39,37 +43,37 @@ it and in the macro powers that sign-off assumes.
      - 2.27 billion
    * - goal ``calls_per_us``, calls per 1000 cycles over the period less the setup slack (at least 2,200)
      - not a goal of this grade
-     - 2,308
+     - 2,383
    * - worst setup slack (SS)
-     - +122.5 ps
-     - +13.5 ps
+     - +147.5 ps
+     - +38.5 ps
    * - worst hold slack (FF)
-     - +1.9 ps
-     - +1.9 ps
+     - +0.3 ps
+     - +0.3 ps
    * - power, total
-     - 175.7 mW
-     - 198.7 mW
+     - 175.6 mW
+     - 198.6 mW
    * - power, macros
      - 155.7 mW
      - 176.5 mW
    * - power, standard cells
-     - 20.0 mW
-     - 22.2 mW
+     - 19.9 mW
+     - 22.1 mW
    * - power, leakage
-     - 5.84 mW
-     - 5.84 mW
+     - 5.76 mW
+     - 5.76 mW
    * - current per rail, power over 0.63 V
-     - 278.8 mA
-     - 315.4 mA
-   * - current per bump, mean and largest
+     - 278.7 mA
+     - 315.3 mA
+   * - current per bump, mean and largest (release 1.1, s7 and s8)
      - 12.7 mA, 16.4 mA
      - 14.3 mA, 18.5 mA
    * - static drop, ``VDD``
-     - 1.49% (9.4 mV)
-     - 1.68% (10.6 mV)
+     - 1.37% (8.6 mV)
+     - 1.55% (9.8 mV)
    * - static drop, ``VSS``
-     - 1.24% (7.8 mV)
-     - 1.41% (8.9 mV)
+     - 1.14% (7.2 mV)
+     - 1.29% (8.1 mV)
 
 Power is taken at the slow corner (0.63 V) with the sustained workload's
 activity, run at the grade's own clock. The macro powers of the specification
@@ -82,8 +86,38 @@ Views
 
 ``make views`` builds the views from the ECO database into
 ``build/flow/views`` (``make eco`` first, from a clean checkout), and
-``make check-views`` reads them back. The contents below are those of the
-views written from r18.
+``make check-views`` reads them back. Release 1.2.1's views are written the
+same way from ECO 1's database into ``build/eco1/views`` (``make signoff``
+does it, with ``VIEW_DB=build/eco1/eco1 VIEWS=build/eco1/views``), and read
+back the same way. The contents below are those of the views written from
+r18; the next table gives how release 1.2.1's differ from release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2.1 against release 1.2
+     - Why
+   * - abstract (``antshrike_bc.lef``)
+     - byte for byte the same
+     - the pins, the outline and the supply pins are frozen, and the obstructions cover the whole outline on M1 to M9, so no wire inside shows
+   * - SDC of each grade
+     - the same
+     - the constraints did not change
+   * - netlist
+     - 188 lines differ: the spare pins that ECO 1 reconnected and the six inverters whose inputs went to a spare tie
+     - the change itself; no instance is added or removed
+   * - parasitics
+     - the 70 routed nets, and the coupling of their neighbours on M1 to M4
+     - the new wires
+   * - timing models
+     - 87 of 1,047 pins' tables at the slow corner and 30 at the fast corner move by more than 1 ps; the setup arcs of ``haddr``, ``hsel``, ``hready`` and ``hwrite`` grow by up to 57.3 ps at the slow corner (24.5 ps at the fast one) and that of ``hwdata[8]`` by 68 ps (32.4 ps)
+     - the XOR2s of ``ID``'s revision bits stand between the AHB slave's read decode and ``hrdata`` bits 8 and 9; sign-off's port budgets still pass (s11)
+
+The read-back of release 1.2.1's views prints 413.06 ps (slow) and 236.08
+ps (fast) of clock to output at ``call_valid``, and 1,402 drivers without
+parasitics, all without a load: the 506 of r18 and the outputs of the spare
+cells that ECO 1 leaves free.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +431,7 @@ corner (s7 and s8).
 
 These were not read:
 
-* the GDS, which only sign-off's DRC and LVS read (both passed in s7 and s8)
+* the GDS, which only sign-off's DRC and LVS read (both passed in s7 and s8, and on release 1.2.1 in s11)
 * the shift mode, for which there is no view
 * the abstract in a placed top with routes to its pins
 * any view in a tool other than the one that wrote it
@@ -490,25 +524,27 @@ of the block. With this array the block uses the following part of it:
    :header-rows: 1
 
    * - Rail
-     - 1.1 GHz (s7)
+     - 1.1 GHz (s11)
      - Part of the 2%
-     - 1.25 GHz (s8)
+     - 1.25 GHz (s11)
      - Part of the 2%
    * - ``VDD``
-     - 1.486% (9.36 mV at the clock tap buffer ``clkbuf_3_1_0_clock_tap_4_out``, (127.1, 106.7))
-     - 74%
-     - 1.684% (10.6 mV at the same buffer)
-     - 84%
+     - 1.372% (8.64 mV at the clock tap buffer ``clkbuf_4_10_0_clock_tap_2_out``, (127.0, 265.4))
+     - 69%
+     - 1.553% (9.78 mV at the same buffer)
+     - 78%
    * - ``VSS``
-     - 1.241% (7.82 mV at the macro clock buffer ``clock_macro_3``, (45.0, 323.5))
-     - 62%
-     - 1.405% (8.85 mV at the same buffer)
-     - 70%
+     - 1.137% (7.17 mV at the input buffer ``input5763``, (5.1, 442.3))
+     - 57%
+     - 1.291% (8.13 mV at the same buffer)
+     - 65%
 
 The 2% is the block's own share. The chip must keep the drop of its own grid,
 package and bumps within a separate budget, because the drops add.
 
-The current of each bump was summed from the current files of s7 and s8
+The current of each bump was summed from the current files of s7 and s8, on
+release 1.1's database with the same grid and bumps; release 1.2.1's power
+differs from it by 0.1 mW, and the sum was not made again
 (the currents of the grid resistors that leave each of the bump's source
 points). The bumps of a rail add up to the power over the supply voltage,
 278.8 mA at 1.1 GHz and 315.4 mA at 1.25 GHz:
@@ -571,24 +607,24 @@ Size and call rate
 The plan sized the block for eight lanes with five SRAMs each (40). The
 first synthesis gave about 13,100 cells a lane against the 9,000 estimated,
 so ``LANES`` was set to 6, the count nearest the estimate of 82,000 cells.
-The block has six lanes and 30 SRAMs at 83,117 synthesized cells (r18).
+The block has six lanes and 30 SRAMs at 83,177 synthesized cells of release 1.2.1 (s11).
 
 The specification asks for 250 calls per lane per 1000 cycles (a set of 256
 calls every 1,024 cycles), which is 2,000 calls per 1000 cycles at eight
-lanes and 1,500 at six. The sign-off bench run ``test=workload`` of s7
+lanes and 1,500 at six. The sign-off bench run ``test=workload`` of s11 (1.1 GHz)
 measured 6,144 calls in 3,387 cycles with ``call_ready`` low for 299 of
 them, which is 1,813 calls per 1000 cycles, or 302 per lane. The chip therefore gets about 9% fewer calls per
 cycle than the eight-lane plan promised, and a chip rate planned on 2,000
 must be cut to 1,813, or to the specified 1,500 where a margin is wanted. The
 1.25 GHz grade makes up for it in calls a second. Its goal asks six lanes
 at 1.25 GHz for at least the 2,200 calls a microsecond of eight lanes at
-1.1 GHz, and s8 measured 2,308 (Speed grades).
+1.1 GHz, and s11 measured 2,383 (Speed grades).
 
 At 1,813 calls per 1000 cycles the block takes about 57 full windows (510
 beats of 256 bits) and sends about 283 call beats of 128 bits in every 1000
 cycles. That is about 18 GB/s read from DRAM and 5 GB/s to the host DMA at
 1.1 GHz, and about 20 GB/s and 5.7 GB/s at 1.25 GHz, where the bench
-measured 1,815 calls per 1000 cycles (s8).
+measured 1,815 calls per 1000 cycles (s11).
 
 The rate holds only with the sender order of the interface document
 ("Sender order"), described under Window sender below. A sender that sends

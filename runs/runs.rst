@@ -408,3 +408,23 @@ The record of each run is the file named in the last column.
      - 0; sign-off drc passes
      - 17,400 (sign-off figure)
      - ``2026-12-24-signoff-spares.rst``
+   * - e1, ECO 1 on r19 (release 1.2.1)
+     - 6
+     - ECO 1 database (70 nets routed, 33 spare cells used)
+     - flow: new logic at least +365 at 800 ps
+     - 0
+     - sign-off +21.7 through the new logic
+     - 0
+     - 0
+     - 17,400 (no cell changed)
+     - ``2026-12-24-eco1.rst``
+   * - s11, ``make signoff RECORD=1`` from a clean clone of ``d3dc55c``, both grades' ECO configurations
+     - 6
+     - SIGNOFF PASS for each grade (29 checks, frozen judged), own checks pass
+     - sign-off +147.5 and +38.5
+     - 0
+     - sign-off +0.3
+     - n/a
+     - 0; sign-off drc passes
+     - 17,400 (sign-off figure)
+     - ``2026-12-24-signoff-eco1.rst``
