@@ -36,6 +36,8 @@ all: place
 
 # ECO 1, after the stamp macro that its rules read and after the default goal
 include eco/eco1.mk
+# The eight-lane derivative, after ECO 1, whose sources it patches
+include derivative/bc8.mk
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_5_spares.odb

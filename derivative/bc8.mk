@@ -1,0 +1,51 @@
+# Release 2.0: the eight-lane derivative, built as a hierarchy of the
+# hardened two-lane tile bc_lane_pair under the top antshrike_bc8. Its
+# sources are ECO 1's patched RTL and bench with the derivative's patches,
+# and its own modules; release 1.2.1's files are read as they stand.
+
+BC8 ?= build/bc8
+BC8_SRC = $(BC8)/src
+BC8_RTL_FILES = $(sort $(wildcard derivative/rtl/*.sv))
+BC8_PATCHES = derivative/rtl.patch $(wildcard derivative/tb.patch)
+
+.PHONY: bc8-sources
+bc8-sources: $(BC8_SRC)/patched
+
+# The flat top antshrike_bc is left out: its lane numbers are parameters,
+# which the patch turns into the input lane_id.
+$(BC8_SRC)/patched: $(ECO1_SRC)/patched $(call stamp,$(BC8_PATCHES) $(BC8_RTL_FILES))
+	rm -rf $(BC8_SRC)
+	mkdir -p $(BC8_SRC)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(BC8_SRC)/
+	patch -p1 -s -d $(BC8_SRC) < derivative/rtl.patch
+	$(if $(wildcard derivative/tb.patch),patch -p1 -s -d $(BC8_SRC) < derivative/tb.patch)
+	rm $(BC8_SRC)/rtl/antshrike_bc.sv
+	cp $(BC8_RTL_FILES) $(BC8_SRC)/rtl/
+	touch $@
+
+# RTL of each level: the tile's own modules, and the top's with the tile
+BC8_ALL_RTL = $(patsubst rtl/%,$(BC8_SRC)/rtl/%,$(filter-out rtl/antshrike_bc.sv,$(RTL))) \
+  $(addprefix $(BC8_SRC)/rtl/,$(notdir $(BC8_RTL_FILES)))
+BC8_TILE_RTL = $(filter-out %/antshrike_bc8.sv %/ahb_slave.sv %/bit_sync.sv %/call_merge.sv %/config_bus.sv \
+  %/control_hub.sv %/core_registers.sv %/feedthrough.sv %/reset_sync.sv %/window_trunk.sv,$(BC8_ALL_RTL))
+BC8_TOP_RTL = $(BC8_ALL_RTL)
+
+TILE_SDC = derivative/constraints/tile_func.sdc
+TILE_SHIFT_SDC = derivative/constraints/tile_shift.sdc
+TILE_SDC_FILES = $(TILE_SDC) derivative/constraints/tile_interface.sdc
+BC8_SDC = constraints/func.sdc
+BC8_SDC_FILES = $(BC8_SDC) constraints/interface.sdc
+LEVEL_SYNTHESIS = gatesyn tools/synth_level.tcl
+
+# First synthesis of each level, for the cell count and the outline; the
+# top keeps the tile as an instance.
+$(BC8)/tile/1_synth.v: $(BC8_SRC)/patched $(TILE_SDC_FILES) tools/synth_level.tcl
+	mkdir -p $(BC8)/tile/logs
+	TOP=bc_lane_pair $(LEVEL_SYNTHESIS) $@ $(TILE_SDC) $(BC8_TILE_RTL) > $(BC8)/tile/logs/1_synth.log 2>&1
+
+$(BC8)/top/1_synth.v: $(BC8_SRC)/patched $(BC8_SDC_FILES) tools/synth_level.tcl
+	mkdir -p $(BC8)/top/logs
+	TOP=antshrike_bc8 BOXES=bc_lane_pair $(LEVEL_SYNTHESIS) $@ $(BC8_SDC) $(BC8_TOP_RTL) > $(BC8)/top/logs/1_synth.log 2>&1
+
+.PHONY: bc8-synth
+bc8-synth: $(BC8)/tile/1_synth.v $(BC8)/top/1_synth.v
