@@ -49,3 +49,34 @@ $(BC8)/top/1_synth.v: $(BC8_SRC)/patched $(BC8_SDC_FILES) tools/synth_level.tcl
 
 .PHONY: bc8-synth
 bc8-synth: $(BC8)/tile/1_synth.v $(BC8)/top/1_synth.v
+
+# Trial of the top with the tile's trial views, before the tile's ports are
+# frozen: floorplan, placement and global route, and the trunk's hop
+BC8_TRIAL = $(BC8)/top/trial
+BC8_TRIAL_VIEWS = $(BC8_TRIAL)/bc_lane_pair.lef $(BC8_TRIAL)/bc_lane_pair.lib
+TRIAL_LAYOUT = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC=$(BC8_SDC) NETLIST=$(BC8)/top/1_synth.v \
+  TILE_LEF=$(BC8_TRIAL)/bc_lane_pair.lef TILE_LIB=$(BC8_TRIAL)/bc_lane_pair.lib
+
+$(BC8_TRIAL_VIEWS) &: $(BC8)/tile/1_synth.v derivative/constraints/tile_interface.sdc derivative/top/trial_views.py
+	mkdir -p $(BC8_TRIAL)
+	python3 derivative/top/trial_views.py $< derivative/constraints/tile_interface.sdc $(BC8_TRIAL_VIEWS)
+
+$(BC8_TRIAL)/tile_contents: $(BC8)/tile/1_synth.v derivative/top/contents.py
+	mkdir -p $(BC8_TRIAL)
+	python3 derivative/top/contents.py $< $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	  fakeram_256x64.lef fakeram_256x128.lef fakeram7_256x32.lef) > $@
+
+$(BC8_TRIAL)/floorplan.odb: $(BC8)/top/1_synth.v $(BC8_TRIAL_VIEWS) $(BC8_TRIAL)/tile_contents derivative/top/floorplan.tcl derivative/top/settings.tcl
+	TILE_CONTENTS=$$(cut -d' ' -f1 $(BC8_TRIAL)/tile_contents) OUT=$(BC8_TRIAL)/floorplan $(TRIAL_LAYOUT) \
+	  $(LAYOUT) derivative/top/floorplan.tcl > $(BC8_TRIAL)/floorplan.log 2>&1
+
+$(BC8_TRIAL)/trial_route.odb: $(BC8_TRIAL)/floorplan.odb derivative/top/trial.tcl
+	IN=$(BC8_TRIAL)/floorplan OUT=$(BC8_TRIAL)/trial $(TRIAL_LAYOUT) $(LAYOUT) derivative/top/trial.tcl > $(BC8_TRIAL)/trial.log 2>&1
+
+.PHONY: bc8-top-trial
+bc8-top-trial: $(BC8_TRIAL)/trial_route.odb
+	grep "^trial:" $(BC8_TRIAL)/trial.log
+
+$(BC8_TRIAL)/trial_route.png: $(BC8_TRIAL)/trial_route.odb derivative/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BC8_TRIAL)/trial_route.def TILE_LEF=$(BC8_TRIAL)/bc_lane_pair.lef PNG=$@ \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -gui -exit derivative/top/picture.tcl > $(BC8_TRIAL)/picture.log 2>&1

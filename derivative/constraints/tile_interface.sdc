@@ -38,15 +38,16 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
-# Window trunk tap: the south port register drives up to about 480 um of
-# repeated M7 wire to the farthest tile, so the top keeps 560 ps and the tile
-# has the rest for the pin-to-intake-register fanout.
-set_input_delay {*}$core_outside -max 560 $trunk_inputs
+# Window trunk tap
+# The south port register drives about 480 um of wire to tile 0, with
+# repeaters only in the channels, so the top keeps 600 ps and the tile has
+# the rest for its pin-to-intake-register fanout of two flops.
+set_input_delay {*}$core_outside -max 600 $trunk_inputs
 set_input_delay {*}$core_outside -min 0 $trunk_inputs
 
 # Configuration bus and lane status, to and from the control hub's registers
 # in the hub channel, at most about 250 um from a tile's west edge pins.
-set_input_delay {*}$core_outside -max 450 $hub_inputs
+set_input_delay {*}$core_outside -max 350 $hub_inputs
 set_input_delay {*}$core_outside -min 0 $hub_inputs
 set_output_delay {*}$core_outside -max 560 $hub_outputs
 set_output_delay {*}$core_outside -min 0 $hub_outputs
@@ -56,18 +57,19 @@ set_output_delay {*}$core_outside -min 0 $hub_outputs
 set_input_delay {*}$core_outside -max 200 [get_ports enable*]
 set_input_delay {*}$core_outside -min 0 [get_ports enable*]
 
-# Call chain: the beat comes from the next tile's station register across a
-# channel; call_in_valid also reaches call_in_ready in this tile, and that
-# ready enables the far station's head register, so the pair shares the
-# period with both tiles' logic.
-set_input_delay {*}$core_outside -max 250 $chain_inputs
-set_input_delay {*}$core_outside -min 0 $chain_inputs
-set_output_delay {*}$core_outside -max 450 [get_ports call_in_ready]
-set_output_delay {*}$core_outside -min 0 [get_ports call_in_ready]
-set_input_delay {*}$core_outside -max 400 [get_ports call_out_ready]
-set_input_delay {*}$core_outside -min 0 [get_ports call_out_ready]
-set_output_delay {*}$core_outside -max 400 $chain_outputs
+# Call chain: a beat leaves this tile from its station's register and is
+# taken by the next tile's station, so each pair of budgets on one hop adds
+# up to more than a period, the rest being the channel's wire. The ready
+# runs from call_in_valid through this tile to the far tile's head enables,
+# so that path's period is split three ways.
+set_output_delay {*}$core_outside -max 700 $chain_outputs
 set_output_delay {*}$core_outside -min 0 $chain_outputs
+set_input_delay {*}$core_outside -max 450 $chain_inputs
+set_input_delay {*}$core_outside -min 0 $chain_inputs
+set_output_delay {*}$core_outside -max 300 [get_ports call_in_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports call_in_ready]
+set_input_delay {*}$core_outside -max 650 [get_ports call_out_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports call_out_ready]
 
 # Reset from the top's synchronizer in the west strip
 set_input_delay {*}$core_outside -max 450 [get_ports rst]
@@ -77,8 +79,14 @@ set_input_delay {*}$core_outside -min 0 [get_ports rst]
 set_input_delay {*}$core_outside -max 100 [get_ports tile_id*]
 set_input_delay {*}$core_outside -min 0 [get_ports tile_id*]
 
-# Scan ends and spare ports, from and to the top's registers or ties
-set_input_delay {*}$core_outside -max 200 [get_ports {scan_in* spare_in*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in* spare_in*}]
-set_output_delay {*}$core_outside -max 200 [get_ports {scan_out* spare_out*}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out* spare_out*}]
+# Scan ends, which meet the next tile's or the top's scan flops
+set_input_delay {*}$core_outside -max 450 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 650 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Spare ports, tied or open at the top
+set_input_delay {*}$core_outside -max 200 [get_ports spare_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports spare_in*]
+set_output_delay {*}$core_outside -max 200 [get_ports spare_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports spare_out*]

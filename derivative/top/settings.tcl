@@ -1,0 +1,36 @@
+# Flow settings of the derivative's top antshrike_bc8, by stage
+
+# Floorplan
+set design antshrike_bc8
+set tile_master bc_lane_pair
+set site asap7sc7p5t
+set utilization 0.62
+set aspect_ratio 3.0
+set core_margin 2.16
+set strip_least 10.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set plain_flop DFFHQNx1_ASAP7_75t_L
+set scan_flop SDFHx1_ASAP7_75t_L
+
+# Channels between the tiles, in rows from north to south; the hub channel
+# between tiles 1 and 2 takes the rest of the core's height.
+set north_rows 15
+set upper_rows 15
+set lower_rows 15
+set south_rows 22
+set hub_least 40
+set tile_halo 0.54
+
+# M7 band over the tiles, from the tile's west edge
+set band_left 51.0
+set band_right 103.0
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+
+# Placement
+set slvt_cells {*_ASAP7_75t_SL}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
