@@ -1,0 +1,29 @@
+# Flow settings of the tile bc_lane_pair, laid over the flat block's, by stage
+
+source flow/settings.tcl
+source derivative/flow/tile_frame.tcl
+
+# Floorplan
+set design bc_lane_pair
+set lanes_per_tile 2
+set channel_width 15.0
+set west_pin_layers {M4 M6}
+set clock_pin_layer M4
+
+# Power grid
+# The tile's grid ends on M7. The M6 collectors carry the supply across the
+# band, where the tile has no spine.
+set collector_pitch 5.0
+set collector_offset 1.25
+
+# Spare cells
+# Four rows of the regular pattern over the tile's 116 um, one module in the
+# west strip and three over the rest on each. The west column also takes the
+# spare ports.
+set spare_grid_rows 4
+set spare_port_count 4
+
+# Clock tree
+set clock_root BUFx16f_ASAP7_75t_L
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set clock_skew_limit 30

@@ -1,0 +1,74 @@
+# Layout of the tile bc_lane_pair
+#
+# Read after the Makefile and derivative/bc8.mk, whose tool calls, stamp
+# rule, first synthesis and constraints it uses. Each stage writes its
+# checkpoint to $(TILE) as .odb and .def and is redone when the content of
+# one of its inputs changes. Stages that the tile shares with the flat block
+# run the flat scripts in flow/ as they stand; the tile's own scripts and
+# settings are in derivative/flow/.
+
+TILE = $(BC8)/tile
+TILE_STAMPS = $(TILE)/stamps
+TILE_FLOW_COMMON = derivative/flow/settings.tcl derivative/flow/tile_frame.tcl flow/settings.tcl flow/libraries.tcl $(TOOL_FILES)
+TILE_MODE_FILES = $(TILE_SHIFT_SDC) flow/modes.tcl flow/clock_report.tcl
+
+tile_stamp = $(addprefix $(TILE_STAMPS)/,$(addsuffix .sha256,$(1)))
+tile_layout = IN=$(TILE)/$(1) OUT=$(TILE)/$(2) SDC=$(TILE_SDC) SHIFT_SDC=$(TILE_SHIFT_SDC) NETLIST=$(TILE)/1_synth.v \
+  $(call pin,$(FLOW_CPUS)) $(LAYOUT) $(3) > $(TILE)/logs/$(2).log 2>&1 || { tail -20 $(TILE)/logs/$(2).log; exit 1; }
+
+$(TILE_STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+.PHONY: tile-floorplan tile-place tile-cts tile-global-route tile-route tile-final tile-views tile-picture
+tile-floorplan: $(TILE)/2_5_spares.odb
+tile-place: $(TILE)/3_3_place.odb
+tile-cts: $(TILE)/4_1_cts.odb
+tile-global-route: $(TILE)/5_1_global_route.odb
+tile-route: $(TILE)/5_2_route.odb
+tile-final: $(TILE)/final.gds
+
+# Floorplan, scan swap, taps, power grid and spare cells
+$(TILE)/2_1_floorplan.odb: $(call tile_stamp,$(TILE)/1_synth.v derivative/flow/floorplan.tcl $(TILE_SDC_FILES) $(TILE_FLOW_COMMON))
+	mkdir -p $(TILE)/logs
+	$(call tile_layout,,2_1_floorplan,derivative/flow/floorplan.tcl)
+
+$(TILE)/2_2_scan_swap.odb: $(call tile_stamp,$(TILE)/2_1_floorplan.odb flow/scan_swap.tcl $(TILE_FLOW_COMMON))
+	$(call tile_layout,2_1_floorplan,2_2_scan_swap,flow/scan_swap.tcl)
+
+$(TILE)/2_3_taps.odb: $(call tile_stamp,$(TILE)/2_2_scan_swap.odb flow/taps.tcl $(TILE_FLOW_COMMON))
+	$(call tile_layout,2_2_scan_swap,2_3_taps,flow/taps.tcl)
+
+$(TILE)/2_4_power.odb: $(call tile_stamp,$(TILE)/2_3_taps.odb derivative/flow/power.tcl $(TILE_FLOW_COMMON))
+	$(call tile_layout,2_3_taps,2_4_power,derivative/flow/power.tcl)
+
+$(TILE)/2_5_spares.odb: $(call tile_stamp,$(TILE)/2_4_power.odb derivative/flow/spares.tcl $(TILE_FLOW_COMMON))
+	$(call tile_layout,2_4_power,2_5_spares,derivative/flow/spares.tcl)
+
+# Placement
+$(TILE)/3_1_global_place.odb: $(call tile_stamp,$(TILE)/2_5_spares.odb flow/global_place.tcl $(TILE_SDC_FILES) $(TILE_FLOW_COMMON))
+	$(call tile_layout,2_5_spares,3_1_global_place,flow/global_place.tcl)
+
+$(TILE)/3_2_scan_stitch.odb: $(call tile_stamp,$(TILE)/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_rules.tcl $(TILE_FLOW_COMMON))
+	$(call tile_layout,3_1_global_place,3_2_scan_stitch,flow/scan_stitch.tcl)
+
+$(TILE)/3_3_place.odb: $(call tile_stamp,$(TILE)/3_2_scan_stitch.odb flow/place.tcl $(TILE_SDC_FILES) $(TILE_FLOW_COMMON))
+	$(call tile_layout,3_2_scan_stitch,3_3_place,flow/place.tcl)
+
+# Clock tree
+$(TILE)/4_1_cts.odb: $(call tile_stamp,$(TILE)/3_3_place.odb derivative/flow/cts.tcl flow/scan_rules.tcl $(TILE_SDC_FILES) $(TILE_MODE_FILES) $(TILE_FLOW_COMMON))
+	$(call tile_layout,3_3_place,4_1_cts,derivative/flow/cts.tcl)
+
+# Global route with hold repair, then fill and detailed route
+$(TILE)/5_1_global_route.odb: $(call tile_stamp,$(TILE)/4_1_cts.odb flow/global_route.tcl $(TILE_SDC_FILES) $(TILE_MODE_FILES) $(TILE_FLOW_COMMON))
+	$(call tile_layout,4_1_cts,5_1_global_route,flow/global_route.tcl)
+
+$(TILE)/5_2_route.odb: $(call tile_stamp,$(TILE)/5_1_global_route.odb flow/route.tcl $(TILE_SDC_FILES) $(TILE_MODE_FILES) $(TILE_FLOW_COMMON))
+	$(call tile_layout,5_1_global_route,5_2_route,flow/route.tcl)
+
+# Final checks and checkpoint, and the GDS
+$(TILE)/final.odb: $(call tile_stamp,$(TILE)/5_2_route.odb flow/final.tcl $(TILE_SDC_FILES) $(TILE_MODE_FILES) $(TILE_FLOW_COMMON))
+	$(call tile_layout,5_2_route,final,flow/final.tcl)
+
+$(TILE)/final.gds: $(call tile_stamp,$(TILE)/final.odb flow/gds.py)
+	$(call pin,$(FLOW_CPUS)) $(GDS_MERGE) flow/gds.py -rd def_file=$(TILE)/final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) > $(TILE)/logs/final_gds.log 2>&1
