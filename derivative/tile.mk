@@ -20,13 +20,14 @@ $(TILE_STAMPS)/%.sha256: % FORCE
 	@mkdir -p $(dir $@)
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
-.PHONY: tile-floorplan tile-place tile-cts tile-global-route tile-route tile-final tile-views tile-picture
+.PHONY: tile-floorplan tile-place tile-cts tile-global-route tile-route tile-final tile-eco tile-views tile-picture
 tile-floorplan: $(TILE)/2_5_spares.odb
 tile-place: $(TILE)/3_3_place.odb
 tile-cts: $(TILE)/4_1_cts.odb
 tile-global-route: $(TILE)/5_1_global_route.odb
 tile-route: $(TILE)/5_2_route.odb
 tile-final: $(TILE)/final.gds
+tile-eco: $(TILE)/eco.gds
 
 # Floorplan, scan swap, taps, power grid and spare cells
 $(TILE)/2_1_floorplan.odb: $(call tile_stamp,$(TILE)/1_synth.v derivative/flow/floorplan.tcl $(TILE_SDC_FILES) $(TILE_FLOW_COMMON))
@@ -72,3 +73,54 @@ $(TILE)/final.odb: $(call tile_stamp,$(TILE)/5_2_route.odb flow/final.tcl $(TILE
 
 $(TILE)/final.gds: $(call tile_stamp,$(TILE)/final.odb flow/gds.py)
 	$(call pin,$(FLOW_CPUS)) $(GDS_MERGE) flow/gds.py -rd def_file=$(TILE)/final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) > $(TILE)/logs/final_gds.log 2>&1
+
+# Engineering change on the routed database: late clocks for early leaves,
+# hold buffers read at each corner alone, port buffers; with its own GDS
+$(TILE)/eco.odb: $(call tile_stamp,$(TILE)/final.odb flow/eco.tcl flow/hold_read.tcl $(TILE_SDC_FILES) $(TILE_MODE_FILES) $(TILE_FLOW_COMMON))
+	$(call tile_layout,final,eco,flow/eco.tcl)
+
+$(TILE)/eco.gds: $(call tile_stamp,$(TILE)/eco.odb flow/gds.py)
+	$(call pin,$(FLOW_CPUS)) $(GDS_MERGE) flow/gds.py -rd def_file=$(TILE)/eco.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) > $(TILE)/logs/eco_gds.log 2>&1
+
+# Hand-off views of the ECO database in $(TILE)/views
+# The abstract, netlist and parasitics come from one session, and the timing
+# model of each corner from a session of its own, written from the
+# functional SDC without its set_driving_cell lines.
+TILE_VIEW_DB ?= $(TILE)/eco
+TILE_VIEWS ?= $(TILE)/views
+TILE_VIEW_WORK = $(TILE_VIEWS)/work
+TILE_SHARED_VIEWS = $(addprefix $(TILE_VIEWS)/bc_lane_pair,.lef .v _slow.spef _fast.spef)
+TILE_VIEW_FILES = $(TILE_SHARED_VIEWS) $(addprefix $(TILE_VIEWS)/bc_lane_pair,_slow.lib _fast.lib)
+TILE_VIEW_INPUTS = $(call tile_stamp,$(TILE_VIEW_DB).odb derivative/flow/views.tcl $(TILE_FLOW_COMMON))
+tile_views = IN=$(TILE_VIEW_DB).odb OUT=$(TILE_VIEWS) PART=$(1) CORNER=$(2) SDC=$(3) \
+  $(call pin,$(FLOW_CPUS)) $(LAYOUT) derivative/flow/views.tcl > $(TILE_VIEW_WORK)/$(1)_$(2).log 2>&1 || { tail -20 $(TILE_VIEW_WORK)/$(1)_$(2).log; exit 1; }
+
+tile-views: $(TILE_VIEW_FILES)
+	for file in $(TILE_VIEW_FILES); do test -s $$file || { echo "tile views: $$file is missing or empty"; exit 1; }; done
+
+$(TILE_VIEW_WORK):
+	mkdir -p $@
+
+$(TILE_SHARED_VIEWS) &: $(TILE_VIEW_INPUTS) | $(TILE_VIEW_WORK)
+	rm -f $(TILE_SHARED_VIEWS)
+	$(call tile_views,abstract,both,)
+
+$(TILE_VIEWS)/bc_lane_pair_%.lib: $(TILE_VIEWS)/bc_lane_pair_%.spef $(TILE_VIEW_WORK)/tile_func.sdc $(TILE_VIEW_INPUTS)
+	rm -f $@
+	$(call tile_views,timing,$*,$(TILE_VIEW_WORK)/tile_func.sdc)
+
+$(TILE_VIEW_WORK)/tile_interface.sdc: derivative/constraints/tile_interface.sdc | $(TILE_VIEW_WORK)
+	grep -v '^set_driving_cell ' $< > $@.part
+	! grep -n set_driving_cell $@.part
+	mv $@.part $@
+
+$(TILE_VIEW_WORK)/tile_func.sdc: $(TILE_SDC) $(TILE_VIEW_WORK)/tile_interface.sdc
+	sed 's|^source derivative/constraints/tile_interface.sdc$$|source $(TILE_VIEW_WORK)/tile_interface.sdc|' $< > $@.part
+	grep -q '^source $(TILE_VIEW_WORK)/tile_interface.sdc$$' $@.part
+	mv $@.part $@
+
+# Picture of the ECO database
+TILE_PICTURE ?= runs/tile_layout.png
+tile-picture: $(TILE)/eco.odb
+	klayout -zz -r derivative/flow/picture.py -rd def_file=$(TILE)/eco.def -rd platform=$(PLATFORM_DIR) \
+	  -rd png=$(TILE_PICTURE) -rd band=$(shell sed -n 's/^set tile_band_left //p' derivative/flow/tile_frame.tcl),$(shell sed -n 's/^set tile_band_right //p' derivative/flow/tile_frame.tcl)
