@@ -4,7 +4,7 @@ Tile trial route
 Runs t1 and t2 took the tile ``bc_lane_pair`` from its first synthesis to a
 detailed route in the outline that the top gives it, 154.17 x 117.99 um, to
 answer the design review's question whether two lanes fit a tile. They read
-the tile's synthesis with the configuration bus inputs at a 350 ps budget
+the tile's synthesis under the port budgets of the top's first trial
 (25,829 instances, 9,438 registers, 10 SRAMs) and ran ``make -f Makefile -f derivative/tile.mk
 tile-route`` and ``build/bc8/tile/final.odb`` at 8 threads; logs are in
 ``build/bc8/tile/logs``. From floorplan to detailed route the flow takes
