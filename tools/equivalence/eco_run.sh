@@ -47,6 +47,7 @@ sed -e "s|@LIBERTY@|$quoted|" -e "s|@THREADS@|$threads|" -e "s|@BUDGET@|$budget|
 cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
+echo "$status" > exit_status
 tail -n 20 run.log
 echo "equivalence: $name: eqcheck exit $status ($work)"
 [ "$status" -eq 0 ]
