@@ -1,0 +1,106 @@
+# Layout of the derivative's top antshrike_bc8 over four tiles
+#
+# Read after derivative/tile.mk, whose tile views it places. Stages that the
+# top shares with the flat block run the flat scripts through
+# derivative/top/stage.tcl, which reads the tile's timing views beside the
+# cells'; the top's own scripts are in derivative/top/.
+
+TOP = $(BC8)/top
+TOP_STAMPS = $(TOP)/stamps
+TILE_VIEWS ?= $(TILE)/views
+TILE_LEF ?= $(TILE_VIEWS)/bc_lane_pair.lef
+TILE_LIB_SLOW ?= $(TILE_VIEWS)/bc_lane_pair_slow.lib
+TILE_LIB_FAST ?= $(TILE_VIEWS)/bc_lane_pair_fast.lib
+TILE_GDS ?= $(TILE)/final.gds
+TOP_SHIFT_SDC = $(SHIFT_SDC)
+TOP_FLOW_COMMON = derivative/top/settings.tcl derivative/flow/tile_frame.tcl flow/settings.tcl flow/libraries.tcl $(TOOL_FILES)
+TOP_MODE_FILES = $(TOP_SHIFT_SDC) flow/modes.tcl flow/clock_report.tcl
+TOP_TILE_LIB_SLOW = $(TOP)/tile_views/bc_lane_pair_SS.lib
+TOP_TILE_LIB_FAST = $(TOP)/tile_views/bc_lane_pair_FF.lib
+TOP_TILE_VIEWS = $(TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
+
+top_stamp = $(addprefix $(TOP_STAMPS)/,$(addsuffix .sha256,$(1)))
+top_env = IN=$(TOP)/$(1) OUT=$(TOP)/$(2) SDC=$(BC8_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) NETLIST=$(TOP)/1_synth.v \
+  TILE_LEF=$(TILE_LEF) TILE_LIB=$(TOP_TILE_LIB_SLOW) TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) TILE_LIB_FAST=$(TOP_TILE_LIB_FAST)
+top_layout = $(top_env) $(call pin,$(FLOW_CPUS)) $(LAYOUT) $(3) > $(TOP)/logs/$(2).log 2>&1 || { tail -20 $(TOP)/logs/$(2).log; exit 1; }
+top_stage = $(top_env) STAGE=$(3) $(call pin,$(FLOW_CPUS)) $(LAYOUT) derivative/top/stage.tcl > $(TOP)/logs/$(2).log 2>&1 || { tail -20 $(TOP)/logs/$(2).log; exit 1; }
+
+$(TOP_STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+.PHONY: top-floorplan top-place top-cts top-global-route top-route top-final
+top-floorplan: $(TOP)/2_4_power.odb
+top-place: $(TOP)/3_3_place.odb
+top-cts: $(TOP)/4_1_cts.odb
+top-global-route: $(TOP)/5_1_global_route.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/final.gds
+
+# Tile's timing views, with library names by corner
+# The shift scenes pick their libraries by _SS_ and _FF_ in the name, as the
+# cells' are named.
+lib_renamed = mkdir -p $(dir $(2)) && sed '0,/^ *library *(/s/^\( *library *(\)[^)]*)/\1$(3))/' $(1) > $(2).part && \
+  grep -q "^ *library *($(3))" $(2).part && mv $(2).part $(2)
+
+$(TOP_TILE_LIB_SLOW): $(call top_stamp,$(TILE_LIB_SLOW))
+	$(call lib_renamed,$(TILE_LIB_SLOW),$@,bc_lane_pair_SS_slow)
+
+$(TOP_TILE_LIB_FAST): $(call top_stamp,$(TILE_LIB_FAST))
+	$(call lib_renamed,$(TILE_LIB_FAST),$@,bc_lane_pair_FF_fast)
+
+# Contents of the tile for the outline, and its scan segment lengths
+$(TOP)/tile_contents: $(call top_stamp,$(TILE)/1_synth.v derivative/top/contents.py)
+	mkdir -p $(TOP)/logs
+	python3 derivative/top/contents.py $(TILE)/1_synth.v $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	  fakeram_256x64.lef fakeram_256x128.lef fakeram7_256x32.lef) > $@
+
+$(TOP)/tile_scan: $(call top_stamp,$(TILE)/3_2_scan_stitch.odb)
+	grep -o "^scan stitch: chain [0-9]* has [0-9]* flops" $(TILE)/logs/3_2_scan_stitch.log | awk '{print $$6}' > $@.part
+	test $$(wc -l < $@.part) -eq 16
+	mv $@.part $@
+
+# Floorplan, scan swap, taps and power grid
+$(TOP)/2_1_floorplan.odb: $(call top_stamp,$(TOP)/1_synth.v $(TOP)/tile_contents derivative/top/floorplan.tcl $(TOP_TILE_VIEWS) $(BC8_SDC_FILES) $(TOP_FLOW_COMMON))
+	TILE_CONTENTS=$$(cut -d' ' -f1 $(TOP)/tile_contents) $(call top_layout,,2_1_floorplan,derivative/top/floorplan.tcl)
+
+$(TOP)/2_2_scan_swap.odb: $(call top_stamp,$(TOP)/2_1_floorplan.odb flow/scan_swap.tcl $(TOP_FLOW_COMMON))
+	$(call top_layout,2_1_floorplan,2_2_scan_swap,flow/scan_swap.tcl)
+
+$(TOP)/2_3_taps.odb: $(call top_stamp,$(TOP)/2_2_scan_swap.odb flow/taps.tcl $(TOP_FLOW_COMMON))
+	$(call top_layout,2_2_scan_swap,2_3_taps,flow/taps.tcl)
+
+$(TOP)/2_4_power.odb: $(call top_stamp,$(TOP)/2_3_taps.odb derivative/top/power.tcl $(TOP_FLOW_COMMON))
+	$(call top_layout,2_3_taps,2_4_power,derivative/top/power.tcl)
+
+# Placement
+$(TOP)/3_1_global_place.odb: $(call top_stamp,$(TOP)/2_4_power.odb flow/global_place.tcl derivative/top/stage.tcl $(BC8_SDC_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
+	$(call top_stage,2_4_power,3_1_global_place,flow/global_place.tcl)
+
+$(TOP)/3_2_scan_stitch.odb: $(call top_stamp,$(TOP)/3_1_global_place.odb $(TOP)/tile_scan derivative/top/scan_stitch.tcl flow/scan_rules.tcl $(TOP_FLOW_COMMON))
+	TILE_SCAN="$$(cat $(TOP)/tile_scan)" $(call top_layout,3_1_global_place,3_2_scan_stitch,derivative/top/scan_stitch.tcl)
+
+$(TOP)/3_3_place.odb: $(call top_stamp,$(TOP)/3_2_scan_stitch.odb flow/place.tcl derivative/top/stage.tcl $(BC8_SDC_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
+	$(call top_stage,3_2_scan_stitch,3_3_place,flow/place.tcl)
+
+# Clock tree
+# The tile's registers stand TILE_INSERTION after its clock pin: the mean
+# arrival of the tile's final clock report at the slow corner.
+$(TOP)/tile_insertion: $(call top_stamp,$(TILE)/final.odb)
+	grep "^clock arrival final core_clk all " $(TILE)/logs/final.log | sed 's/.* mean *\([0-9.]*\) .*/\1/' > $@.part
+	test -s $@.part
+	mv $@.part $@
+
+$(TOP)/4_1_cts.odb: $(call top_stamp,$(TOP)/3_3_place.odb $(TOP)/tile_insertion derivative/top/cts.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
+	TILE_INSERTION=$$(cat $(TOP)/tile_insertion) $(call top_layout,3_3_place,4_1_cts,derivative/top/cts.tcl)
+
+# Global route with hold repair, then fill and detailed route, and the final
+# checkpoint
+$(TOP)/5_1_global_route.odb: $(call top_stamp,$(TOP)/4_1_cts.odb flow/global_route.tcl derivative/top/stage.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
+	$(call top_stage,4_1_cts,5_1_global_route,flow/global_route.tcl)
+
+$(TOP)/5_2_route.odb: $(call top_stamp,$(TOP)/5_1_global_route.odb flow/route.tcl derivative/top/stage.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
+	$(call top_stage,5_1_global_route,5_2_route,flow/route.tcl)
+
+$(TOP)/final.odb: $(call top_stamp,$(TOP)/5_2_route.odb flow/final.tcl derivative/top/stage.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
+	$(call top_stage,5_2_route,final,flow/final.tcl)

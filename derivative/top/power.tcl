@@ -1,0 +1,58 @@
+# Power grid of the top: M1 and M2 rails, M3 risers and M6 collectors in the
+# strip and the channels, M8 and M9 mesh over the whole die, landing on the
+# tiles' M7 spines
+
+source flow/settings.tcl
+source derivative/top/settings.tcl
+source derivative/flow/tile_frame.tcl
+source flow/libraries.tcl
+read_db $::env(IN).odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Mesh phase from the bump rows, as in the flat block
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set bump_rows [expr {int($die_height / $bump_pitch)}]
+set bump_first [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]
+if {abs($bump_pitch / $mesh_pitch - round($bump_pitch / $mesh_pitch)) > 1e-6} {
+  error "power: the M8 pitch $mesh_pitch does not divide the bump pitch $bump_pitch"
+}
+set mesh_offset [expr {fmod($bump_first - $core_bottom + $mesh_pitch / 4.0 + 100 * $mesh_pitch, $mesh_pitch)}]
+set collector_offset [expr {fmod($mesh_offset + $mesh_pitch / 4.0, $mesh_pitch)}]
+puts [format "power: bump rows from %.3f um, M8 offset %.3f um, M6 offset %.3f um" $bump_first $mesh_offset $collector_offset]
+
+# Core grid
+# The top has no M7 supply, so the buses keep every M7 track over the band.
+# Cells in the strip and the channels reach the mesh through the risers'
+# stacks and the collectors.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M3 -width $riser_width -pitch $riser_pitch -offset [expr {$riser_pitch / 4}]
+add_pdn_stripe -grid core -layer M6 -width $collector_width -pitch $mesh_pitch -offset $collector_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -offset $top_offset
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M6} -cut_pitch $via_pitch
+add_pdn_connect -grid core -layers {M3 M8} -cut_pitch $via_pitch -max_rows $riser_rows
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $via_pitch
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles
+# The mesh lands on each tile's M7 spines where an M8 strap of the same net
+# crosses them.
+define_pdn_grid -name tiles -macro -voltage_domains CORE -cells [list $tile_master]
+add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch $via_pitch
+
+pdngen -failed_via_report $::env(OUT).failed_vias.rpt
+
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
