@@ -1,5 +1,6 @@
-# Function of the eight-lane derivative: lock, design and bench of the top
-# antshrike_bc8 in sign-off, on the sources of bc8-sources
+# Function of the eight-lane derivative on the sources of bc8-sources: lock,
+# design and bench of the top antshrike_bc8 in sign-off, the same bench runs
+# in the simulator, and the latency probe on the RTL
 
 BC8_SIGNOFF = signoff run signoff/antshrike_bc8.toml
 BC8_FUNCTION_JOBS ?= 2
@@ -8,3 +9,65 @@ BC8_FUNCTION_JOBS ?= 2
 function-bc8: $(BC8_SRC)/patched
 	$(BC8_SIGNOFF) --only lock,design,bench --out build/signoff/function_bc8 -j $(BC8_FUNCTION_JOBS)
 
+# Bench runs in the simulator
+# Every run of the design file, two at a time, each logged under the name
+# that sign-off gives it. A run passes when the simulator exits 0, its last
+# line is BENCH PASS and no line says BENCH FAIL.
+BC8_BENCH = $(BC8)/bench
+BC8_POPPY = $(BC8_BENCH)/poppy
+BC8_DESIGN = design_bc8.json
+BC8_SIMULATOR = poppy sim --threads 2 --seed 1 --timescale 1ns/1ps
+BC8_MODELS = $(sort $(wildcard rtl/models/*.sv))
+BC8_BENCH_FILES = tests/xcheck/cells.sv $(BC8_TOP_RTL) $(BC8_MODELS) $(BC8_SRC)/tb/model/bc_model_pkg.sv $(BC8_SRC)/tb/antshrike_bc_tb.sv
+
+bc8_run = name=$$(echo "$$1" | sed "s/^+//; s/ +/,/g"); log=$(BC8_POPPY)/$$name.log; \
+  $(BC8_SIMULATOR) --top antshrike_bc_tb $(BC8_BENCH_FILES) $$1 +period_ns=$$period > $$log 2>&1; status=$$?; \
+  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; \
+  then echo "pass  $$name"; else echo "FAIL  $$name (exit $$status)"; exit 1; fi
+
+.PHONY: bc8-bench-poppy bc8-bench-poppy-bad
+bc8-bench-poppy: $(BC8_SRC)/patched $(BC8_DESIGN)
+	rm -rf $(BC8_POPPY)
+	mkdir -p $(BC8_POPPY)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BC8_DESIGN) > $(BC8_POPPY)/plusargs.txt
+	python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(BC8_DESIGN) > $(BC8_POPPY)/period_ns.txt
+	test -s $(BC8_POPPY)/plusargs.txt
+	period=$$(cat $(BC8_POPPY)/period_ns.txt); export period; \
+	  xargs -P 2 -d '\n' -n 1 sh -c '$(bc8_run)' run < $(BC8_POPPY)/plusargs.txt > $(BC8_POPPY)/verdicts.txt; \
+	  status=$$?; sort -k 2 $(BC8_POPPY)/verdicts.txt; test $$status -eq 0
+	test $$(grep -c "^pass " $(BC8_POPPY)/verdicts.txt) -eq $$(grep -c . $(BC8_POPPY)/plusargs.txt)
+	grep "^FIGURE" $(BC8_POPPY)/test=workload.log
+
+# Two runs, one of a test that the bench does not have: that run must fail,
+# and the target with it, while the other passes.
+BC8_POPPY_BAD = $(BC8_BENCH)/poppy_bad
+bc8-bench-poppy-bad: $(BC8_SRC)/patched
+	mkdir -p $(BC8_POPPY_BAD)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = ["+test=ahb", "+test=no_such_test"]; json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+	  $(BC8_DESIGN) $(BC8_POPPY_BAD)/design.json
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bc8-bench-poppy BC8_DESIGN=$(BC8_POPPY_BAD)/design.json BC8_POPPY=$(BC8_POPPY_BAD)/runs
+	grep "^FAIL  test=no_such_test" $(BC8_POPPY_BAD)/runs/verdicts.txt
+	grep "^pass  test=ahb" $(BC8_POPPY_BAD)/runs/verdicts.txt
+
+# Latency probe on the RTL
+# The probe runs the directed test, checks the window write latency of every
+# lane against the bound (4 cycles unless +write_bound says otherwise) and the
+# feedthrough at 2 cycles, and prints each lane's figures.
+BC8_LATENCY = $(BC8_BENCH)/latency
+BC8_LATENCY_FILES = $(BC8_BENCH_FILES) $(BC8_SRC)/tb/latency_probe.sv
+bc8_latency = $(BC8_SIMULATOR) --top latency_probe $(BC8_LATENCY_FILES) +test=directed $(1) > $(2) 2>&1
+
+.PHONY: bc8-latency-rtl bc8-latency-rtl-bad
+bc8-latency-rtl: $(BC8_SRC)/patched
+	mkdir -p $(BC8_LATENCY)
+	$(call bc8_latency,,$(BC8_LATENCY)/rtl.log) || { tail -20 $(BC8_LATENCY)/rtl.log; exit 1; }
+	grep -q "^LATENCY PASS" $(BC8_LATENCY)/rtl.log
+	test $$(grep -c "^window write latency of lane" $(BC8_LATENCY)/rtl.log) -eq 8
+	test $$(grep -c "^gather latency of lane" $(BC8_LATENCY)/rtl.log) -eq 8
+	grep "^window write latency of lane\|^gather latency of lane\|^feedthrough at the pins\|^FIGURE" $(BC8_LATENCY)/rtl.log
+
+# A write bound of 2 cycles, under the 3 that the lanes take: the run must fail on it.
+bc8-latency-rtl-bad: $(BC8_SRC)/patched
+	mkdir -p $(BC8_LATENCY)
+	! $(call bc8_latency,+write_bound=2,$(BC8_LATENCY)/rtl_bad.log)
+	grep "over the bound of 2" $(BC8_LATENCY)/rtl_bad.log
