@@ -76,8 +76,8 @@ $(TILE)/final.gds: $(call tile_stamp,$(TILE)/final.odb flow/gds.py)
 
 # Engineering change on the routed database: late clocks for early leaves,
 # hold buffers read at each corner alone, port buffers; with its own GDS
-$(TILE)/eco.odb: $(call tile_stamp,$(TILE)/final.odb flow/eco.tcl flow/hold_read.tcl $(TILE_SDC_FILES) $(TILE_MODE_FILES) $(TILE_FLOW_COMMON))
-	$(call tile_layout,final,eco,flow/eco.tcl)
+$(TILE)/eco.odb: $(call tile_stamp,$(TILE)/final.odb derivative/flow/eco.tcl flow/hold_read.tcl $(TILE_SDC_FILES) $(TILE_MODE_FILES) $(TILE_FLOW_COMMON))
+	$(call tile_layout,final,eco,derivative/flow/eco.tcl)
 
 $(TILE)/eco.gds: $(call tile_stamp,$(TILE)/eco.odb flow/gds.py)
 	$(call pin,$(FLOW_CPUS)) $(GDS_MERGE) flow/gds.py -rd def_file=$(TILE)/eco.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) > $(TILE)/logs/eco_gds.log 2>&1
@@ -85,12 +85,13 @@ $(TILE)/eco.gds: $(call tile_stamp,$(TILE)/eco.odb flow/gds.py)
 # Hand-off views of the ECO database in $(TILE)/views
 # The abstract, netlist and parasitics come from one session, and the timing
 # model of each corner from a session of its own, written from the
-# functional SDC without its set_driving_cell lines.
+# functional SDC without its set_driving_cell lines. The GDS is the ECO
+# database's.
 TILE_VIEW_DB ?= $(TILE)/eco
 TILE_VIEWS ?= $(TILE)/views
 TILE_VIEW_WORK = $(TILE_VIEWS)/work
 TILE_SHARED_VIEWS = $(addprefix $(TILE_VIEWS)/bc_lane_pair,.lef .v _slow.spef _fast.spef)
-TILE_VIEW_FILES = $(TILE_SHARED_VIEWS) $(addprefix $(TILE_VIEWS)/bc_lane_pair,_slow.lib _fast.lib)
+TILE_VIEW_FILES = $(TILE_SHARED_VIEWS) $(addprefix $(TILE_VIEWS)/bc_lane_pair,_slow.lib _fast.lib .gds)
 TILE_VIEW_INPUTS = $(call tile_stamp,$(TILE_VIEW_DB).odb derivative/flow/views.tcl $(TILE_FLOW_COMMON))
 tile_views = IN=$(TILE_VIEW_DB).odb OUT=$(TILE_VIEWS) PART=$(1) CORNER=$(2) SDC=$(3) \
   $(call pin,$(FLOW_CPUS)) $(LAYOUT) derivative/flow/views.tcl > $(TILE_VIEW_WORK)/$(1)_$(2).log 2>&1 || { tail -20 $(TILE_VIEW_WORK)/$(1)_$(2).log; exit 1; }
@@ -108,6 +109,9 @@ $(TILE_SHARED_VIEWS) &: $(TILE_VIEW_INPUTS) | $(TILE_VIEW_WORK)
 $(TILE_VIEWS)/bc_lane_pair_%.lib: $(TILE_VIEWS)/bc_lane_pair_%.spef $(TILE_VIEW_WORK)/tile_func.sdc $(TILE_VIEW_INPUTS)
 	rm -f $@
 	$(call tile_views,timing,$*,$(TILE_VIEW_WORK)/tile_func.sdc)
+
+$(TILE_VIEWS)/bc_lane_pair.gds: $(TILE_VIEW_DB).gds | $(TILE_VIEW_WORK)
+	cp $< $@
 
 $(TILE_VIEW_WORK)/tile_interface.sdc: derivative/constraints/tile_interface.sdc | $(TILE_VIEW_WORK)
 	grep -v '^set_driving_cell ' $< > $@.part
