@@ -67,15 +67,19 @@ $(TOP)/2_1_floorplan.odb: $(call top_stamp,$(TOP)/1_synth.v $(TOP)/tile_contents
 $(TOP)/2_2_scan_swap.odb: $(call top_stamp,$(TOP)/2_1_floorplan.odb flow/scan_swap.tcl $(TOP_FLOW_COMMON))
 	$(call top_layout,2_1_floorplan,2_2_scan_swap,flow/scan_swap.tcl)
 
-$(TOP)/2_3_taps.odb: $(call top_stamp,$(TOP)/2_2_scan_swap.odb flow/taps.tcl $(TOP_FLOW_COMMON))
-	$(call top_layout,2_2_scan_swap,2_3_taps,flow/taps.tcl)
+$(TOP)/2_3_taps.odb: $(call top_stamp,$(TOP)/2_2_scan_swap.odb derivative/top/taps.tcl $(TOP_FLOW_COMMON))
+	$(call top_layout,2_2_scan_swap,2_3_taps,derivative/top/taps.tcl)
 
 $(TOP)/2_4_power.odb: $(call top_stamp,$(TOP)/2_3_taps.odb derivative/top/power.tcl $(TOP_FLOW_COMMON))
 	$(call top_layout,2_3_taps,2_4_power,derivative/top/power.tcl)
 
+# Bus repeaters in the channels
+$(TOP)/2_5_buses.odb: $(call top_stamp,$(TOP)/2_4_power.odb derivative/top/buses.tcl $(TOP_FLOW_COMMON))
+	$(call top_layout,2_4_power,2_5_buses,derivative/top/buses.tcl)
+
 # Placement
-$(TOP)/3_1_global_place.odb: $(call top_stamp,$(TOP)/2_4_power.odb flow/global_place.tcl derivative/top/stage.tcl $(BC8_SDC_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
-	$(call top_stage,2_4_power,3_1_global_place,flow/global_place.tcl)
+$(TOP)/3_1_global_place.odb: $(call top_stamp,$(TOP)/2_5_buses.odb flow/global_place.tcl derivative/top/stage.tcl $(BC8_SDC_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
+	$(call top_stage,2_5_buses,3_1_global_place,flow/global_place.tcl)
 
 $(TOP)/3_2_scan_stitch.odb: $(call top_stamp,$(TOP)/3_1_global_place.odb $(TOP)/tile_scan derivative/top/scan_stitch.tcl flow/scan_rules.tcl $(TOP_FLOW_COMMON))
 	TILE_SCAN="$$(cat $(TOP)/tile_scan)" $(call top_layout,3_1_global_place,3_2_scan_stitch,derivative/top/scan_stitch.tcl)
@@ -96,8 +100,8 @@ $(TOP)/4_1_cts.odb: $(call top_stamp,$(TOP)/3_3_place.odb $(TOP)/tile_insertion 
 
 # Global route with hold repair, then fill and detailed route, and the final
 # checkpoint
-$(TOP)/5_1_global_route.odb: $(call top_stamp,$(TOP)/4_1_cts.odb flow/global_route.tcl derivative/top/stage.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
-	$(call top_stage,4_1_cts,5_1_global_route,flow/global_route.tcl)
+$(TOP)/5_1_global_route.odb: $(call top_stamp,$(TOP)/4_1_cts.odb derivative/top/global_route.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
+	$(call top_layout,4_1_cts,5_1_global_route,derivative/top/global_route.tcl)
 
 $(TOP)/5_2_route.odb: $(call top_stamp,$(TOP)/5_1_global_route.odb flow/route.tcl derivative/top/stage.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
 	$(call top_stage,5_1_global_route,5_2_route,flow/route.tcl)

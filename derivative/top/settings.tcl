@@ -14,12 +14,16 @@ set plain_flop DFFHQNx1_ASAP7_75t_L
 set scan_flop SDFHx1_ASAP7_75t_L
 
 # Channels between the tiles, in rows from north to south; the hub channel
-# between tiles 1 and 2 takes the rest of the core's height.
-set north_rows 15
+# between tiles 1 and 2 takes the rest of the core's height. The north and
+# south channels hold the port registers of the buses, whose 527 bits turn
+# there from the edge pins to their M7 tracks; at 22 rows the south channel
+# overflowed its horizontal tracks. The hub channel keeps the rows that
+# the call stream's 136 east pins need.
+set north_rows 22
 set upper_rows 15
 set lower_rows 15
-set south_rows 22
-set hub_least 40
+set south_rows 40
+set hub_least 34
 set tile_halo 0.54
 
 # M7 band over the tiles, from the tile's west edge
@@ -34,3 +38,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
+
+# Bus repeaters in the hub channel, and the gates that drive the buses from
+# their port registers, each for about 250 um of M7
+set bus_repeater BUFx12f_ASAP7_75t_L
+set bus_drivers {INV INVx8_ASAP7_75t_L BUF BUFx8_ASAP7_75t_L}
