@@ -38,6 +38,7 @@ all: place
 include eco/eco1.mk
 # The eight-lane derivative, after ECO 1, whose sources it patches
 include derivative/bc8.mk
+include derivative/bc8_equivalence.mk
 include derivative/tile.mk
 include derivative/top.mk
 include derivative/bc8_function.mk
