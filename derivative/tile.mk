@@ -20,7 +20,7 @@ $(TILE_STAMPS)/%.sha256: % FORCE
 	@mkdir -p $(dir $@)
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
-.PHONY: tile-floorplan tile-place tile-cts tile-global-route tile-route tile-final tile-eco tile-views tile-picture
+.PHONY: tile-floorplan tile-place tile-cts tile-global-route tile-route tile-final tile-eco tile-views tile-picture tile-frame-bad
 tile-floorplan: $(TILE)/2_5_spares.odb
 tile-place: $(TILE)/3_3_place.odb
 tile-cts: $(TILE)/4_1_cts.odb
@@ -128,3 +128,32 @@ TILE_PICTURE ?= runs/tile_layout.png
 tile-picture: $(TILE)/eco.odb
 	klayout -zz -r derivative/flow/picture.py -rd def_file=$(TILE)/eco.def -rd platform=$(PLATFORM_DIR) \
 	  -rd png=$(TILE_PICTURE) -rd band=$(shell sed -n 's/^set tile_band_left //p' derivative/flow/tile_frame.tcl),$(shell sed -n 's/^set tile_band_right //p' derivative/flow/tile_frame.tcl)
+
+# Failing twins of the frame checks
+# A frame whose band is widened to 45 um takes in the last western supply
+# spine, and one whose band ends at 90 um cuts off the last trunk tap pins.
+# The grid and the abstract must then refuse the spine, and the floorplan the
+# pins.
+TILE_BAD = $(TILE)/bad
+tile_bad = TILE_FRAME=$(1) IN=$(2) OUT=$(3) PART=abstract SDC=$(TILE_SDC) SHIFT_SDC=$(TILE_SHIFT_SDC) NETLIST=$(TILE)/1_synth.v \
+  $(call pin,$(FLOW_CPUS)) $(LAYOUT) $(4) > $(TILE_BAD)/$(5).log 2>&1
+
+$(TILE_BAD)/wide_band.tcl: derivative/flow/tile_frame.tcl
+	mkdir -p $(TILE_BAD)/work
+	sed 's/^set tile_band_left .*/set tile_band_left 45.0/' $< > $@.part
+	! cmp -s $< $@.part
+	mv $@.part $@
+
+$(TILE_BAD)/short_band.tcl: derivative/flow/tile_frame.tcl
+	mkdir -p $(TILE_BAD)/work
+	sed 's/^set tile_band_right .*/set tile_band_right 90.0/' $< > $@.part
+	! cmp -s $< $@.part
+	mv $@.part $@
+
+tile-frame-bad: $(TILE_BAD)/wide_band.tcl $(TILE_BAD)/short_band.tcl $(TILE)/2_3_taps.odb $(TILE)/eco.odb
+	! $(call tile_bad,$(TILE_BAD)/wide_band.tcl,$(TILE)/2_3_taps,$(TILE_BAD)/power,derivative/flow/power.tcl,power)
+	grep "power: VDD spine from 45.628 to 46.172 um reaches into the band" $(TILE_BAD)/power.log
+	! $(call tile_bad,$(TILE_BAD)/wide_band.tcl,$(TILE)/eco.odb,$(TILE_BAD),derivative/flow/views.tcl,views)
+	grep "views: VDD has M7 shapes over the band" $(TILE_BAD)/views.log
+	! $(call tile_bad,$(TILE_BAD)/short_band.tcl,,$(TILE_BAD)/floorplan,derivative/flow/floorplan.tcl,floorplan)
+	grep "floorplan: trunk tap pins from 60.176 to 93.840 um leave the band from 51.000 to 90.000 um" $(TILE_BAD)/floorplan.log

@@ -186,7 +186,8 @@ foreach port [tile_trunk_ports] {
 }
 set trunk_last_x [expr {$tile_trunk_first_x + ($index - 1) * $tile_trunk_pitch}]
 if {$tile_trunk_first_x < $tile_band_left + 1.0 || $trunk_last_x > $tile_band_right - 1.0} {
-  error "floorplan: trunk tap pins from $tile_trunk_first_x to $trunk_last_x um leave the band"
+  error [format "floorplan: trunk tap pins from %.3f to %.3f um leave the band from %.3f to %.3f um" \
+    $tile_trunk_first_x $trunk_last_x $tile_band_left $tile_band_right]
 }
 
 foreach north [tile_call_ports call_in] south [tile_call_ports call_out] index [lsearch -all [tile_call_ports call_in] *] {

@@ -1,13 +1,24 @@
 # Flow settings of the tile bc_lane_pair, laid over the flat block's, by stage
 
 source flow/settings.tcl
-source derivative/flow/tile_frame.tcl
+
+# The checks' failing twins read a frame of their own (TILE_FRAME).
+if {[info exists ::env(TILE_FRAME)]} {
+  source $::env(TILE_FRAME)
+} else {
+  source derivative/flow/tile_frame.tcl
+}
 
 # Floorplan
 set design bc_lane_pair
 set lanes_per_tile 2
 set channel_width 15.0
-set west_pin_layers {M4 M6}
+# West pins on M4 alone: tiles 2 and 3 stand mirrored about the x axis, and
+# then M4 and M6 pins cannot both land on the top's tracks. A mirrored pin is
+# on track when the tile's y offset matches twice the layer's track offset,
+# 24 nm on M4 and 32 nm on M6, and these differ by 8 nm modulo the layers'
+# common 16 nm.
+set west_pin_layers {M4}
 set clock_pin_layer M4
 
 # Power grid
