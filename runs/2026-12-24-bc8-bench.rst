@@ -7,7 +7,7 @@ patch ``derivative/tb.patch``. The patch sets ``LANES`` to 8, names the DUT
 is ``tiles[L/2].u_tile.lanes[s]`` with ``s = (L % 2) ^ (L/2 >= 2)``. The bench
 keeps its module name ``antshrike_bc_tb``. The RTL is that of ``fcca8b8``
 (``derivative/rtl`` and ``derivative/rtl.patch`` on ECO 1's patched RTL), the
-bench patch that of ``325b4b8``, both assembled by ``make bc8-sources``.
+bench patch that of ``9806ae7``, both assembled by ``make bc8-sources``.
 
 What was run
 ------------
@@ -29,7 +29,7 @@ What was run
      - ``build/bc8/bench/poppy_bad``
    * - ``make function-bc8``
      - Verilator, in sign-off's bench check
-     - lock, design and bench pass (16 of 16 bench items in 740 s, of which 23 s simulation and the rest the build), ``SIGNOFF PARTIAL`` as ``--only`` gives
+     - lock, design and bench pass (16 of 16 bench items in 682 s, of which 15 s simulation and the rest the build), ``SIGNOFF PARTIAL`` as ``--only`` gives
      - ``build/signoff/function_bc8``
    * - ``make bc8-latency-rtl``
      - the simulator
