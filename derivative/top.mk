@@ -11,7 +11,7 @@ TILE_VIEWS ?= $(TILE)/views
 TILE_LEF ?= $(TILE_VIEWS)/bc_lane_pair.lef
 TILE_LIB_SLOW ?= $(TILE_VIEWS)/bc_lane_pair_slow.lib
 TILE_LIB_FAST ?= $(TILE_VIEWS)/bc_lane_pair_fast.lib
-TILE_GDS ?= $(TILE)/final.gds
+TILE_GDS ?= $(TILE_VIEWS)/bc_lane_pair.gds
 TOP_SHIFT_SDC = $(SHIFT_SDC)
 TOP_FLOW_COMMON = derivative/top/settings.tcl derivative/flow/tile_frame.tcl flow/settings.tcl flow/libraries.tcl $(TOOL_FILES)
 TOP_MODE_FILES = $(TOP_SHIFT_SDC) flow/modes.tcl flow/clock_report.tcl
@@ -90,8 +90,8 @@ $(TOP)/3_3_place.odb: $(call top_stamp,$(TOP)/3_2_scan_stitch.odb flow/place.tcl
 # Clock tree
 # The tile's registers stand TILE_INSERTION after its clock pin: the mean
 # arrival of the tile's final clock report at the slow corner.
-$(TOP)/tile_insertion: $(call top_stamp,$(TILE)/final.odb)
-	grep "^clock arrival final core_clk all " $(TILE)/logs/final.log | sed 's/.* mean *\([0-9.]*\) .*/\1/' > $@.part
+$(TOP)/tile_insertion: $(call top_stamp,$(TILE)/eco.odb)
+	grep "^clock arrival eco core_clk all " $(TILE)/logs/eco.log | sed 's/.* mean *\([0-9.]*\) .*/\1/' > $@.part
 	test -s $@.part
 	mv $@.part $@
 
@@ -100,11 +100,16 @@ $(TOP)/4_1_cts.odb: $(call top_stamp,$(TOP)/3_3_place.odb $(TOP)/tile_insertion 
 
 # Global route with hold repair, then fill and detailed route, and the final
 # checkpoint
-$(TOP)/5_1_global_route.odb: $(call top_stamp,$(TOP)/4_1_cts.odb derivative/top/global_route.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
-	$(call top_layout,4_1_cts,5_1_global_route,derivative/top/global_route.tcl)
+$(TOP)/5_1_global_route.odb: $(call top_stamp,$(TOP)/4_1_cts.odb $(TOP)/tile_insertion derivative/top/global_route.tcl derivative/top/balance.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
+	TILE_INSERTION=$$(cat $(TOP)/tile_insertion) $(call top_layout,4_1_cts,5_1_global_route,derivative/top/global_route.tcl)
 
 $(TOP)/5_2_route.odb: $(call top_stamp,$(TOP)/5_1_global_route.odb flow/route.tcl derivative/top/stage.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
 	$(call top_stage,5_1_global_route,5_2_route,flow/route.tcl)
 
 $(TOP)/final.odb: $(call top_stamp,$(TOP)/5_2_route.odb flow/final.tcl derivative/top/stage.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
 	$(call top_stage,5_2_route,final,flow/final.tcl)
+
+# GDS merged from the final DEF with the kit's cell layouts and the tile's
+$(TOP)/final.gds: $(call top_stamp,$(TOP)/final.odb derivative/top/gds.py $(TILE_LEF) $(TILE_GDS))
+	$(call pin,$(FLOW_CPUS)) $(GDS_MERGE) derivative/top/gds.py -rd def_file=$(TOP)/final.def -rd gds_file=$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd tile_lef=$(TILE_LEF) -rd tile_gds=$(TILE_GDS) > $(TOP)/logs/final_gds.log 2>&1

@@ -139,47 +139,10 @@ for {set pass 0} {$pass < 12} {incr pass} {
 }
 report_tile_arrivals balanced
 
-# Top registers and tiles' registers brought to one mean
-# Buffers go ahead of the earlier side's root, the top's tree or the four
-# tile drivers, until it is within half a buffer's delay of the other.
-set tile_mean [expr {[mean [dict values [tile_arrivals]]] + $tile_insertion}]
-set core_mean [top_mean core_clk]
-set delay_tiles [expr {$core_mean > $tile_mean}]
-for {set count 0} {$count < 24} {incr count} {
-  set early [expr {$delay_tiles ? $tile_mean : $core_mean}]
-  set late [expr {$delay_tiles ? $core_mean : $tile_mean}]
-  if {$early > $late - 11.0} break
-  set roots {}
-  foreach pin [get_pins -of_objects [get_nets $root_name] -filter "direction == input"] {
-    if {[string match clock_tile_* [get_full_name $pin]] == $delay_tiles} {
-      lappend roots $pin
-    }
-  }
-  if {[llength $roots] == 0} {
-    error "clock tree: no root to delay on $root_name"
-  }
-  insert_buffer -net [get_nets $root_name] -load_pins $roots -buffer_cell $delay_buffer \
-    -location [list $port_x [expr {$port_y - 4.0}]] -buffer_name clock_balance_$count -net_name clock_balance_${count}_out
-  estimate_parasitics -placement
-  set tile_mean [expr {[mean [dict values [tile_arrivals]]] + $tile_insertion}]
-  set core_mean [top_mean core_clk]
-}
-puts [format "balance: %d buffers ahead of the %s, top registers at %.1f ps, tile registers at %.1f ps" \
-  $count [expr {$delay_tiles ? "tiles" : "top tree"}] $core_mean $tile_mean]
-
-# hclk delayed to the core_clk tree
-# In the shift mode both ports carry the tester clock, so the hclk registers
-# are brought to the core_clk mean, as in the flat block.
-set hclk_pin_box [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]
-set hclk_location [list [expr {[$hclk_pin_box xMax] / double($dbu) + 2.0}] [expr {[$hclk_pin_box yMin] / double($dbu)}]]
-for {set count 0} {$count < 24} {incr count} {
-  set fabric_mean [top_mean hclk]
-  if {$fabric_mean > $tile_mean - $hclk_lag} break
-  insert_buffer -net [get_nets -of_objects [get_ports hclk]] -buffer_cell $hclk_delay_buffer -location $hclk_location \
-    -buffer_name clock_hclk_delay_$count -net_name clock_hclk_delay_${count}_out
-  estimate_parasitics -placement
-}
-puts [format "hclk delay: %d buffers, hclk mean %.1f ps, tile registers at %.1f ps" $count $fabric_mean $tile_mean]
+# The top's registers and the tiles' are brought to one mean after global
+# route, by derivative/top/balance.tcl: the placement estimate of the clock
+# nets put the top's registers 55 ps later against the tiles' than global
+# route did, so three buffers chosen here were two too many.
 detailed_placement
 estimate_parasitics -placement
 report_tile_arrivals tree

@@ -117,7 +117,7 @@ foreach k {0 1 2 3} gap_after [list $upper_rows $hub_rows $lower_rows $south_row
   }
   set bottom [expr {$y - $tile_height}]
   set orientation [expr {$k < 2 ? "R0" : "MX"}]
-  place_macro -macro_name [$inst getName] -location [list $tile_x $bottom] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $tile_x $bottom] -orientation $orientation
   $inst setPlacementStatus FIRM
   set tile_bottom($k) $bottom
   set tile_top($k) $y

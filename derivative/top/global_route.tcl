@@ -3,6 +3,7 @@
 # the top has none of
 
 source flow/settings.tcl
+source derivative/top/settings.tcl
 source flow/libraries.tcl
 read_db $::env(IN).odb
 foreach corner {slow fast} {
@@ -24,6 +25,21 @@ global_route -congestion_report_file $::env(OUT).congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# Clock balance on the routed estimate
+source derivative/top/balance.tcl
+set tile_insertion $::env(TILE_INSERTION)
+global_route -start_incremental
+balance_clocks {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_arrivals balanced
 
 # Hold before repair, by endpoint class
 # Fast corner, both modes, every endpoint under the margin: scan inputs,
