@@ -53,10 +53,19 @@ $(ECO1_RENAMED): $(ECO1)/eco1.v $(ECO1)/eco1.registers eco/eco1_registers.py
 eco1-equivalence: $(ECO1_EQUIVALENCE)/synthesis/1_synth.v $(ECO1_RENAMED)
 	$(call eco1_equivalence_job,$(ECO1_RENAMED),layout)
 
-# ID bit 9 fed from bit 8's new next state, and the flops of lanes 0 and 1
-# named the other way round: both must fail.
+# Three faults, each of which must fail: ID bit 9's XOR2 on its module's
+# tie-high instead of the load of ID, ID bit 9 fed from bit 8's new next
+# state, and the flops of lanes 0 and 1 named the other way round. The first
+# must be refuted with a difference shown at hrdata[9], and not at bit 8,
+# which it leaves alone. The other two have ended with no answer after about
+# 12 minutes each, which counts as a failure here.
 eco1-equivalence-bad: $(ECO1_EQUIVALENCE)/synthesis/1_synth.v $(ECO1_RENAMED)
 	mkdir -p $(ECO1_EQUIVALENCE)/bad
+	sed '/spare_hub_fabric1_xor2_0 /,/;/ s/\.B(_060804_)/.B(spare_hub_fabric1_one)/' $(ECO1_RENAMED) > $(ECO1_EQUIVALENCE)/bad/id_bit9_one.v
+	! cmp -s $(ECO1_RENAMED) $(ECO1_EQUIVALENCE)/bad/id_bit9_one.v
+	! $(call eco1_equivalence_job,$(ECO1_EQUIVALENCE)/bad/id_bit9_one.v,id_bit9_one)
+	python3 tools/equivalence/refuted.py $(ECO1_EQUIVALENCE)/jobs/id_bit9_one --point 'hrdata[9]'
+	! python3 tools/equivalence/refuted.py $(ECO1_EQUIVALENCE)/jobs/id_bit9_one --point 'hrdata[8]'
 	sed 's/\.D(eco1_hrdata_9_d)/.D(eco1_hrdata_8_d)/' $(ECO1_RENAMED) > $(ECO1_EQUIVALENCE)/bad/id_bit9.v
 	! cmp -s $(ECO1_RENAMED) $(ECO1_EQUIVALENCE)/bad/id_bit9.v
 	! $(call eco1_equivalence_job,$(ECO1_EQUIVALENCE)/bad/id_bit9.v,id_bit9)
