@@ -83,5 +83,70 @@ What failed or was left open:
   4 ps after the registers' mean instead of the 15 ps ahead that the flat
   block's tree aims at, because the flat block's wire delay figure for the
   macro clock buffers does not hold in the tile.
-- The timing figures are the flow's own, with its extraction. No sign-off
-  check was run on t2.
+- The timing figures above are the flow's own, with its extraction.
+
+Full flow and sign-off's layout checks
+--------------------------------------
+
+The flow then runs the flat block's ECO stage on the routed database (hold
+buffers read at each corner alone, with margins of 8 ps and 16 ps from a
+port) and writes the views. On t2 the flat ECO script met hold but left
+setup at -1.2 ps (sign-off: -2.4 ps) on ``lanes[0].u_lane.u_pair.u_sram/ce_in``,
+because it placed the hold buffer of that macro input at the macro's centre,
+8 um from the pin, and the legalized buffer and its wire cost 47 ps. The
+tile's copy of the ECO script places such a buffer at the pin.
+
+t3 is the flow as committed (``make tile-eco tile-views``), rebuilt from the
+same synthesis and constraints. Built twice from scratch it gave the same
+DEF at every stage. Its tree came out 10 ps later than t2's at the placement
+estimate (220.7 to 235.9 ps against 209.6 to 226.9 ps), although the inputs
+were the same as far as their stamps show; t2's databases were not kept, so
+the cause was not found. The sign-off runs used ``signoff run
+signoff/bc_lane_pair.toml --only
+placement,macros,grid,routing,parasitics,slack,clocks,electrical -j 4``,
+each with an output folder of its own under ``build/bc8/tile``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s1 (t2, flat ECO)
+     - s2 (t2, tile ECO)
+     - s3 (t3)
+   * - layout checks passed
+     - 7 of 8 (slack failed)
+     - 8 of 8
+     - 8 of 8
+   * - worst setup at SS / hold at FF (ps)
+     - -2.4 / +6.2
+     - +9.3 / +6.1
+     - +25.7 / +5.9
+   * - mean clock arrival at SS / TT / FF (ps)
+     - 202.9 / 150.3 / 121.2
+     - 202.9 / 150.3 / 121.2
+     - 213.3 / 159.0 / 129.1
+   * - clock skew / slew at TT / port register skew (ps)
+     - 31.0 / 47.6 / 10.8
+     - 31.5 / 47.9 / 10.7
+     - 24.9 / 30.9 / 13.4
+   * - utilisation (cells, taps and macros over the core)
+     - 75.38%
+     - 75.39%
+     - 75.43%
+   * - router violations / wire length (um)
+     - 0 / 299,530
+     - 0 / 298,497
+     - 0 / 290,770
+
+On t3 the flow's own figures after the ECO are setup +10.6 ps and hold
++7.8 ps, and its extracted tree reaches the registers from 210.2 to
+234.1 ps (mean 218.6 ps). The worst setup path in sign-off runs from
+``win_data[93]`` to slot 1's intake register, within the tile's 279 ps of
+the trunk's period.
+
+Still open after t3:
+
+- The clock insertion (213 ps mean at SS in sign-off) misses the top's
+  150 ps, as in the trial.
+- No function, logic, power, drop or deck check of sign-off was run on the
+  tile, and the scan chains were not shifted in simulation.
