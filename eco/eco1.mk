@@ -57,8 +57,8 @@ eco1-equivalence: $(ECO1_EQUIVALENCE)/synthesis/1_synth.v $(ECO1_RENAMED)
 # tie-high instead of the load of ID, ID bit 9 fed from bit 8's new next
 # state, and the flops of lanes 0 and 1 named the other way round. The first
 # must be refuted with a difference shown at hrdata[9], and not at bit 8,
-# which it leaves alone. The other two have ended with no answer after about
-# 12 minutes each, which counts as a failure here.
+# which it leaves alone. The other two have ended with no answer after 12 to
+# 24 minutes each, which counts as a failure here.
 eco1-equivalence-bad: $(ECO1_EQUIVALENCE)/synthesis/1_synth.v $(ECO1_RENAMED)
 	mkdir -p $(ECO1_EQUIVALENCE)/bad
 	sed '/spare_hub_fabric1_xor2_0 /,/;/ s/\.B(_060804_)/.B(spare_hub_fabric1_one)/' $(ECO1_RENAMED) > $(ECO1_EQUIVALENCE)/bad/id_bit9_one.v
