@@ -428,3 +428,43 @@ The record of each run is the file named in the last column.
      - 0; sign-off drc passes
      - 17,400 (sign-off figure)
      - ``2026-12-24-signoff-eco1.rst``
+   * - s12, sign-off ``electrical`` alone on ``antshrike_bc_eco1`` (release 1.2.1)
+     - 6
+     - electrical passes (13 of 13 items); worst slew 0.285 ns at SS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-24-eco1-slew.rst``
+   * - s13, sign-off ``ir`` alone on ``antshrike_bc_eco1``
+     - 6
+     - ir passes; VDD 1.37%, VSS 1.14%; current of each bump
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-24-eco1-review.rst``
+   * - s14, sign-off ``ir`` alone on ``antshrike_bc_g125_eco1``
+     - 6
+     - ir passes; VDD 1.55%, VSS 1.29%; current of each bump
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-24-eco1-review.rst``
+   * - v1, ``make check-views`` on release 1.2.1's views (``build/eco1/views``)
+     - 6
+     - read-back passes, both grades (nine sessions)
+     - read-back, netlist and SPEF: +141.94 and +32.94
+     - n/a
+     - read-back, netlist and SPEF: +7.07
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-24-eco1-review.rst``
