@@ -9,12 +9,13 @@ and registers are in the interface document and the sizes in the design plan.
 
 The notes describe release 1.2.1: release 1.2's layout, which carries spare
 cells, with the metal-only change ECO 1 (``ID`` revision field and
-``STATUS`` bits ``8+i``). The grade table, the power figures and the views
-belong to s11, the whole sign-off of both grades' ECO configurations on
+``STATUS`` bits ``8+i``). The grade table and the power figures belong to
+s11, the whole sign-off of both grades' ECO configurations on
 ``build/eco1/eco1.def`` (start: release 1.2's ``eco.def``, SHA-256
-``b3414e0f8770f89d``). Sections that give figures of the earlier databases
-r18 (release 1.1) or r19 (release 1.2, s10) say so. Each figure names its
-run.
+``b3414e0f8770f89d``). The currents per bump come from s13 and s14, sign-off's
+ir check of each ECO configuration on the same DEF, and the views and their
+read-back from v1. Sections that give figures of the earlier databases r18
+(release 1.1) or r19 (release 1.2, s10) say so. Each figure names its run.
 
 Speed grades
 ------------
@@ -65,7 +66,7 @@ it and in the macro powers that sign-off assumes.
    * - current per rail, power over 0.63 V
      - 278.7 mA
      - 315.3 mA
-   * - current per bump, mean and largest (release 1.1, s7 and s8)
+   * - current per bump, mean and largest (s13 and s14)
      - 12.7 mA, 16.4 mA
      - 14.3 mA, 18.5 mA
    * - static drop, ``VDD``
@@ -89,8 +90,8 @@ Views
 ``make check-views`` reads them back. Release 1.2.1's views are written the
 same way from ECO 1's database into ``build/eco1/views`` (``make signoff``
 does it, with ``VIEW_DB=build/eco1/eco1 VIEWS=build/eco1/views``), and read
-back the same way. The contents below are those of the views written from
-r18; the next table gives how release 1.2.1's differ from release 1.2's.
+back the same way. The contents below are those of release 1.2.1's views as
+v1 read them back; the next table gives how they differ from release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -114,10 +115,10 @@ r18; the next table gives how release 1.2.1's differ from release 1.2's.
      - 87 of 1,047 pins' tables at the slow corner and 30 at the fast corner move by more than 1 ps; the setup arcs of ``haddr``, ``hsel``, ``hready`` and ``hwrite`` grow by up to 57.3 ps at the slow corner (24.5 ps at the fast one) and that of ``hwdata[8]`` by 68 ps (32.4 ps)
      - the XOR2s of ``ID``'s revision bits stand between the AHB slave's read decode and ``hrdata`` bits 8 and 9; sign-off's port budgets still pass (s11)
 
-The read-back of release 1.2.1's views prints 413.06 ps (slow) and 236.08
-ps (fast) of clock to output at ``call_valid``, and 1,402 drivers without
-parasitics, all without a load: the 506 of r18 and the outputs of the spare
-cells that ECO 1 leaves free.
+The read-back of release 1.2.1's views (v1) prints 413.06 ps (slow) and
+236.08 ps (fast) of clock to output at ``call_valid``, and 1,402 drivers
+without parasitics, all without a load: the 506 of r18 and the outputs of the
+spare cells that ECO 1 leaves free.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +127,7 @@ cells that ECO 1 leaves free.
      - File
      - Contents
    * - GDS
-     - ``build/flow/eco.gds``
+     - ``build/eco1/eco1.gds``
      - the full layout, merged with the kit's cell and macro layouts
    * - Abstract
      - ``antshrike_bc.lef``
@@ -142,7 +143,7 @@ cells that ECO 1 leaves free.
      - one extracted cell with 1,045 pins: setup and hold arcs at the inputs, clock-to-output arcs at the outputs, clock tree delays, minimum period and pulse width
    * - Parasitics, slow and fast corners
      - ``antshrike_bc_slow.spef``, ``antshrike_bc_fast.spef``
-     - 102,496 nets
+     - 101,550 nets with parasitics
 
 The chip reads the views of the grade that it runs:
 
@@ -166,8 +167,8 @@ Every view comes from the one ECO database. The two SDC files differ only in
 the ``core_clk`` period and the three bounds derived from it (Constraints
 view, below). The two grades' timing models of a corner differ only in their
 library name, because the arcs do not depend on the period. Their minimum
-period for ``core_clk`` is 793.2 ps at the slow corner, which leaves the
-1.25 GHz grade 6.8 ps. The chip should still read the grade's own files, so
+period for ``core_clk`` is 767.1 ps at the slow corner, which leaves the
+1.25 GHz grade 32.9 ps. The chip should still read the grade's own files, so
 that the library names match the grade in its reports.
 
 Each timing model is written in a session with only its corner's libraries
@@ -182,9 +183,9 @@ with ``constraints/interface.sdc``. Only the functional mode has views, so
 0 outside test. ``htrans[0]`` has no arc either: the slave treats NONSEQ like
 SEQ and IDLE like BUSY, so synthesis left that bit without a load.
 
-The platform has one extraction model, and the two parasitics files of r18
-are identical. The area in the timing models (40,114 um2) is the sum of the
-instances' areas, so take the outline from the abstract.
+The platform has one extraction model, and the two parasitics files of
+release 1.2.1 are identical. The area in the timing models (40,103 um2) is
+the sum of the instances' areas, so take the outline from the abstract.
 
 Pins
 ~~~~
@@ -281,20 +282,20 @@ and its header gives the mean arrival behind it:
      - Mean arrival, slow
      - Mean arrival, fast
    * - ``core_clk``
-     - ``lanes[1].u_lane.u_intake.halves[0].slots[0].fields_q[31]``
-     - 288.7 ps
-     - 181.2 ps
+     - ``lanes[5].u_lane.u_packer.entries[2].data_q[120]``
+     - 279.2 ps
+     - 175.3 ps
    * - ``hclk``
-     - ``u_control_hub.u_ahb_slave.hrdata[27]``
-     - 267.5 ps
-     - 156.4 ps
+     - ``u_control_hub.u_ahb_slave.down_count[26]``
+     - 259.9 ps
+     - 151.3 ps
 
 A budget with a reference pin needs the block's netlist. With the timing
 model, which has no internal pins, an input budget becomes an input delay
 of the budget plus the mean arrival, taken from the clock edge at the
 block's pin, and an output budget an output delay of the budget less the
-mean arrival. At the slow corner of r18 the 360 ps of ``ft_in_*`` thus
-become 648.7 ps, and the 500 ps of ``call_*`` become 211.3 ps.
+mean arrival. At the slow corner of release 1.2.1 the 360 ps of ``ft_in_*``
+thus become 639.2 ps, and the 500 ps of ``call_*`` become 220.8 ps (v1).
 
 Crossings at the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -325,9 +326,9 @@ the instance. The bound is two core periods, 1818 ps at 1.1 GHz as below and
 With these two lines the same path met by 753.24 ps on the slow model of
 r16, and the ``hclk`` checks of ``hresetn`` stayed as they were. These two
 figures come from a separate session on r16's views and were not taken again
-on r18's. The read-back of r18 times the path under the source's own bound
-instead, and it meets by 755.12 ps at 1.1 GHz and 537.12 ps at 1.25 GHz on
-the slow models (Read-back, below).
+on later views. The read-back of release 1.2.1 (v1) times the path under the
+source's own bound instead, and it meets by 753.18 ps at 1.1 GHz and 535.18
+ps at 1.25 GHz on the slow models (Read-back, below).
 
 ``core_rst_n`` is asynchronous to every clock. Its driver must reach the pin
 within one core period of the chip's clock edge (``set_max_delay 909
@@ -361,7 +362,8 @@ without the bound from ``hclk`` to ``core_clk``.
      - the kit's libraries, the netlist, the grade's SDC view and the corner's SPEF
      - the SDC view against the source; every driver with a load annotated; worst slack and clock latency
 
-The figures that it printed on the views of r18:
+The figures that it printed on release 1.2.1's views (v1, ``make
+check-views VIEW_DB=build/eco1/eco1 VIEWS=build/eco1/views``):
 
 .. list-table::
    :header-rows: 1
@@ -372,62 +374,63 @@ The figures that it printed on the views of r18:
      - 1.25 GHz, slow
      - 1.25 GHz, fast
    * - clock to output, ``core_clk`` to ``call_valid``
-     - 425.09 ps
-     - 240.69 ps
-     - 425.09 ps
-     - 240.69 ps
+     - 413.06 ps
+     - 236.08 ps
+     - 413.06 ps
+     - 236.08 ps
    * - setup slack at ``win_valid`` through the model (the model's setup time)
-     - +279.75 ps (-98.13 ps)
-     - +372.60 ps (-84.03 ps)
-     - +170.75 ps (-98.13 ps)
-     - +263.60 ps (-84.03 ps)
+     - +297.43 ps (-105.90 ps)
+     - +379.15 ps (-84.48 ps)
+     - +188.43 ps (-105.90 ps)
+     - +270.15 ps (-84.48 ps)
    * - hold slack at ``win_valid`` through the model (the model's hold time)
-     - +92.94 ps (184.60 ps)
-     - +35.59 ps (135.90 ps)
-     - +92.94 ps (184.60 ps)
-     - +35.59 ps (135.90 ps)
+     - +86.48 ps (181.10 ps)
+     - +35.23 ps (130.15 ps)
+     - +86.48 ps (181.10 ps)
+     - +35.23 ps (130.15 ps)
    * - ``hresetn`` into ``core_clk`` through the model, under the source's bound
-     - +755.12 ps
-     - +827.25 ps
-     - +537.12 ps
-     - +609.25 ps
+     - +753.18 ps
+     - +830.10 ps
+     - +535.18 ps
+     - +612.10 ps
    * - worst hold through the model
-     - +55.39 ps (``haddr[7]``)
-     - +20.11 ps (``call_data[80]``)
-     - +55.39 ps (``haddr[7]``)
-     - +20.11 ps (``call_data[80]``)
+     - +50.30 ps (``hwrite``)
+     - +23.26 ps (``call_data[108]``)
+     - +50.30 ps (``hwrite``)
+     - +23.26 ps (``call_data[108]``)
    * - worst setup, netlist and SPEF
-     - +115.79 ps
-     - +240.32 ps
-     - +6.79 ps
-     - +131.32 ps
+     - +141.94 ps
+     - +240.63 ps
+     - +32.94 ps
+     - +131.63 ps
    * - worst hold, netlist and SPEF
-     - +13.23 ps
-     - +7.90 ps
-     - +13.23 ps
-     - +7.90 ps
-   * - ``core_clk`` latency, netlist and SPEF (derated)
-     - 249.86 to 350.22 ps
-     - 151.40 to 221.06 ps
-     - 249.86 to 350.22 ps
-     - 151.40 to 221.06 ps
+     - +14.10 ps
+     - +7.07 ps
+     - +14.10 ps
+     - +7.07 ps
+   * - ``core_clk`` latency at the rising edge, netlist and SPEF (derated)
+     - 239.20 to 335.81 ps
+     - 146.01 to 215.55 ps
+     - 239.20 to 335.81 ps
+     - 146.01 to 215.55 ps
    * - drivers without parasitics
-     - 506, none with a load
-     - 506, none with a load
-     - 506, none with a load
-     - 506, none with a load
+     - 1,402, none with a load
+     - 1,402, none with a load
+     - 1,402, none with a load
+     - 1,402, none with a load
 
 The drivers without parasitics drive nothing. On the views of r16 there were
 637 of them: 462 SRAM read bits that the logic never uses (reserved pulse
 bits, the metric stores' upper bits, table bits above each entry), 159
 unused full-adder outputs and 16 BUFx2 whose outputs are left open. The
-read-back prints only the count, and the 506 of r18 were not sorted into
-these classes again.
+read-back prints only the count, and neither the 506 of r18 nor the 1,402
+of release 1.2.1 were sorted into these classes again.
 
-The sessions that write the fast models have no driving cells. On r18 they
-read the same worst hold as the read-back with BUFx2 on the ports, +7.90 ps
-at a scan input in lane 5's packer, against +1.9 ps in sign-off at the fast
-corner (s7 and s8).
+The sessions that write the fast models have no driving cells. In v1 they
+read the same worst hold as the read-back with BUFx2 on the ports, +7.07 ps
+at a write data input of lane 0's second window buffer half
+(``lanes[0].u_lane.u_wbuf1.u_sram/wd_in[35]``), against +0.3 ps in sign-off
+at the fast corner (s11).
 
 These were not read:
 
@@ -542,51 +545,50 @@ of the block. With this array the block uses the following part of it:
 The 2% is the block's own share. The chip must keep the drop of its own grid,
 package and bumps within a separate budget, because the drops add.
 
-The current of each bump was summed from the current files of s7 and s8, on
-release 1.1's database with the same grid and bumps; release 1.2.1's power
-differs from it by 0.1 mW, and the sum was not made again
-(the currents of the grid resistors that leave each of the bump's source
-points). The bumps of a rail add up to the power over the supply voltage,
-278.8 mA at 1.1 GHz and 315.4 mA at 1.25 GHz:
+The current of each bump was summed from the current files of s13 and s14,
+sign-off's ir check of each grade's ECO configuration on release 1.2.1's
+database: the currents of the grid resistors that leave the bump's source
+points. The bumps of a rail add up to the power over the supply voltage,
+278.7 mA at 1.1 GHz and 315.3 mA at 1.25 GHz:
 
 .. list-table::
    :header-rows: 1
 
    * - Column
      - ``VDD`` bumps
-     - ``VDD`` per bump, 1.1 GHz (s7)
-     - ``VDD`` per bump, 1.25 GHz (s8)
+     - ``VDD`` per bump, 1.1 GHz (s13)
+     - ``VDD`` per bump, 1.25 GHz (s14)
      - ``VSS`` bumps
-     - ``VSS`` per bump, 1.1 GHz (s7)
-     - ``VSS`` per bump, 1.25 GHz (s8)
+     - ``VSS`` per bump, 1.1 GHz (s13)
+     - ``VSS`` per bump, 1.25 GHz (s14)
    * - 14.1 um
      - 6
-     - 8.1 to 10.2 mA
-     - 9.2 to 11.5 mA
+     - 8.1 to 10.1 mA
+     - 9.2 to 11.4 mA
      - 5
-     - 9.9 to 10.8 mA
-     - 11.2 to 12.2 mA
+     - 9.8 to 10.8 mA
+     - 11.0 to 12.2 mA
    * - 54.1 um
      - 5
-     - 12.6 to 14.8 mA
+     - 12.6 to 14.9 mA
      - 14.2 to 16.8 mA
      - 6
-     - 11.2 to 13.1 mA
-     - 12.7 to 14.8 mA
+     - 11.3 to 13.0 mA
+     - 12.8 to 14.7 mA
    * - 94.1 um
      - 6
      - 10.5 to 14.0 mA
      - 11.9 to 15.9 mA
      - 5
-     - 11.8 to 15.4 mA
-     - 13.3 to 17.4 mA
+     - 11.8 to 15.3 mA
+     - 13.4 to 17.3 mA
    * - 134.1 um
      - 5
-     - 15.2 to 16.4 mA
-     - 17.2 to 18.5 mA
+     - 15.3 to 16.4 mA
+     - 17.3 to 18.5 mA
      - 6
-     - 12.0 to 15.2 mA
-     - 13.6 to 17.3 mA
+     - 12.0 to 15.4 mA
+     - 13.5 to 17.4 mA
 
 The bumps of the west column carry the least, and the ``VDD`` bumps of the
 east column the most. These are static averages of the workload. Peak and
