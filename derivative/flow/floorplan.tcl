@@ -215,11 +215,12 @@ place_pins -hor_layers $west_pin_layers -ver_layers $tile_call_layer -corner_avo
 puts "floorplan: [llength $west_ports] ports on the west edge"
 
 # M7 band
-# Routing blockages keep the tile's wires off M7 over the band. Below the
-# pins they cover the band whole; beside the pins they cover the free track
-# between each two, which the top's wires take. Wide metal on M7 keeps
-# 0.072 um away, so the blockages that count as wide stand 0.1 um off the
-# pins, and the narrow ones the plain 0.032 um.
+# Routing blockages keep the tile's wires off M7 over the band: beside the
+# pins they cover the free track between each two, which the top's wires
+# take, and the band on either side of the row of pins. Pins shorter than
+# the tile would leave the band below them, which is then covered whole.
+# Wide metal on M7 keeps 0.072 um away, so the blockages that count as wide
+# stand 0.1 um off the pins, and the narrow ones the plain 0.032 um.
 set m7 [$tech findLayer M7]
 proc blockage {layer x0 y0 x1 y1} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -230,11 +231,19 @@ set wide_clearance 0.1
 set narrow_clearance 0.032
 set base_top [expr {$die_height - $tile_trunk_pin_length - $wide_clearance}]
 set half [expr {$tile_trunk_pin_width / 2.0}]
-blockage $m7 $tile_band_left 0.0 $tile_band_right $base_top
+if {$base_top > 0.0} {
+  blockage $m7 $tile_band_left 0.0 $tile_band_right $base_top
+}
+set base_top [expr {max($base_top, 0.0)}]
 blockage $m7 $tile_band_left $base_top [expr {$tile_trunk_first_x - $half - $wide_clearance}] $die_height
 blockage $m7 [expr {$trunk_last_x + $half + $wide_clearance}] $base_top $tile_band_right $die_height
+# One blockage a free track between two pins, as wide as a wire, so that
+# none counts as wide metal beside a pin
+set m7_pitch 0.064
 for {set x $tile_trunk_first_x} {$x < $trunk_last_x - 1e-6} {set x [expr {$x + $tile_trunk_pitch}]} {
-  blockage $m7 [expr {$x + $half + $narrow_clearance}] $base_top [expr {$x + $tile_trunk_pitch - $half - $narrow_clearance}] $die_height
+  for {set track [expr {$x + $m7_pitch}]} {$track < $x + $tile_trunk_pitch - 1e-6} {set track [expr {$track + $m7_pitch}]} {
+    blockage $m7 [expr {$track - $half}] $base_top [expr {$track + $half}] $die_height
+  }
 }
 puts "floorplan: [llength [$block getObstructions]] M7 blockages over the band"
 

@@ -16,16 +16,19 @@ set tile_margin_rows 4
 # Trunk band
 # The top's feedthrough, window trunk and credit wires run over the tile on
 # M7 here, so the tile has no M7 in the band but its trunk tap pins.
-set tile_band_left 51.0
-set tile_band_right 103.0
+set tile_band_left 50.0
+set tile_band_right 104.0
 
 # Trunk tap pins
-# One pin on every other M7 track along the north edge, from west to east in
-# the order of tile_trunk_ports, so that the top's wire of each bit passes
-# straight over its pin and the track between two pins stays free.
+# One pin every third M7 track along the north edge, from west to east in
+# the order of tile_trunk_ports. The top's wire of a bit passes the tile on
+# the track east of its pin, since the router enters a pin once and never
+# runs through it, and the feedthrough takes the third track. With a pin on
+# every other track the trunk's wires took the feedthrough's tracks and
+# jogged at every pin, and full-height pins did no better.
 set tile_trunk_layer M7
-set tile_trunk_first_x 60.176
-set tile_trunk_pitch 0.128
+set tile_trunk_first_x 51.024
+set tile_trunk_pitch 0.192
 set tile_trunk_pin_width 0.032
 set tile_trunk_pin_length 0.6
 
