@@ -81,8 +81,8 @@ if {$mode eq "func" && $corner eq "slow"} {
   set most [tcl::mathfunc::max {*}$arrivals]
   puts [format "flat timing: core_clk at %d register and SRAM clock pins of both levels: min %.1f ps, max %.1f ps, skew %.1f ps" \
     [llength $arrivals] $least $most [expr {$most - $least}]]
-  foreach {name values} [list top $top_values tiles $tile_values] {
-    puts [format "flat timing: core_clk at the %s' %d pins: min %.1f ps, max %.1f ps, mean %.1f ps" $name [llength $values] \
+  foreach {name values} [list "top's" $top_values "tiles'" $tile_values] {
+    puts [format "flat timing: core_clk at the %s %d pins: min %.1f ps, max %.1f ps, mean %.1f ps" $name [llength $values] \
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
   }
   if {$most > $::env(INSERTION_LIMIT)} {

@@ -103,8 +103,8 @@ $(TOP)/4_1_cts.odb: $(call top_stamp,$(TOP)/3_3_place.odb $(TOP)/tile_insertion 
 $(TOP)/5_1_global_route.odb: $(call top_stamp,$(TOP)/4_1_cts.odb $(TOP)/tile_insertion derivative/top/global_route.tcl derivative/top/balance.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
 	TILE_INSERTION=$$(cat $(TOP)/tile_insertion) $(call top_layout,4_1_cts,5_1_global_route,derivative/top/global_route.tcl)
 
-$(TOP)/5_2_route.odb: $(call top_stamp,$(TOP)/5_1_global_route.odb flow/route.tcl derivative/top/stage.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
-	$(call top_stage,5_1_global_route,5_2_route,flow/route.tcl)
+$(TOP)/5_2_route.odb: $(call top_stamp,$(TOP)/5_1_global_route.odb derivative/top/route.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
+	$(call top_layout,5_1_global_route,5_2_route,derivative/top/route.tcl)
 
 $(TOP)/final.odb: $(call top_stamp,$(TOP)/5_2_route.odb flow/final.tcl derivative/top/stage.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
 	$(call top_stage,5_2_route,final,flow/final.tcl)
@@ -113,3 +113,60 @@ $(TOP)/final.odb: $(call top_stamp,$(TOP)/5_2_route.odb flow/final.tcl derivativ
 $(TOP)/final.gds: $(call top_stamp,$(TOP)/final.odb derivative/top/gds.py $(TILE_LEF) $(TILE_GDS))
 	$(call pin,$(FLOW_CPUS)) $(GDS_MERGE) derivative/top/gds.py -rd def_file=$(TOP)/final.def -rd gds_file=$@ \
 	  -rd platform=$(PLATFORM_DIR) -rd tile_lef=$(TILE_LEF) -rd tile_gds=$(TILE_GDS) > $(TOP)/logs/final_gds.log 2>&1
+
+# Hand-off views of the top's ECO database: abstract, netlist and
+# parasitics in one session, and each corner's timing model in a session of
+# its own from the SDC without port drivers
+TOP_VIEWS ?= $(TOP)/views
+TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/antshrike_bc8,.lef .v _slow.spef _fast.spef _slow.lib _fast.lib)
+top_views = IN=$(TOP)/eco.odb OUT=$(TOP_VIEWS) PART=$(1) CORNER=$(2) SDC=$(3) TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) \
+  $(call pin,$(FLOW_CPUS)) $(LAYOUT) derivative/top/views.tcl > $(TOP_VIEWS)/work/$(1)_$(2).log 2>&1 || { tail -20 $(TOP_VIEWS)/work/$(1)_$(2).log; exit 1; }
+
+.PHONY: top-views
+top-views: $(TOP_VIEW_FILES)
+	for file in $(TOP_VIEW_FILES); do test -s $$file || { echo "top views: $$file is missing or empty"; exit 1; }; done
+
+$(addprefix $(TOP_VIEWS)/antshrike_bc8,.lef .v _slow.spef _fast.spef) &: $(call top_stamp,$(TOP)/eco.odb derivative/top/views.tcl)
+	mkdir -p $(TOP_VIEWS)/work
+	$(call top_views,abstract,both,)
+
+$(TOP_VIEWS)/antshrike_bc8_%.lib: $(TOP_VIEWS)/antshrike_bc8_%.spef $(TOP_VIEWS)/work/func.sdc $(TOP_TILE_VIEWS)
+	$(call top_views,timing,$*,$(TOP_VIEWS)/work/func.sdc)
+
+# The functional constraints without port drivers, for the timing models
+$(TOP_VIEWS)/work/interface.sdc: constraints/interface.sdc
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell ' $< > $@.part
+	! grep -n set_driving_cell $@.part
+	mv $@.part $@
+
+$(TOP_VIEWS)/work/func.sdc: constraints/func.sdc $(TOP_VIEWS)/work/interface.sdc
+	sed 's|^source constraints/interface.sdc$$|source $(TOP_VIEWS)/work/interface.sdc|' $< > $@.part
+	grep -q '^source $(TOP_VIEWS)/work/interface.sdc$$' $@.part
+	mv $@.part $@
+
+# Flat timing of both levels: each mode and corner in a session of its own
+FLAT_TIMING = $(TOP)/flat_timing
+flat_timing = MODE=$(1) CORNER=$(2) SDC=$(3) TOP_NETLIST=$(TOP_VIEWS)/antshrike_bc8.v TOP_SPEF=$(TOP_VIEWS)/antshrike_bc8_$(2).spef \
+  TILE_NETLIST=$(TILE_VIEWS)/bc_lane_pair.v TILE_SPEF=$(TILE_VIEWS)/bc_lane_pair_$(2).spef INSERTION_LIMIT=380 SKEW_LIMIT=60 \
+  $(call pin,$(FLOW_CPUS)) $(LAYOUT) checks/flat_timing.tcl > $(FLAT_TIMING)/$(1)_$(2).log 2>&1
+
+.PHONY: flat-timing
+flat-timing: $(TOP_VIEW_FILES) $(TILE_VIEW_FILES)
+	mkdir -p $(FLAT_TIMING)
+	status=0; \
+	for run in "func slow $(BC8_SDC)" "func fast $(BC8_SDC)" "shift slow $(SHIFT_SDC)" "shift fast $(SHIFT_SDC)"; do \
+	  set -- $$run; $(call flat_timing,$$1,$$2,$$3) || status=1; \
+	  grep "^flat timing" $(FLAT_TIMING)/$$1_$$2.log || { echo "flat timing: $$1 $$2 gave no verdict"; status=1; }; \
+	done; exit $$status
+
+# Hold round on the routed top
+$(TOP)/eco.odb: $(call top_stamp,$(TOP)/final.odb derivative/top/eco.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
+	$(call top_layout,final,eco,derivative/top/eco.tcl)
+
+$(TOP)/eco.gds: $(call top_stamp,$(TOP)/eco.odb derivative/top/gds.py $(TILE_LEF) $(TILE_GDS))
+	$(call pin,$(FLOW_CPUS)) $(GDS_MERGE) derivative/top/gds.py -rd def_file=$(TOP)/eco.def -rd gds_file=$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd tile_lef=$(TILE_LEF) -rd tile_gds=$(TILE_GDS) > $(TOP)/logs/eco_gds.log 2>&1
+
+.PHONY: top-eco
+top-eco: $(TOP)/eco.gds

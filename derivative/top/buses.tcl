@@ -177,8 +177,9 @@ proc repeat {name channel target input loads} {
 }
 
 # Port registers
-# The feedthrough's registers and the trunk's south port registers stand in
-# the north and south channels under their port pins. Left to the placer,
+# The feedthrough's registers stand in the north and south channels under
+# their port pins, which lie on the bits' tracks, and the trunk's south port
+# registers under the bits' tap tracks. Left to the placer,
 # the feedthrough's north registers settled in the upper channel between
 # their pins and the hub, and filled its tracks.
 proc port_x {port} {
@@ -186,6 +187,13 @@ proc port_x {port} {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
+# The x of a trunk bit's track, that of its tap pin on the tiles
+proc track_x {port} {
+  global tile
+  set box [[$tile(0) findITerm $port] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
 set registers 0
 set companions 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
@@ -196,7 +204,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     place_near $inst south [port_x ft_out_$field$bit]
   } elseif {[regexp {^u_window_trunk\.lane_(valid|hdr|select|data)(\[\d+\])?\$} $name -> field bit]} {
     set port [dict get {valid win_valid hdr win_hdr select win_lane data win_data} $field]$bit
-    place_near $inst south [port_x $port]
+    set track [track_x $port]
+    place_near $inst south [expr {$track - [[$inst getMaster] getWidth] / 2}]
   } else {
     continue
   }
@@ -209,8 +218,10 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   if {[llength $loads] == 1 && [regexp {^(INV|BUF)} [[[[lindex $loads 0] getInst] getMaster] getName] -> kind]} {
     set gate [[lindex $loads 0] getInst]
     $gate swapMaster [$db findMaster [dict get $bus_drivers $kind]]
-    set box [$inst getBBox]
-    place_near $gate [expr {[string match u_feedthrough.* $name] ? "north" : "south"}] [$box xMax]
+    # under the bus's track, so that its wire rises straight to M7
+    set track [expr {[string match u_feedthrough.* $name] ? [port_x ft_in_$field$bit] : [track_x $port]}]
+    place_near $gate [expr {[string match u_feedthrough.* $name] ? "north" : "south"}] \
+      [expr {$track - [[$gate getMaster] getWidth] / 2}]
     $gate setDoNotTouch 1
     incr companions
   }

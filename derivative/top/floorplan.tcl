@@ -1,6 +1,7 @@
 # Top floorplan: outline, tiles, channels and pins
 
 source derivative/top/settings.tcl
+source derivative/flow/tile_frame.tcl
 source flow/libraries.tcl
 foreach corner {slow fast} {
   read_liberty -corner $corner $::env(TILE_LIB)
@@ -134,11 +135,34 @@ cut_rows -halo_width_x $tile_halo -halo_width_y $row_height
 # The feedthrough and the window stream enter and leave over the M7 band, so
 # that their wires run straight along it. The AHB, clock, reset and scan pins
 # sit on the west edge beside the hub, the call stream on the east edge.
-set band_west [expr {$tile_x + $band_left}]
-set band_east [expr {$tile_x + $band_right}]
+# The feedthrough keeps one M7 track from edge to edge, the third track of
+# each trunk tap pin's three, so that it never jogs where it passes a tile.
+# The window stream's pins stand in the band among them, and its south port
+# registers turn it onto the tap tracks in the south channel.
+set tile_x [microns [[[$block findInst "tiles\[0\].u_tile"] getBBox] xMin]]
+set band_west [expr {$tile_x + $tile_band_left}]
+set band_east [expr {$tile_x + $tile_band_right}]
+set trunk_first [expr {$tile_x + $tile_trunk_first_x}]
+set tracks {}
+foreach port [tile_trunk_ports] {
+  lappend tracks [expr {$trunk_first + [llength $tracks] * $tile_trunk_pitch + 2 * $tile_trunk_pitch / 3.0}]
+}
+set feedthrough_ports [concat valid [lmap bit [lsort -integer [lmap port [get_ports ft_in_data*] {
+  regsub {.*\[(\d+)\]} [get_full_name $port] {\1}}]] {expr {"data\[$bit\]"}}]]
+if {[llength $feedthrough_ports] > [llength $tracks]} {
+  error "floorplan: [llength $feedthrough_ports] feedthrough bits for [llength $tracks] tracks"
+}
+set step [expr {double([llength $tracks]) / [llength $feedthrough_ports]}]
+set die_top [microns [[$block getDieArea] yMax]]
+set index 0
+foreach field $feedthrough_ports {
+  set x [lindex $tracks [expr {int($index * $step)}]]
+  place_pin -pin_name ft_in_$field -layer $tile_trunk_layer -location [list $x [expr {$die_top - 0.3}]] -pin_size {0.032 0.6}
+  place_pin -pin_name ft_out_$field -layer $tile_trunk_layer -location [list $x 0.3] -pin_size {0.032 0.6}
+  incr index
+}
 set middle [expr {($hub_bottom + $hub_top) / 2.0}]
-set_io_pin_constraint -pin_names [get_ports ft_in_*] -region [format "top:%.2f-%.2f" $band_west $band_east]
-set_io_pin_constraint -pin_names [get_ports {ft_out_* win_*}] -region [format "bottom:%.2f-%.2f" $band_west $band_east]
+set_io_pin_constraint -pin_names [get_ports {win_*}] -region [format "bottom:%.2f-%.2f" $band_west $band_east]
 set_io_pin_constraint -pin_names [get_ports call_*] -region [format "right:%.2f-%.2f" [expr {$hub_bottom + 0.5}] [expr {$hub_top - 0.5}]]
 set_io_pin_constraint -pin_names [get_ports {core_clk hclk}] -region [format "left:%.2f-%.2f" [expr {$middle - 1.0}] [expr {$middle + 1.0}]]
 set_io_pin_constraint -pin_names [get_ports {core_rst_n hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* scan_* test_mode}] \

@@ -21,7 +21,8 @@ set_dont_use $dont_use_cells
 set_dont_use $slvt_cells
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -congestion_report_file $::env(OUT).congestion.rpt -verbose
+# The first route may leave a few tracks over; the repair below reroutes.
+global_route -congestion_report_file $::env(OUT).congestion_first.rpt -verbose -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -80,7 +81,7 @@ repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 puts "hold buffers: [expr {[llength [get_cells hold*]] - $hold_before}] added"
 detailed_placement
 check_placement
-global_route -congestion_report_file $::env(OUT).congestion.rpt -verbose
+global_route -congestion_report_file $::env(OUT).congestion.rpt -verbose -allow_congestion
 
 estimate_parasitics -global_routing
 foreach mode {func shift} {

@@ -34,7 +34,16 @@ puts [format "power: bump rows from %.3f um, M8 offset %.3f um, M6 offset %.3f u
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M3 -width $riser_width -pitch $riser_pitch -offset [expr {$riser_pitch / 4}]
+# The risers stand on a pitch of sixteen call chain pins, each halfway
+# between two pins of the tiles' call chain, because their via stacks beside
+# the north and south edges' call pins broke spacing at the pins that they
+# met on the flat block's 5.4 um pitch.
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set tile_left [expr {[[[$block findInst "tiles\[0\].u_tile"] getBBox] xMin] / double($dbu)}]
+set top_riser_pitch [expr {16 * $tile_call_pitch}]
+set first_riser [expr {$tile_left + $tile_call_first_x + $tile_call_pitch / 2.0}]
+set riser_offset [expr {fmod($first_riser - $core_left + 100 * $top_riser_pitch, $top_riser_pitch)}]
+add_pdn_stripe -grid core -layer M3 -width $riser_width -pitch $top_riser_pitch -offset $riser_offset
 add_pdn_stripe -grid core -layer M6 -width $collector_width -pitch $mesh_pitch -offset $collector_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -offset $top_offset

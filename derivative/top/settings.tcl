@@ -26,9 +26,6 @@ set south_rows 40
 set hub_least 34
 set tile_halo 0.54
 
-# M7 band over the tiles, from the tile's west edge
-set band_left 51.0
-set band_right 103.0
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 
@@ -43,3 +40,6 @@ set place_density 0.60
 # their port registers, each for about 250 um of M7
 set bus_repeater BUFx12f_ASAP7_75t_L
 set bus_drivers {INV INVx8_ASAP7_75t_L BUF BUFx8_ASAP7_75t_L}
+
+# Hold round on the routed design
+set eco_hold_margin 8

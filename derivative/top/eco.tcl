@@ -1,0 +1,98 @@
+# Hold round on the routed top with extracted wires
+# The flat block's ECO moves SRAM clocks first, which at the top put the
+# tiles' pins later and took hold from -29 to -73 ps, so the top takes only
+# hold buffers here. Cells placed before stay where they are, and only the
+# new cells' nets are routed again.
+
+source flow/settings.tcl
+source derivative/top/settings.tcl
+source flow/libraries.tcl
+read_db $::env(IN).odb
+foreach corner {slow fast} {
+  read_liberty -corner $corner [set ::env(TILE_LIB_[string toupper $corner])]
+}
+set ::clock_tree_built 1
+source flow/modes.tcl
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+proc report_summary {stage} {
+  foreach mode {func shift} {
+    set_mode $mode
+    foreach scene [expr {$mode eq "func" ? {slow fast} : {shift_slow shift_fast}}] {
+      puts [format "slack %s %s %-10s setup %8.2f  hold %8.2f ps" $stage $mode $scene \
+        [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    }
+  }
+  set_mode func
+}
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_summary before
+
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_dont_use $slvt_cells
+set before {}
+foreach inst [$block getInsts] {
+  lappend before $inst
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "NONE" && $inst ni $before} {
+    lappend new_cells $inst
+  }
+}
+
+# Placement of the new cells alone
+foreach inst $before {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set touched {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $touched} {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $new_cells] hold cells, [llength $touched] nets routed again"
+global_route -end_incremental
+detailed_route -top_routing_layer $route_top_layer -output_drc $::env(OUT).route.drc.rpt -verbose 1
+
+filler_placement -prefix FILLER_ $fill_cells
+check_placement
+detailed_route -check_only -output_drc $::env(OUT).drc.rpt
+if {[file size $::env(OUT).drc.rpt] > 0} {
+  error "eco: the router reports violations in $::env(OUT).drc.rpt"
+}
+
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
+write_verilog $::env(OUT).v
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_summary eco
+source flow/clock_report.tcl
+report_clock_arrivals eco
