@@ -13,6 +13,10 @@ fixed-point rule that a model needs).
 ``LANES = 6``. Each lane holds eight well slots and decodes one window per
 slot per set.
 
+Release 2.0 is an eight-lane derivative, ``antshrike_bc8``, built from
+hardened two-lane tiles. It has ``LANES = 8`` and the ports, registers and
+timing of this document, with the function of release 1.2.1.
+
 Ports
 -----
 
@@ -81,7 +85,7 @@ All ports except ``hclk``, ``hresetn`` and the AHB-Lite ports belong to
      - out
      - LANES
      - south
-     - one-cycle pulse per beat slot granted, one bit per lane
+     - one-cycle pulse per beat slot granted, one bit per lane (eight bits in release 2.0)
    * - ``call_valid``, ``call_ready``
      - out, in
      - 1, 1
@@ -229,7 +233,9 @@ waiting, it sends a beat to one such lane, and it keeps windows for at least
 three lanes waiting whenever it has them. Two lanes at one beat every four
 cycles carry 0.5 beats a cycle, against the 0.42 that six lanes need at the
 specification's 250 calls per lane per 1000 cycles (72 beats per lane and
-set). A sender that sends each window as one burst of nine beats and starts
+set). Eight lanes need 0.56 beats a cycle, more than two lanes can take, so
+in release 2.0 the sender keeps up only with windows of three lanes waiting.
+A sender that sends each window as one burst of nine beats and starts
 the next window only after it gets far less, because every window then waits
 for one lane's write rate (see Throughput).
 
@@ -477,9 +483,15 @@ metal-only release.
      - 0x01 up to release 1.2, 0x02 from release 1.2.1
    * - 7:0
      - ``LANES``
-     - 6 in this build
+     - 6 in releases 1.0 to 1.2.1, 8 in release 2.0
 
 So release 1.2 reads ``0x4243_0106`` and release 1.2.1 reads ``0x4243_0206``.
+
+The revision field tells software which register function it has, not
+which layout: 0x01 is the function of releases 1.0 to 1.2, and 0x02 adds
+``STATUS`` bits ``8+i``. Release 2.0 has the function of release 1.2.1, so
+it reads ``0x4243_0208`` and is told apart from release 1.2.1 by its lane
+count alone.
 
 ``STATUS`` bits ``i`` and ``8+i`` are registered in the same ``core_clk``
 cycle, from the lane's busy flag and from its window intake's complete-set
@@ -487,7 +499,8 @@ flag. A read therefore never shows a lane that has just started as both idle
 and without a set: in the cycle where lane ``i`` starts, bit ``8+i`` falls
 and bit ``i`` rises together. Bits of lanes that the build does not have, and
 every other bit, read 0. Up to release 1.2, bits 31:8 read 0. The layout of
-bits ``8+i`` holds for up to 8 lanes.
+bits ``8+i`` holds for up to 8 lanes. In release 2.0 the eight lanes fill
+bits 0 to 15, and bits 16 to 31 read 0.
 
 Table writes. A table write is done only while its lane is stopped: ``CTRL``
 bit ``L`` is 0 and the lane is not decoding a set (``STATUS`` bit ``L`` is
