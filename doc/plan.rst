@@ -439,3 +439,481 @@ onto a spare tie, and routes the touched nets again. No cell is added,
 removed, moved or resized. Each grade has an ECO sign-off configuration with
 the same limits and a frozen table that holds the cells, the clock tree, the
 pins, the outline and the upper metal layers to release 1.2.
+
+Eight-lane derivative
+---------------------
+
+Release 2.0, ``antshrike_bc8``, has eight lanes and the function of release
+1.2.1 at ``LANES = 8``, with the same ports, registers and latencies. Its
+``ID`` reads ``0x4243_0208``. It is built in two levels. The tile
+``bc_lane_pair`` holds two lanes with their gather stations and is laid out
+and signed off once. The top places it four times and adds the window trunk,
+the feedthrough, the call merge, the control hub and the core reset
+synchronizer. The lane and station RTL is release 1.2.1's, except that the
+lane number is an input ``lane_id`` instead of the parameter ``LANE_ID``,
+because one netlist serves all four places. The equivalence checker proves
+the flattened derivative equal to release 1.2.1's top at ``LANES = 8``,
+with scan and test mode held off (record "Equivalence of the eight-lane
+derivative with release 1.2.1").
+
+Levels
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contains
+     - Laid out
+   * - tile
+     - ``bc_lane_pair``
+     - two lanes (``lanes[s].u_lane``) and their call stations (``lanes[s].u_station``), where ``s`` is the slot, 0 or 1
+     - once, in a 154.17 x 117.99 um outline, and signed off against its port budgets
+   * - top
+     - ``antshrike_bc8``
+     - four tiles (``tiles[k].u_tile``), ``u_window_trunk``, ``u_feedthrough``, ``u_call_merge``, ``u_control_hub``, ``u_reset_sync``
+     - over the tile's abstract and timing models
+
+The top's ports are those of the interface document with ``LANES = 8``. The
+tile's ports are below, with their edges in the tile's own upright frame.
+Pins on the west edge are on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - At the top
+   * - ``core_clk``
+     - in
+     - 1
+     - west
+     - the tile's own clock driver
+   * - ``rst``
+     - in
+     - 1
+     - west
+     - the core reset synchronizer's output
+   * - ``tile_id``
+     - in
+     - 3
+     - west
+     - tied to the tile number ``k``
+   * - ``win_valid``, ``win_hdr``, ``win_lane``, ``win_data``
+     - in
+     - 1, 1, 4, 256
+     - north, M7 band
+     - the window trunk, one net for all four tiles
+   * - ``credit``
+     - out
+     - 2
+     - north, M7 band
+     - the window trunk's credit inputs of the tile's two lanes
+   * - ``cfg_valid``, ``cfg_op``, ``cfg_lane``, ``cfg_index``, ``cfg_data``, ``enable``
+     - in
+     - two of 1, 2, 4, 8, 63, 1
+     - west
+     - the control hub's configuration bus and ``CTRL`` bits, by slot
+   * - ``rsp_valid``, ``rsp_error``, ``rsp_data``, ``busy``, ``set_ready``
+     - out
+     - two of 1, 1, 32, 1, 1
+     - west
+     - the control hub's responses and ``STATUS`` bits, by slot
+   * - ``call_in_valid``, ``call_in_lane``, ``call_in_hdr``, ``call_in_data``; ``call_in_ready``
+     - in; out
+     - 1, 4, 1, 128; 1
+     - north, M5
+     - the next tile away from the hub, or tied off at tiles 0 and 3
+   * - ``call_out_valid``, ``call_out_lane``, ``call_out_hdr``, ``call_out_data``; ``call_out_ready``
+     - out; in
+     - 1, 4, 1, 128; 1
+     - south, M5
+     - the next tile toward the hub, or the merge at tiles 1 and 2
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - west
+     - the 16 chains, passed from tile to tile
+   * - ``spare_in``, ``spare_out``
+     - in, out
+     - 4, 4
+     - west
+     - tied low, and left open
+
+Lane numbers
+~~~~~~~~~~~~
+
+Tiles 0 and 1 stand upright north of the hub channel, and tiles 2 and 3 are
+mirrored about the x axis south of it. In its own frame every tile takes
+the call chain at its north edge and passes it on at its south edge, and
+slot 0 is the lane at its north edge, the farther one from the hub. In the
+south half the mirror turns the slots round. The tile numbers slot ``s`` as
+lane ``{tile_id, s ^ tile_id[1]}``, which is ``2k + (s ^ k[1])`` for tile
+``k``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Orientation
+     - Slot 0
+     - Slot 1
+     - Call chain
+   * - 0
+     - R0
+     - lane 0
+     - lane 1
+     - starts here, to tile 1
+   * - 1
+     - R0
+     - lane 2
+     - lane 3
+     - to the merge
+   * - 2
+     - MX
+     - lane 5
+     - lane 4
+     - to the merge
+   * - 3
+     - MX
+     - lane 7
+     - lane 6
+     - starts here, to tile 2
+
+Lanes thus run from 0 to 7 north to south, as in the flat block, and the
+two chains meet at the merge between lanes 3 and 4. The configuration bus
+and the status signals reach a tile by slot, and the top wires each slot to
+its lane. The tile's own equivalence proof leaves ``tile_id`` free, so it
+holds for every strap.
+
+Floorplan
+~~~~~~~~~
+
+The outline is sized as the flat block's, for 62% utilization at the scan
+netlist and three times as tall as wide, with each tile counted by its
+contents rather than its footprint. In run t3 the top's cells at scan size
+took 1,111 um2, the taps an estimated 291 um2, and the four tiles' cells and
+macros 50,673 um2 (12,668 um2 each, of which 7,725 um2 are macros):
+
+- core area = (1,111 + 291 + 50,673) / 0.62 = 83,990 um2
+- with the die at 3:1 and a 2.16 um margin on each side, the core is
+  165.89 um (3,072 sites) by 506.25 um (1,875 rows of 0.27 um)
+- die 170.21 x 510.57 um, 86,904 um2, within the goal of at most
+  88,000 um2
+
+The tiles span the core east of a west strip, which takes what is left of
+the width: 165.89 - 154.17 = 11.72 um. The floorplan script stops if the
+strip falls under 10 um. The strip holds most of the top's logic, the
+control hub among it, beside the west pins. The placer snaps the tiles to
+the track grid, at x = 14.016 um. The rows hold four tiles of 437 rows and
+five channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Rows
+     - Height (um)
+     - Holds
+   * - north, above tile 0
+     - 22
+     - 5.94
+     - the feedthrough's north port registers, tile 0's trunk taps
+   * - upper, tiles 0 and 1
+     - 15
+     - 4.05
+     - the call chain between the tiles and tile 1's trunk taps; closed to other cells
+   * - hub, tiles 1 and 2
+     - 35
+     - 9.45
+     - the call merge, the call stream's east pins, one repeater for each bus bit
+   * - lower, tiles 2 and 3
+     - 15
+     - 4.05
+     - the call chain between the tiles and tile 2's trunk taps; closed to other cells
+   * - south, below tile 3
+     - 40
+     - 10.80
+     - the trunk's and the feedthrough's south port registers, tile 3's trunk taps
+
+The hub channel takes the rows that are left, 35, and the script stops
+under 34, which the call stream's east pins need. The south channel turns
+527 bus bits from the edge pins onto their tracks, and at 22 rows it
+overflowed its horizontal tracks.
+
+Buses over the tiles
+~~~~~~~~~~~~~~~~~~~~
+
+The feedthrough (257 bits) and the window trunk (262 bits) run north to
+south over the tiles on M7, in a band from x = 50 to 104 um of the tile.
+There the tile has no M7 except its trunk tap pins. There are no rows over
+a tile, so every cell of a bus stands in a channel.
+
+- The tile has a trunk tap pin on every third M7 track (0.192 um) along its
+  own north edge: 264 pins from x = 51.024 um, for ``win_valid``,
+  ``win_hdr``, ``win_lane``, ``win_data`` and the two credits. The router
+  enters a pin once and never runs through it, so a trunk bit's wire passes
+  over a tile on the track east of its pin, and a feedthrough bit takes the
+  third track from the north edge to the south edge. With a pin on every
+  other track the trunk's wires took the feedthrough's tracks and jogged at
+  every pin.
+- Tile 0's taps face the north channel and tile 1's the upper channel. The
+  mirrored tiles 2 and 3 face the lower and the south channel.
+- The trunk's south port registers and the feedthrough's north and south
+  port registers are fixed under their tracks in the south and north
+  channels, each with its output gate sized up to INVx8 or BUFx8 beside it.
+  Left to the placer, the north registers settled in the upper channel and
+  filled its tracks.
+- Each trunk and feedthrough bit has one BUFx12f repeater in the hub channel
+  under its track, 519 in all. A trunk bit's south port register drives
+  tiles 3 and 2 and the repeater, which drives tiles 1 and 0. Repeaters in
+  the 4 um inner channels overflowed their horizontal tracks at global
+  route.
+- Before detailed routing the flow lays every bus wire on its track over the
+  tiles, with a step onto the pin's track at each pin's outer end. Left to
+  itself the router took the neighbouring tracks beside the tap pins and
+  left 1,774 violations. Run t3 routes with none.
+
+The call chain's pins stand on M5 east of the band, every 0.336 um from x =
+104.028 um, with ``call_in_*`` on the north edge and ``call_out_*`` on the
+south edge at the same x, bit for bit. One tile's ``call_out`` thus meets
+the next tile's ``call_in`` straight across the channel.
+
+The trunk stays a one-cycle hop from the south port register to tile 0's
+pins, about 480 um away. The trial top (run t1) needed 540 to 615 ps for it
+against the top's budget of 600 ps, which leaves the tile 279 ps to fan out
+to its two intake registers. Without a trunk station the window buffer
+write still takes 3 cycles in every lane, as the bench measures on the RTL
+(record "Derivative bench: ECO 1's bench on antshrike_bc8").
+
+Clock
+~~~~~
+
+``core_clk`` enters on the west edge at the middle of the hub channel. One
+BUFx24 root beside the port drives the top's tree and one BUFx16f driver
+for each tile's clock pin. Tiles 0 and 3, about 190 um up and down the
+strip, get a second BUFx16f halfway, because one driver left their pins
+80 ps behind the near tiles'. BUFx4 buffers ahead of the early drivers then
+bring the four pins within 8 ps of each other. The tile's own tree adds a
+little over 210 ps from its pin to its registers (213.3 ps mean at the slow
+corner in the tile's sign-off s3), and the top's flow takes the mean of the
+tile's final clock report as that delay. The top's tree over its own
+registers is built with the tiles left out.
+
+The two sides are brought to one mean after global route, by buffers ahead
+of the earlier side's root. The placement estimate put the top's registers
+55 ps later against the tiles' than global route did, so balancing at
+placement added two buffers too many. In the shift mode the ``hclk``
+registers are brought to the same mean, as in the flat block.
+
+The budget is the flat block's, 380 ps of insertion and 60 ps of skew at
+the slow corner, now over every register and SRAM clock pin of both levels.
+Run t3, from the flat timing check below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - Count
+     - Earliest (ps)
+     - Latest (ps)
+     - Mean (ps)
+   * - top
+     - 2,195
+     - 292.8
+     - 314.2
+     - 308.0
+   * - tiles
+     - 37,920
+     - 299.7
+     - 340.2
+     - 318.4
+   * - both levels
+     - 40,115
+     - 292.8
+     - 340.2
+     - skew 47.3
+
+Scan
+~~~~
+
+The derivative has the flat block's 16 chains, and each passes through all
+four tiles. The tile's flow stitches its own 16 segments by location, 14
+of 592 flops and two of 591. The RTL threads chain ``c`` from
+``scan_in[c]`` through tiles 0 to 3 to ``scan_out[c]``, and the top's flow
+puts a segment of the top's own flops between ``scan_in[c]`` and tile 0.
+The segments are sized so that every chain, tiles included, holds 2,516 or
+2,517 flops. In run t3 the 2,379 top flops made segments of 148 to 152.
+
+A top segment is a run of the top's flops in placement order, in bands
+across the die, with its ``hclk`` flops in the middle, so it begins and ends on ``core_clk``, as the tiles' segments
+do, and crosses between the clocks at most twice, through a DLLx1 lockup
+latch each time (10 latches in run t3). ``scan_en`` gets a buffer tree in
+which each tile's ``scan_en`` pin counts as one sink. No scan shift of the
+derivative's chains in simulation is recorded yet.
+
+Power
+~~~~~
+
+The top's grid is the flat block's without M7: M1 and M2 rails, M3 risers,
+M6 collectors in the strip and the channels, and the M8 and M9 mesh over
+the whole die, phased to the bump rows as in the flat block. The mesh lands
+on the tiles' supply spines. The tile's grid ends in VDD and VSS spines on
+M7, 0.544 um wide, alternating every 5.4 um in two groups of nine beside the
+band (from x = 2.7 and 108.27 um of the tile), and these are the tile's
+supply pins. The top puts an M7 to M8 via wherever an M8 strap crosses a
+spine of its net. Inside the tile the M6 collectors carry the supply across
+the band. Because the top has no M7 supply, the buses keep every M7 track
+over the band.
+
+The top's M3 risers stand on a pitch of sixteen call chain pins (5.376 um),
+each halfway between two pins. On the flat block's 5.4 um pitch their via
+stacks broke spacing at tile 0's call pins. The drop limit is the flat
+block's, 2% of 0.63 V at the slow corner. No drop figure of the derivative
+is recorded yet.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile is closed alone, against a budget for each port that stands for
+the top. Of the 909 ps period, 879 ps are left after the 30 ps of
+uncertainty. An input's budget is the part that the top takes before the
+tile's pin, and an output's budget the part that the top takes after it,
+both counted from the tile's mean register clock arrival. The rest is the
+tile's. Every input is driven by a BUFx2 and the clock by a BUFx4, and
+every output carries 4 fF, about 20 um of wire to the top's repeater or the
+next tile's pin. Cells and wires carry 5% derates either way, and the
+macros 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Top (ps)
+     - Tile (ps)
+     - Reason
+   * - ``win_*``
+     - in
+     - 600
+     - 279
+     - The south port register drives about 480 um of wire to tile 0, with repeaters only in the channels, and took 540 to 615 ps in the trial top (run t1). The tile fans out to two intake registers.
+   * - ``cfg_*``
+     - in
+     - 350
+     - 529
+     - The control hub's registers are at most about 250 um from a tile's west pins.
+   * - ``credit``, ``rsp_*``, ``busy``, ``set_ready``
+     - out
+     - 560
+     - 319
+     - The same wires back to the hub.
+   * - ``enable``
+     - in
+     - 200
+     - 679
+     - A lane's enable starts its engine through several levels of logic (about 590 ps at the first synthesis), so the hub's register keeps only the wire.
+   * - ``call_out_valid``, ``call_out_lane``, ``call_out_hdr``, ``call_out_data``
+     - out
+     - 700
+     - 179
+     - A beat leaves from the station's register.
+   * - ``call_in_valid``, ``call_in_lane``, ``call_in_hdr``, ``call_in_data``
+     - in
+     - 450
+     - 429
+     - The next tile's station takes the beat.
+   * - ``call_in_ready``
+     - out
+     - 300
+     - 579
+     - The ready runs from ``call_in_valid`` through this tile to the far tile's head enables.
+   * - ``call_out_ready``
+     - in
+     - 650
+     - 229
+     - The far tile's share of the same path.
+   * - ``rst``
+     - in
+     - 450
+     - 429
+     - From the synchronizer in the west strip.
+   * - ``tile_id``
+     - in
+     - 100
+     - 779
+     - A strap that never switches. The budget only keeps its paths timed.
+   * - ``scan_in``
+     - in
+     - 450
+     - 429
+     - From the top's last flop of the segment or the tile before.
+   * - ``scan_out``
+     - out
+     - 650
+     - 229
+     - To the next tile or ``scan_out``.
+   * - ``spare_in``, ``spare_out``
+     - in, out
+     - 200
+     - 679
+     - Tied or open at the top.
+
+On a hop between tiles the two budgets add up to more than a period, and
+the rest is the channel's wire. A call beat leaves one tile 179 ps after
+the clock edge and the next tile needs it 429 ps before the following edge,
+which leaves 271 ps for the channel. The chain's ready is split three ways: 179
+ps in the far tile up to ``call_out_valid``, 129 ps through this tile from
+``call_in_valid`` to ``call_in_ready`` (450 to 579 ps), and 229 ps in the
+far tile from ``call_out_ready``, with 271 ps and 71 ps for the two
+crossings. A scan hop has 229 ps out and 429 ps in, which leaves 221 ps.
+
+Timing
+~~~~~~
+
+The tile is signed off alone against these budgets. On the tile's run t3
+its sign-off layout checks (s3) passed all eight groups, with setup
++25.7 ps at the slow corner and hold +5.9 ps at the fast corner (record
+"Tile trial route"). The function, logic, power, drop and deck checks of
+sign-off have not been run on the tile. The top's sign-off reads the tile's Liberty model of
+each corner, written from the tile's final database, and so judges each
+tile by the model's arcs and the top's own wires.
+
+A model is only as good as the budgets behind it, so the project's own
+flat timing check (``make flat-timing``) also reads both levels' final
+netlists and parasitics into one design, each tile's parasitics under its
+instance. Every path across a tile's edge is then timed with the wires of
+both levels. Each mode and corner runs in a session of its own, and the
+check fails on negative slack, on insertion over 380 ps or on skew over
+60 ps. In run t3 it passed in both modes at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup (ps)
+     - Worst hold (ps)
+   * - func
+     - SS
+     - +40.0
+     - +24.3
+   * - func
+     - FF
+     - +180.9
+     - +0.4
+   * - shift
+     - SS
+     - +2,269.5
+     - +24.3
+   * - shift
+     - FF
+     - +2,362.2
+     - +0.4
+
+The worst setup path of the functional mode ends in the call merge, and the
+worst hold at the output port ``ft_out_data[19]``. No sign-off run of the
+top is recorded yet.
