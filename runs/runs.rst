@@ -468,3 +468,23 @@ The record of each run is the file named in the last column.
      - n/a
      - n/a
      - ``2026-12-24-eco1-review.rst``
+   * - t3, tile ``bc_lane_pair``: the tile's full flow with its own ECO stage, and views
+     - 2
+     - ECO database and views; sign-off layout checks (s3) pass 8 of 8
+     - sign-off +25.7 (flow +10.6)
+     - 0
+     - sign-off +5.9 (flow +7.8)
+     - not recorded
+     - 0
+     - not recorded (fill 75.43% in s3)
+     - ``2026-12-24-tile-trial.rst``
+   * - t3, top ``antshrike_bc8`` over four tiles: full flow with a hold round, views, flat timing of both levels
+     - 8
+     - ECO database and views; ``make flat-timing`` passes both modes at both corners, clock 292.8 to 340.2 ps over 40,115 pins (skew 47.3)
+     - flat timing +40.0
+     - 0
+     - flat timing +0.4
+     - not recorded
+     - 0
+     - not recorded (die 86,904)
+     - no record yet; figures in the design plan (Eight-lane derivative)
