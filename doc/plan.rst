@@ -606,8 +606,8 @@ macros 50,673 um2 (12,668 um2 each, of which 7,725 um2 are macros):
 
 The tiles span the core east of a west strip, which takes what is left of
 the width: 165.89 - 154.17 = 11.72 um. The floorplan script stops if the
-strip falls under 10 um. The strip holds most of the top's logic, the
-control hub among it, beside the west pins. The placer snaps the tiles to
+strip falls under 10 um. The control hub stands in the strip, beside the
+west pins. The placer snaps the tiles to
 the track grid, at x = 14.016 um. The rows hold four tiles of 437 rows and
 five channels:
 
