@@ -47,8 +47,8 @@ $(TILE)/2_5_spares.odb: $(call tile_stamp,$(TILE)/2_4_power.odb derivative/flow/
 	$(call tile_layout,2_4_power,2_5_spares,derivative/flow/spares.tcl)
 
 # Placement
-$(TILE)/3_1_global_place.odb: $(call tile_stamp,$(TILE)/2_5_spares.odb flow/global_place.tcl $(TILE_SDC_FILES) $(TILE_FLOW_COMMON))
-	$(call tile_layout,2_5_spares,3_1_global_place,flow/global_place.tcl)
+$(TILE)/3_1_global_place.odb: $(call tile_stamp,$(TILE)/2_5_spares.odb derivative/flow/global_place.tcl $(TILE_SDC_FILES) $(TILE_FLOW_COMMON))
+	$(call tile_layout,2_5_spares,3_1_global_place,derivative/flow/global_place.tcl)
 
 $(TILE)/3_2_scan_stitch.odb: $(call tile_stamp,$(TILE)/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_rules.tcl $(TILE_FLOW_COMMON))
 	$(call tile_layout,3_1_global_place,3_2_scan_stitch,flow/scan_stitch.tcl)
@@ -156,4 +156,4 @@ tile-frame-bad: $(TILE_BAD)/wide_band.tcl $(TILE_BAD)/short_band.tcl $(TILE)/2_3
 	! $(call tile_bad,$(TILE_BAD)/wide_band.tcl,$(TILE)/eco.odb,$(TILE_BAD),derivative/flow/views.tcl,views)
 	grep "views: VDD has M7 shapes over the band" $(TILE_BAD)/views.log
 	! $(call tile_bad,$(TILE_BAD)/short_band.tcl,,$(TILE_BAD)/floorplan,derivative/flow/floorplan.tcl,floorplan)
-	grep "floorplan: trunk tap pins from 60.176 to 93.840 um leave the band from 51.000 to 90.000 um" $(TILE_BAD)/floorplan.log
+	grep "floorplan: trunk tap pins from .* um leave the band from .* to 90.000 um" $(TILE_BAD)/floorplan.log

@@ -16,7 +16,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set port_net [[$block findBTerm core_clk] getNet]
 
 # Macro clock pins leave the clock net for the tree run
 # The tree builder would give the macros a tree of their own, clocked well
@@ -34,7 +33,7 @@ foreach inst [$block getInsts] {
 # 8,004 of the tile's 9,470 registers sit behind clock gates, two of them
 # behind one gate each of 1,688, and the gated branches set the insertion.
 # The RTL's ICGx1 needs two buffer levels more below it than a larger gate
-# (238 against 216 ps mean insertion at the placement estimate).
+# (238 against 216 ps mean insertion on the placement of run t1).
 set gate_master [$db findMaster $clock_gate_cell]
 set sized 0
 foreach inst [$block getInsts] {

@@ -133,6 +133,41 @@ proc pins_centre {pins} {
   return [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
 }
 
+# Round 0: setup on the extracted wires
+# The global route's hold buffers sit on some port paths of the call chain,
+# whose budgets leave the tile about 200 ps, and there the extracted wires
+# missed setup by a few ps (run t6: -1.0 ps in sign-off from call_out_ready).
+# Cells are sized, swapped to SLVT and buffered, never removed or moved, and
+# only the cells that change are placed and routed again.
+set eco_setup_goal 15.0
+set_mode func
+if {[worst_slack -max -scene slow] < $eco_setup_goal} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  unset_dont_use $slvt_cells
+  set_dont_use $dont_use_cells
+  repair_timing -setup -setup_margin $eco_setup_goal -sequence {size vt_swap buffer} -skip_buffer_removal
+  set_dont_use $slvt_cells
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  puts "eco: setup round changed [llength $changed] cells"
+  if {[llength $changed] > 0} {
+    route_new_cells setup $changed
+  } else {
+    global_route -end_incremental
+  }
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  report_timing_summary setup
+}
+
 # Round 1: late clocks for the early registers and macros
 # Leaves and macro clock pins that routing left more than 52 ps ahead of the
 # latest register get one more buffer, as in the tree stage. A macro's

@@ -34,6 +34,9 @@ set collector_offset 1.25
 set spare_grid_rows 4
 set spare_port_count 4
 
+# Placement
+set legalize_reach {200 40}
+
 # Clock tree
 set clock_root BUFx16f_ASAP7_75t_L
 set clock_gate_cell ICGx4_ASAP7_75t_L
