@@ -183,3 +183,48 @@ bc8-check-floorplan-bad: bc8-check-floorplan-contents
 	grep "^check channels *FAIL" $(BC8_FLOORPLAN)/bad/check.log
 	grep "^check keep-outs *FAIL" $(BC8_FLOORPLAN)/bad/check.log
 	grep "^check buses *FAIL" $(BC8_FLOORPLAN)/bad/check.log
+
+# Equivalence of each level's final netlist
+# The tile's netlist against the tile's RTL, guided by the stages of a second
+# synthesis that must equal the first byte for byte. The top's netlist against
+# the top's synthesis, the tile a black box in both and compared at its pins.
+# Scan is held off and the scan outputs are left out; both copies of the top
+# tie the tiles' scan inputs low, since the layout puts the top's own chain
+# segments in front of tile 0.
+BC8_FINAL_EQUIVALENCE = $(BC8_CHECKS)/equivalence
+BC8_EQUIVALENCE_JOBS = $(BC8_FINAL_EQUIVALENCE)/jobs
+bc8_layout_proof = THREADS=$(CHECK_THREADS) BUDGET=1800 PLATFORM_DIR=$(PLATFORM_DIR) REMOVE_PORTS=scan_out $(call pin,$(CHECK_CPUS)) \
+  tools/equivalence/bc8_layout_run.sh
+bc8_tile_layout_proof = CLOCKS=core_clk CONSTANTS="scan_en: 0" STAGES=$(BC8_FINAL_EQUIVALENCE)/tile/stages $(bc8_layout_proof) \
+  $(1) $(2) $(BC8_EQUIVALENCE_JOBS) bc_lane_pair $(BC8_TILE_RTL)
+bc8_top_layout_proof = CLOCKS="core_clk hclk" CONSTANTS="scan_en: 0, test_mode: 0" BOXES=bc_lane_pair $(bc8_layout_proof) \
+  $(1) $(2) $(BC8_EQUIVALENCE_JOBS) antshrike_bc8 $(BC8_FINAL_EQUIVALENCE)/top/synth.v $(BC8_SRC)/rtl/bc_lane_pair.sv
+bc8_box_netlist = python3 derivative/checks/box_netlist.py $(1) $(2) --module bc_lane_pair --pin scan_in --instances 4
+
+.PHONY: bc8-final-equivalence bc8-final-equivalence-bad bc8-final-equivalence-inputs
+bc8-final-equivalence-inputs: $(BC8_SRC)/patched
+	$(call bc8_inputs,$(BC8_TILE_NETLIST) $(BC8_TOP_NETLIST) $(BC8)/tile/1_synth.v $(BC8)/top/1_synth.v,$(BC8_FINAL_EQUIVALENCE))
+	rm -rf $(BC8_FINAL_EQUIVALENCE)/tile $(BC8_FINAL_EQUIVALENCE)/top
+	mkdir -p $(BC8_FINAL_EQUIVALENCE)/tile $(BC8_FINAL_EQUIVALENCE)/top
+	TOP=bc_lane_pair STAGES=$(BC8_FINAL_EQUIVALENCE)/tile/stages THREADS=$(CHECK_THREADS) $(call pin,$(CHECK_CPUS)) \
+	  $(LEVEL_SYNTHESIS) $(BC8_FINAL_EQUIVALENCE)/tile/1_synth.v $(TILE_SDC) $(BC8_TILE_RTL) > $(BC8_FINAL_EQUIVALENCE)/tile/synth.log 2>&1
+	test -f $(BC8_FINAL_EQUIVALENCE)/tile/stages/ladder.txt
+	cmp $(BC8_FINAL_EQUIVALENCE)/tile/1_synth.v $(BC8)/tile/1_synth.v
+	$(call bc8_box_netlist,$(BC8)/top/1_synth.v,$(BC8_FINAL_EQUIVALENCE)/top/synth.v)
+	$(call bc8_box_netlist,$(BC8_TOP_NETLIST),$(BC8_FINAL_EQUIVALENCE)/top/layout.v)
+
+bc8-final-equivalence: bc8-final-equivalence-inputs
+	$(call bc8_tile_layout_proof,$(BC8_TILE_NETLIST),tile_layout)
+	$(call bc8_top_layout_proof,$(BC8_FINAL_EQUIVALENCE)/top/layout.v,top_layout)
+
+# Two D pins traded in the tile's netlist (bits 5 and 6 of a station's output
+# register), and the two bits of tile 2's cfg_valid pin exchanged in the top's:
+# each must be refuted with a difference shown.
+bc8-final-equivalence-bad: bc8-final-equivalence-inputs
+	mkdir -p $(BC8_FINAL_EQUIVALENCE)/bad
+	python3 derivative/checks/trade_pins.py $(BC8_TILE_NETLIST) $(BC8_FINAL_EQUIVALENCE)/bad/tile.v \
+	  --trade D 'lanes\[0\]\.u_station\.out_data\[5\]\$$' 'lanes\[0\]\.u_station\.out_data\[6\]\$$'
+	EXPECT=difference $(call bc8_tile_layout_proof,$(BC8_FINAL_EQUIVALENCE)/bad/tile.v,tile_traded_d)
+	python3 derivative/checks/trade_pins.py $(BC8_FINAL_EQUIVALENCE)/top/layout.v $(BC8_FINAL_EQUIVALENCE)/bad/top.v \
+	  --reverse '^\\tiles\[2\]\.u_tile$$' cfg_valid
+	EXPECT=difference $(call bc8_top_layout_proof,$(BC8_FINAL_EQUIVALENCE)/bad/top.v,top_crossed_cfg_valid)
