@@ -174,7 +174,8 @@ bc8-check-floorplan: bc8-check-floorplan-contents
 
 # A copy of the database with tile 3 two rows north, a trunk port register in
 # the hub channel and a tie cell over tile 1: the channels, keep-outs and
-# buses must each fail.
+# buses must each fail. The good database with the tile's starting cells
+# counted twice must fail on utilization.
 bc8-check-floorplan-bad: bc8-check-floorplan-contents
 	DB=$(BC8_TOP_DB) OUT=$(BC8_FLOORPLAN)/bad/bad.odb $(call pin,$(CHECK_CPUS)) $(LAYOUT) derivative/checks/floorplan_bad.tcl \
 	  > $(BC8_FLOORPLAN)/bad/mutant.log 2>&1 || { tail -20 $(BC8_FLOORPLAN)/bad/mutant.log; exit 1; }
@@ -183,6 +184,12 @@ bc8-check-floorplan-bad: bc8-check-floorplan-contents
 	grep "^check channels *FAIL" $(BC8_FLOORPLAN)/bad/check.log
 	grep "^check keep-outs *FAIL" $(BC8_FLOORPLAN)/bad/check.log
 	grep "^check buses *FAIL" $(BC8_FLOORPLAN)/bad/check.log
+	mkdir -p $(BC8_FLOORPLAN)/bad/twice
+	cp $(BC8_FLOORPLAN)/top_start $(BC8_FLOORPLAN)/tile_final $(BC8_FLOORPLAN)/bad/twice/
+	awk '{ for (i = 1; i < NF; i++) if ($$i == "logic") $$(i + 1) *= 2 } 1' $(BC8_FLOORPLAN)/tile_start > $(BC8_FLOORPLAN)/bad/twice/tile_start
+	! cmp -s $(BC8_FLOORPLAN)/tile_start $(BC8_FLOORPLAN)/bad/twice/tile_start
+	! $(call bc8_floorplan,$(BC8_TOP_DB),$(BC8_FLOORPLAN)/bad/twice) > $(BC8_FLOORPLAN)/bad/twice.log 2>&1
+	grep "^check utilization *FAIL" $(BC8_FLOORPLAN)/bad/twice.log
 
 # Equivalence of each level's final netlist
 # The tile's netlist against the tile's RTL, guided by the stages of a second
