@@ -59,7 +59,8 @@ What was run
 ------------
 
 Every target and its twin ran once more, one after the other, at commit
-``3842007`` with ``make -f Makefile -f derivative/bc8_checks.mk`` (the
+``3842007`` (the floorplan's twin with its utilization case at the next
+commit) with ``make -f Makefile -f derivative/bc8_checks.mk`` (the
 Makefile does not include the file yet). The simulator and the equivalence
 checker ran at three threads, the four-state run at four. Logs are in
 ``build/bc8/checks/logs`` and the runs' own files in
@@ -157,6 +158,9 @@ Failing twins
    * - ``bc8-check-floorplan-bad``
      - tile 3 two rows north, a trunk port register in the hub channel, a tie cell over tile 1
      - channels, keep-outs and buses fail
+   * -
+     - the tile's starting cells counted twice
+     - utilization fails (85.8% at the start)
    * - ``bc8-final-equivalence-bad``
      - D pins of a station's ``out_data[5]`` and ``[6]`` traded in the tile; the two ``cfg_valid`` bits of tile 2 exchanged in the top
      - refuted at ``call_out_data[5]`` (6 frames, 21 s) and at ``tiles[2].u_tile.cfg_valid[1]`` (25 frames, 4 s)
