@@ -144,9 +144,73 @@ On t3 the flow's own figures after the ECO are setup +10.6 ps and hold
 ``win_data[93]`` to slot 1's intake register, within the tile's 279 ps of
 the trunk's period.
 
-Still open after t3:
+Frame changes for the top's buses
+---------------------------------
 
-- The clock insertion (213 ps mean at SS in sign-off) misses the top's
-  150 ps, as in the trial.
+The top's router did not run its trunk wires straight over pins on every
+other track, so the frame changed twice after t3. t4 and t5 had trunk tap
+pins the tile's full height. There the placer left one register outside the
+legalizer's default reach (DPL-0036), which the tile's own global placement
+stage now mends with a wider first legalization. t4 then routed with no
+violation but missed setup by 16.6 ps in the flow's own extraction, because
+that extraction counts each pin's 118 um of M7 (17.8 fF on ``win_lane[1]``)
+into the port's net, while sign-off's counts 1.05 fF (``win_data[191]``).
+The top gave up the full-height pins, and no sign-off result of t4 or t5 is
+kept: the run on t5 read a database that another build of the tile replaced
+while it ran.
+
+t6 and t7 use the frame as committed: a trunk tap pin on every third M7 track
+from 51.024 to 101.520 um in a band widened to 50 to 104 um. On t6 sign-off
+found one setup miss of 1.0 ps from ``call_out_ready`` to slot 1's
+``second_valid``, behind two hold buffers of the global route's repair. The
+tile's ECO now starts with a setup round on the extracted wires (sizing, SLVT
+swaps and buffers, 78 cells changed and rerouted in t7) before its hold
+passes. t7 was built twice from scratch with the same ECO DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s5 (t6)
+     - s6 (t7)
+   * - layout checks passed
+     - 7 of 8 (slack failed)
+     - 8 of 8
+   * - worst setup at SS / hold at FF (ps)
+     - -1.0 / +5.8
+     - +12.2 / +5.8
+   * - mean clock arrival at SS / TT / FF (ps)
+     - 210.9 / 156.6 / 126.5
+     - 210.9 / 156.6 / 126.5
+   * - clock skew / slew at TT / port register skew (ps)
+     - 25.6 / 34.6 / 16.8
+     - 25.6 / 35.2 / 16.8
+   * - utilisation (cells, taps and macros over the core)
+     - 75.20%
+     - 75.20%
+   * - router violations / wire length (um)
+     - 0 / 283,408
+     - 0 / 283,213
+
+In t7 the fill is 72.72% at the start, 73.87% placed and 75.20% after the
+ECO, with the cells taking 58.6%, 61.0% and 63.8% of the free rows. Global
+route has no overflow (its tightest spot, under the trunk tap pins, is at
+120%). The tree reaches the registers from 219.0 to 241.2 ps at the
+placement estimate and from 203.4 to 232.8 ps extracted after the ECO. The
+picture ``runs/tile_layout.png`` shows t7.
+
+Still open after t7:
+
+- The clock insertion (211 ps mean at SS in sign-off, 233 ps at most in the
+  flow's extraction) misses the top's 150 ps. A tree built by hand with
+  copies of the two engine clock gates was tried on t3's placement and came
+  out worse (189 to 351 ps), because the long wires of a three-level tree
+  over the whole tile cost more than the builder's extra levels.
+- Setup at SS keeps 12.2 ps and hold at FF 5.8 ps in sign-off.
+- The flow's extraction counts a port's pin metal, sign-off's does not; with
+  long pins the flow's timing of those ports is off by the pin's load.
 - No function, logic, power, drop or deck check of sign-off was run on the
-  tile, and the scan chains were not shifted in simulation.
+  layout (sign-off's design and bench checks passed on the tile's
+  configuration, bench through the top as ``dut.tiles[0..3].u_tile``, 2,370
+  calls per 1000 cycles), and the scan chains were not shifted in
+  simulation.
