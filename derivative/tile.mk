@@ -90,8 +90,8 @@ $(TILE)/eco.gds: $(call tile_stamp,$(TILE)/eco.odb flow/gds.py)
 TILE_VIEW_DB ?= $(TILE)/eco
 TILE_VIEWS ?= $(TILE)/views
 TILE_VIEW_WORK = $(TILE_VIEWS)/work
-TILE_SHARED_VIEWS = $(addprefix $(TILE_VIEWS)/bc_lane_pair,.lef .v _slow.spef _fast.spef)
-TILE_VIEW_FILES = $(TILE_SHARED_VIEWS) $(addprefix $(TILE_VIEWS)/bc_lane_pair,_slow.lib _fast.lib .gds)
+TILE_SHARED_VIEWS = $(addprefix $(TILE_VIEWS)/bc_lane_pair,.lef .v _slow.spef _fast.spef _typical.spef)
+TILE_VIEW_FILES = $(TILE_SHARED_VIEWS) $(addprefix $(TILE_VIEWS)/bc_lane_pair,_slow.lib _fast.lib _typical.lib .gds)
 TILE_VIEW_INPUTS = $(call tile_stamp,$(TILE_VIEW_DB).odb derivative/flow/views.tcl $(TILE_FLOW_COMMON))
 tile_views = IN=$(TILE_VIEW_DB).odb OUT=$(TILE_VIEWS) PART=$(1) CORNER=$(2) SDC=$(3) \
   $(call pin,$(FLOW_CPUS)) $(LAYOUT) derivative/flow/views.tcl > $(TILE_VIEW_WORK)/$(1)_$(2).log 2>&1 || { tail -20 $(TILE_VIEW_WORK)/$(1)_$(2).log; exit 1; }

@@ -64,7 +64,7 @@ abstract {
   write_verilog $out/$design.v
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/work/$design.spef
-  foreach corner {slow fast} {
+  foreach corner {slow fast typical} {
     file copy -force $out/work/$design.spef $out/${design}_$corner.spef
   }
   file delete $out/work/$design.spef
@@ -76,7 +76,7 @@ timing {
   # clock tree delay. The SDC has no set_driving_cell lines, so that no port
   # driver enters the arcs.
   set corner $::env(CORNER)
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS fast FF typical TT} $corner]
   define_corners $corner
   foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
