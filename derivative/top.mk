@@ -161,8 +161,8 @@ flat-timing: $(TOP_VIEW_FILES) $(TILE_VIEW_FILES)
 	done; exit $$status
 
 # Hold round on the routed top
-$(TOP)/eco.odb: $(call top_stamp,$(TOP)/final.odb derivative/top/eco.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
-	$(call top_layout,final,eco,derivative/top/eco.tcl)
+$(TOP)/eco.odb: $(call top_stamp,$(TOP)/final.odb $(TOP)/tile_insertion derivative/top/eco.tcl derivative/top/balance.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
+	TILE_INSERTION=$$(cat $(TOP)/tile_insertion) $(call top_layout,final,eco,derivative/top/eco.tcl)
 
 $(TOP)/eco.gds: $(call top_stamp,$(TOP)/eco.odb derivative/top/gds.py $(TILE_LEF) $(TILE_GDS))
 	$(call pin,$(FLOW_CPUS)) $(GDS_MERGE) derivative/top/gds.py -rd def_file=$(TOP)/eco.def -rd gds_file=$@ \

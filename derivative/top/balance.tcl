@@ -101,3 +101,34 @@ proc balance_clocks {update} {
     }
   }
 }
+
+# A fixed number of buffers ahead of the top tree's root, where the routed
+# and extracted design puts the top's registers early: the estimate after
+# global route had them 31 to 44 ps later than extraction did.
+proc delay_top_tree {count} {
+  set block [ord::get_db_block]
+  set root_name [get_full_name [get_nets -of_objects [get_pins clock_root*/Y]]]
+  set root_box [[$block findInst [get_full_name [get_cells clock_root*]]] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {[$root_box xMax] / double($dbu)}]
+  set y [expr {[$root_box yMin] / double($dbu) - 4.0}]
+  set net [$block findNet $root_name]
+  $net setDoNotTouch 0
+  set added {}
+  for {set index 0} {$index < $count} {incr index} {
+    set roots {}
+    foreach pin [get_pins -of_objects [get_nets $root_name] -filter "direction == input"] {
+      if {![string match clock_tile_* [get_full_name $pin]]} {
+        lappend roots $pin
+      }
+    }
+    foreach pin $roots {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      $inst setDoNotTouch 0
+    }
+    lappend added [insert_buffer -net [get_nets $root_name] -load_pins $roots -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list $x $y] -buffer_name clock_trim_$index -net_name clock_trim_${index}_out]
+  }
+  $net setDoNotTouch 1
+  return $added
+}

@@ -21,6 +21,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set repeater [$db findMaster $bus_repeater]
 set repeater_width [$repeater getWidth]
+set channel_repeater [$db findMaster $bus_channel_repeater]
+set feedthrough_repeater [$db findMaster $bus_feedthrough_repeater]
 
 # Channels between the tiles
 foreach k {0 1 2 3} {
@@ -150,9 +152,9 @@ proc place_near {inst channel target} {
   lappend taken($y) [list $x [expr {$x + $width}]]
 }
 
-proc place_repeater {name channel target} {
-  global block repeater
-  set inst [odb::dbInst_create $block $repeater $name]
+proc place_repeater {name channel target master} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
   place_near $inst $channel $target
   return $inst
 }
@@ -160,9 +162,12 @@ proc place_repeater {name channel target} {
 # A repeater between a bus net and some of its loads. Both nets are kept
 # from repair, which put its buffers in the west strip, up to 80 um off the
 # bus's track, once the thin channels were closed to cells.
-proc repeat {name channel target input loads} {
-  global block
-  set inst [place_repeater $name $channel $target]
+proc repeat {name channel target input loads {master ""}} {
+  global block repeater
+  if {$master eq ""} {
+    set master $repeater
+  }
+  set inst [place_repeater $name $channel $target $master]
   [$inst findITerm A] connect $input
   set net [odb::dbNet_create $block ${name}_out]
   [$inst findITerm Y] connect $net
@@ -170,9 +175,6 @@ proc repeat {name channel target input loads} {
     $load disconnect
     $load connect $net
   }
-  $inst setDoNotTouch 1
-  $input setDoNotTouch 1
-  $net setDoNotTouch 1
   return $net
 }
 
@@ -253,7 +255,14 @@ foreach port [tile_trunk_ports] {
   }
   set box [[lindex $pins 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2 - $repeater_width / 2}]
-  repeat bus_trunk_$trunk hub $x $net [lrange $pins 0 1]
+  # tile 3's pins at the south channel, tile 2's at the lower, tile 1's at
+  # the upper and tile 0's at the north channel, with a repeater in each of
+  # the three channels between; one repeater over two tiles broke the
+  # 0.28 ns slew limit of the tiles' pins (0.49 ns at tile 0)
+  set small [expr {$x + $repeater_width / 2 - [$channel_repeater getWidth] / 2}]
+  set net [repeat bus_trunk_${trunk}_lower lower $small $net [lrange $pins 0 2] $channel_repeater]
+  set net [repeat bus_trunk_$trunk hub $x $net [lrange $pins 0 1]]
+  repeat bus_trunk_${trunk}_upper upper $small $net [lrange $pins 0 0] $channel_repeater
   incr trunk
 }
 
@@ -264,11 +273,20 @@ set feedthrough 0
 foreach inst [$block getInsts] {
   if {![regexp {^u_feedthrough\.out_(valid|data)(\[\d+\])?\$} [string map {\\ {}} [$inst getName]] -> field bit]} continue
   set input [$inst findITerm D]
-  set x [expr {[port_x ft_in_$field$bit] - $repeater_width / 2}]
-  repeat bus_feedthrough_$feedthrough hub $x [$input getNet] [list $input]
+  set x [expr {[port_x ft_in_$field$bit] - [$feedthrough_repeater getWidth] / 2}]
+  repeat bus_feedthrough_$feedthrough hub $x [$input getNet] [list $input] $feedthrough_repeater
   incr feedthrough
 }
-puts "buses: $trunk trunk and $feedthrough feedthrough bits, one repeater each"
+puts "buses: $trunk trunk bits with three repeaters each and $feedthrough feedthrough bits with one"
+
+# The repeaters and the buses' nets are kept from repair
+foreach inst [$block getInsts] {
+  if {![string match bus_* [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  foreach pin {A Y} {
+    [[$inst findITerm $pin] getNet] setDoNotTouch 1
+  }
+}
 
 write_db $::env(OUT).odb
 write_def $::env(OUT).def

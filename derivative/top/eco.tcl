@@ -1,7 +1,7 @@
 # Hold round on the routed top with extracted wires
 # The flat block's ECO moves SRAM clocks first, which at the top put the
-# tiles' pins later and took hold from -29 to -73 ps, so the top takes only
-# hold buffers here. Cells placed before stay where they are, and only the
+# tiles' pins later and took hold from -29 to -73 ps, so the top takes a
+# trim of its own tree's root and hold buffers here. Cells placed before stay where they are, and only the
 # new cells' nets are routed again.
 
 source flow/settings.tcl
@@ -13,6 +13,7 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 source flow/modes.tcl
+source flow/clock_report.tcl
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
@@ -34,11 +35,21 @@ remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_dont_use $slvt_cells
+
+# Top registers brought to the tiles' registers on the extracted clock
+source derivative/top/balance.tcl
+set tile_insertion $::env(TILE_INSERTION)
+set tile_mean [expr {[mean [dict values [tile_arrivals]]] + $tile_insertion}]
+set core_mean [top_mean core_clk]
+set trims [expr {max(0, int(round(($tile_mean - $core_mean) / $clock_trim_step)))}]
+puts [format "eco: top registers at %.1f ps, tile registers at %.1f ps, %d trim buffers" $core_mean $tile_mean $trims]
+
 set before {}
 foreach inst [$block getInsts] {
   lappend before $inst
 }
 global_route -start_incremental
+delay_top_tree $trims
 repair_timing -hold -hold_margin $eco_hold_margin
 set new_cells {}
 foreach inst [$block getInsts] {
@@ -94,5 +105,4 @@ write_verilog $::env(OUT).v
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_summary eco
-source flow/clock_report.tcl
 report_clock_arrivals eco

@@ -109,7 +109,11 @@ set core_top [microns [$core yMax]]
 # Tiles 0 and 1 stand upright north of the hub channel, tiles 2 and 3
 # mirrored about the x axis south of it, so that each tile's north edge pins
 # face the hub's side for the call chain and the trunk taps.
-set tile_x [expr {$core_right - $tile_width}]
+# The tiles' pins must land on the top's M5 and M7 tracks, which repeat
+# every 0.192 um, so each tile's x is rounded down to that grid: the placer
+# rounds to the nearest and put the tiles 0.138 um past the core's edge.
+set tile_grid 0.192
+set tile_x [expr {floor(($core_right - $tile_width) / $tile_grid + 1e-9) * $tile_grid}]
 set y [expr {$core_top - $north_rows * $row_height}]
 foreach k {0 1 2 3} gap_after [list $upper_rows $hub_rows $lower_rows $south_rows] {
   set inst [$block findInst "tiles\[$k\].u_tile"]

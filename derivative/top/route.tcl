@@ -172,61 +172,58 @@ proc bus_wire {net x y0 y1 steps} {
   $encoder end
 }
 
+# Each wire runs from the row of its lowest cell pin to that of its highest
+# on the bit's track, the trunk's on the track east of its tap pins, and
+# steps onto a tap pin's track at the pin's outer end: a mirrored tile's
+# pins face south, an upright tile's north.
 set wires 0
 dict for {name net} $bus_nets {
-  set pins {}
+  set pin_x ""
+  set steps {}
+  set ends {}
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $tile_master} {
-      set box [$iterm getBBox]
-      lappend pins [expr {([$box xMin] + [$box xMax]) / 2}]
-    }
-  }
-  set driver [expr {[string match bus_* [[[$net getFirstOutput] getInst] getName]]}]
-  if {[llength $pins]} {
-    set pin_x [lindex $pins 0]
-    set x [expr {$pin_x + $track}]
-    if {$driver} {
-      set y0 [expr {[$tile_box(1) yMin] - $reach}]
-      set y1 [expr {[$tile_box(0) yMax] + $reach}]
-      set steps {}
-      foreach k {1 0} {
-        lappend steps [list [expr {[$tile_box($k) yMax] + $step_out}] $pin_x [expr {[$tile_box($k) yMax] - $reach}]]
+    set box [$iterm getBBox]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $tile_master} {
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set tile [$inst getBBox]
+      if {[$inst getOrient] eq "MX"} {
+        lappend steps [list [expr {[$tile yMin] - $step_out}] $pin_x [expr {[$tile yMin] + $reach}]]
+      } else {
+        lappend steps [list [expr {[$tile yMax] + $step_out}] $pin_x [expr {[$tile yMax] - $reach}]]
       }
     } else {
-      set y0 [expr {[$tile_box(3) yMin] - $reach}]
-      set y1 [expr {[$tile_box(2) yMax] + $reach}]
-      set steps {}
-      foreach k {3 2} {
-        lappend steps [list [expr {[$tile_box($k) yMin] - $step_out}] $pin_x [expr {[$tile_box($k) yMin] + $reach}]]
-      }
+      lappend ends [expr {([$box yMin] + [$box yMax]) / 2}]
     }
+  }
+  foreach step $steps {
+    lappend ends [lindex $step 0]
+  }
+  if {$pin_x ne ""} {
+    set x [expr {$pin_x + $track}]
   } else {
     # The feedthrough's track is that of its port pins, found through the
-    # south port register that the bit's repeater drives.
-    set repeater ""
+    # register at either end of the bit.
+    set port ""
     foreach iterm [$net getITerms] {
-      if {[string match bus_feedthrough_* [[$iterm getInst] getName]]} {
-        set repeater [$iterm getInst]
+      set cell [string map {\\ {}} [[$iterm getInst] getName]]
+      if {[regexp {^u_feedthrough\.(?:north|out)_(valid|data)(\[\d+\])?\$} $cell -> field bit]} {
+        set port ft_out_$field$bit
+      } elseif {[string match bus_feedthrough_* $cell]} {
+        foreach other [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+          if {[regexp {^u_feedthrough\.out_(valid|data)(\[\d+\])?\$} [string map {\\ {}} [[$other getInst] getName]] -> field bit]} {
+            set port ft_out_$field$bit
+          }
+        }
       }
     }
-    set port ""
-    foreach iterm [[[$repeater findITerm Y] getNet] getITerms] {
-      if {[regexp {^u_feedthrough\.out_(valid|data)(\[\d+\])?\$} [string map {\\ {}} [[$iterm getInst] getName]] -> field bit]} {
-        set port ft_out_$field$bit
-      }
+    if {$port eq ""} {
+      error "route: no feedthrough port for $name"
     }
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set steps {}
-    if {$driver} {
-      set y0 [expr {[$tile_box(3) yMin] - $reach}]
-      set y1 [expr {[$tile_box(2) yMax] + $reach}]
-    } else {
-      set y0 [expr {[$tile_box(1) yMin] - $reach}]
-      set y1 [expr {[$tile_box(0) yMax] + $reach}]
-    }
   }
-  bus_wire $net $x $y0 $y1 $steps
+  bus_wire $net $x [tcl::mathfunc::min {*}$ends] [tcl::mathfunc::max {*}$ends] $steps
   incr wires
 }
 puts "route: $wires bus wires laid over the tiles"

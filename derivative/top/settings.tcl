@@ -39,7 +39,11 @@ set place_density 0.60
 # Bus repeaters in the hub channel, and the gates that drive the buses from
 # their port registers, each for about 250 um of M7
 set bus_repeater BUFx12f_ASAP7_75t_L
+set bus_channel_repeater BUFx6f_ASAP7_75t_L
+set bus_feedthrough_repeater BUFx16f_ASAP7_75t_L
 set bus_drivers {INV INVx8_ASAP7_75t_L BUF BUFx8_ASAP7_75t_L}
 
-# Hold round on the routed design
+# Hold round on the routed design, and the delay of one trim buffer at the
+# top tree's root (a BUFx4 and its wire, 26 ps at the slow corner extracted)
 set eco_hold_margin 8
+set clock_trim_step 26.0
