@@ -42,6 +42,7 @@ include derivative/bc8_equivalence.mk
 include derivative/tile.mk
 include derivative/top.mk
 include derivative/bc8_function.mk
+include derivative/bc8_checks.mk
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_5_spares.odb
