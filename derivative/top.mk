@@ -170,3 +170,9 @@ $(TOP)/eco.gds: $(call top_stamp,$(TOP)/eco.odb derivative/top/gds.py $(TILE_LEF
 
 .PHONY: top-eco
 top-eco: $(TOP)/eco.gds
+
+# Picture of the top's ECO database, runs/bc8_layout.png
+TOP_PICTURE ?= runs/bc8_layout.png
+.PHONY: top-picture
+top-picture: $(TOP)/eco.odb
+	klayout -zz -r derivative/top/picture.py -rd def_file=$(TOP)/eco.def -rd png=$(TOP_PICTURE)

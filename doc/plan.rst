@@ -594,7 +594,7 @@ Floorplan
 
 The outline is sized as the flat block's, for 62% utilization at the scan
 netlist and three times as tall as wide, with each tile counted by its
-contents rather than its footprint. In run t3 the top's cells at scan size
+contents rather than its footprint. In runs t3 and t4 the top's cells at scan size
 took 1,111 um2, the taps an estimated 291 um2, and the four tiles' cells and
 macros 50,673 um2 (12,668 um2 each, of which 7,725 um2 are macros):
 
@@ -667,15 +667,16 @@ a tile, so every cell of a bus stands in a channel.
   channels, each with its output gate sized up to INVx8 or BUFx8 beside it.
   Left to the placer, the north registers settled in the upper channel and
   filled its tracks.
-- Each trunk and feedthrough bit has one BUFx12f repeater in the hub channel
-  under its track, 519 in all. A trunk bit's south port register drives
-  tiles 3 and 2 and the repeater, which drives tiles 1 and 0. Repeaters in
-  the 4 um inner channels overflowed their horizontal tracks at global
-  route.
+- A trunk bit has a repeater under its track in each channel between two
+  tiles: a BUFx6f in the lower and upper channels and a BUFx12f in the hub
+  channel. Its south port register drives tile 3's pins, and each repeater
+  the next tile's. One repeater over two tiles left 0.49 ns of slew at tile
+  0's pins in sign-off, against their 0.28 ns limit. A feedthrough bit has
+  one BUFx16f in the hub channel under its track.
 - Before detailed routing the flow lays every bus wire on its track over the
   tiles, with a step onto the pin's track at each pin's outer end. Left to
   itself the router took the neighbouring tracks beside the tap pins and
-  left 1,774 violations. Run t3 routes with none.
+  left 1,774 violations. Run t4 routes with none.
 
 The call chain's pins stand on M5 east of the band, every 0.336 um from x =
 104.028 um, with ``call_in_*`` on the north edge and ``call_out_*`` on the
@@ -704,14 +705,16 @@ tile's final clock report as that delay. The top's tree over its own
 registers is built with the tiles left out.
 
 The two sides are brought to one mean after global route, by buffers ahead
-of the earlier side's root. The placement estimate put the top's registers
-55 ps later against the tiles' than global route did, so balancing at
-placement added two buffers too many. In the shift mode the ``hclk``
-registers are brought to the same mean, as in the flat block.
+of the earlier side's root, and trimmed once more on the extracted design
+in the hold round, by BUFx4 buffers of about 26 ps each ahead of the top's
+tree. The placement estimate put the top's registers 55 ps later against
+the tiles' than global route did, and the global route estimate 31 to 44 ps
+later than extraction. In the shift mode the ``hclk`` registers are brought
+to the same mean, as in the flat block.
 
 The budget is the flat block's, 380 ps of insertion and 60 ps of skew at
 the slow corner, now over every register and SRAM clock pin of both levels.
-Run t3, from the flat timing check below:
+Run t4, from the flat timing check below:
 
 .. list-table::
    :header-rows: 1
@@ -723,19 +726,19 @@ Run t3, from the flat timing check below:
      - Mean (ps)
    * - top
      - 2,195
-     - 292.8
-     - 314.2
-     - 308.0
+     - 309.9
+     - 336.0
+     - 325.3
    * - tiles
      - 37,920
-     - 299.7
-     - 340.2
-     - 318.4
+     - 301.0
+     - 341.0
+     - 319.4
    * - both levels
      - 40,115
-     - 292.8
-     - 340.2
-     - skew 47.3
+     - 301.0
+     - 341.0
+     - skew 40.0
 
 Scan
 ~~~~
@@ -746,12 +749,12 @@ of 592 flops and two of 591. The RTL threads chain ``c`` from
 ``scan_in[c]`` through tiles 0 to 3 to ``scan_out[c]``, and the top's flow
 puts a segment of the top's own flops between ``scan_in[c]`` and tile 0.
 The segments are sized so that every chain, tiles included, holds 2,516 or
-2,517 flops. In run t3 the 2,379 top flops made segments of 148 to 152.
+2,517 flops. In runs t3 and t4 the 2,379 top flops made segments of 148 to 152.
 
 A top segment is a run of the top's flops in placement order, in bands
 across the die, with its ``hclk`` flops in the middle, so it begins and ends on ``core_clk``, as the tiles' segments
 do, and crosses between the clocks at most twice, through a DLLx1 lockup
-latch each time (10 latches in run t3). ``scan_en`` gets a buffer tree in
+latch each time (10 latches in runs t3 and t4). ``scan_en`` gets a buffer tree in
 which each tile's ``scan_en`` pin counts as one sink. No scan shift of the
 derivative's chains in simulation is recorded yet.
 
@@ -888,7 +891,7 @@ netlists and parasitics into one design, each tile's parasitics under its
 instance. Every path across a tile's edge is then timed with the wires of
 both levels. Each mode and corner runs in a session of its own, and the
 check fails on negative slack, on insertion over 380 ps or on skew over
-60 ps. In run t3 it passed in both modes at both corners:
+60 ps. In run t4 it passed in both modes at both corners:
 
 .. list-table::
    :header-rows: 1
@@ -899,21 +902,22 @@ check fails on negative slack, on insertion over 380 ps or on skew over
      - Worst hold (ps)
    * - func
      - SS
-     - +40.0
+     - +65.8
      - +24.3
    * - func
      - FF
-     - +180.9
-     - +0.4
+     - +220.2
+     - +8.0
    * - shift
      - SS
-     - +2,269.5
+     - +2,265.5
      - +24.3
    * - shift
      - FF
-     - +2,362.2
-     - +0.4
+     - +2,340.1
+     - +8.0
 
-The worst setup path of the functional mode ends in the call merge, and the
-worst hold at the output port ``ft_out_data[19]``. No sign-off run of the
-top is recorded yet.
+The worst setup path of the functional mode ends in a tile's posterior
+registers, and the worst hold at a tile's scan input. The top's sign-off
+has run its layout and timing groups only (record "Top of the
+eight-lane derivative").

@@ -274,10 +274,15 @@ foreach inst [$block getInsts] {
   if {![regexp {^u_feedthrough\.out_(valid|data)(\[\d+\])?\$} [string map {\\ {}} [$inst getName]] -> field bit]} continue
   set input [$inst findITerm D]
   set x [expr {[port_x ft_in_$field$bit] - [$feedthrough_repeater getWidth] / 2}]
-  repeat bus_feedthrough_$feedthrough hub $x [$input getNet] [list $input] $feedthrough_repeater
+  # one in each channel between tiles, as the trunk has: one repeater over
+  # two tiles left 0.38 ns of slew at the hub repeater, against 0.32
+  set small [expr {$x + [$feedthrough_repeater getWidth] / 2 - [$channel_repeater getWidth] / 2}]
+  set net [repeat bus_feedthrough_${feedthrough}_upper upper $small [$input getNet] [list $input] $channel_repeater]
+  set net [repeat bus_feedthrough_$feedthrough hub $x $net [list $input] $feedthrough_repeater]
+  repeat bus_feedthrough_${feedthrough}_lower lower $small $net [list $input] $channel_repeater
   incr feedthrough
 }
-puts "buses: $trunk trunk bits with three repeaters each and $feedthrough feedthrough bits with one"
+puts "buses: $trunk trunk bits and $feedthrough feedthrough bits with three repeaters each"
 
 # The repeaters and the buses' nets are kept from repair
 foreach inst [$block getInsts] {

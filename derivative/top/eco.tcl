@@ -50,6 +50,27 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 delay_top_tree $trims
+
+# Inputs that meet logic unbuffered after repair get a buffer at the port
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+  foreach load [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set core [$block getCoreArea]
+      set dbu [$block getDbUnitsPerMicron]
+      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
+      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax]) / double($dbu)}]
+      insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell BUFx2_ASAP7_75t_L \
+        -location [list $x $y] -buffer_name port_eco_$port_buffers -net_name port_eco_${port_buffers}_out
+      puts "eco: buffer at input [$bterm getName]"
+      incr port_buffers
+      break
+    }
+  }
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 set new_cells {}
 foreach inst [$block getInsts] {

@@ -1,64 +1,66 @@
-# Picture of a top DEF: the outlines of its tiles and standard cells
+# Picture of the top's DEF: the tiles, the bus repeaters, the port registers
+# and the other standard cells
 #
-# klayout -zz -r derivative/top/picture.py -rd def_file=DEF -rd tile_lef=LEF
-#   -rd platform=PLATFORM_DIR -rd png=PNG
+# klayout -zz -r derivative/top/picture.py -rd def_file=DEF -rd png=PNG
 
-import os
+import re
 import sys
 
 import pya
 
-lefs = [os.path.join(platform, "lef", name) for name in
-        ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")]
-lefs.append(os.path.abspath(tile_lef))
-for path in lefs:
-    if not os.path.isfile(path):
-        sys.stderr.write("picture: missing " + path + "\n")
-        sys.exit(1)
+text = open(def_file).read()
+if "COMPONENTS" not in text:
+    sys.stderr.write("picture: no components in " + def_file + "\n")
+    sys.exit(1)
+components = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
+die = [int(n) for n in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lefs
-config.read_lef_with_def = False
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE"
-config.produce_placement_blockages = False
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("TOP")
+kinds = {"die": "#808080", "tile": "#d8d8d8", "cell": "#505050", "register": "#1f5fd0", "repeater": "#e0561b"}
+layers = {kind: layout.layer(index + 1, 0) for index, kind in enumerate(kinds)}
+top.shapes(layers["die"]).insert(pya.Box(*die))
 
-# Labels of the cell outlines are left out
-layout = pya.Layout(True)
-layout.read(os.path.abspath(def_file), options)
-for index in layout.layer_indexes():
-    for cell in layout.each_cell():
-        texts = [shape for shape in cell.shapes(index).each(pya.Shapes.STexts)]
-        for shape in texts:
-            cell.shapes(index).erase(shape)
+tiles = 0
+for match in re.finditer(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", components):
+    name, master, x, y = match.group(1), match.group(2), int(match.group(3)), int(match.group(4))
+    if master.startswith(("TAPCELL", "FILLER")):
+        continue
+    if master == "bc_lane_pair":
+        top.shapes(layers["tile"]).insert(pya.Box(x, y, x + 154170, y + 117990))
+        label = re.search(r"tiles\\?\[(\d)\\?\]", name).group(1)
+        top.shapes(layers["die"]).insert(pya.Text("tile " + label, x + 60000, y + 55000))
+        tiles += 1
+        continue
+    if name.startswith("bus_"):
+        kind, width = "repeater", 600
+    elif re.match(r"u_(feedthrough|window_trunk)\\?\.", name) and master.startswith("SDF"):
+        kind, width = "register", 1400
+    else:
+        kind, width = "cell", 400
+    top.shapes(layers[kind]).insert(pya.Box(x, y, x + width, y + 270))
+if tiles != 4:
+    sys.stderr.write("picture: %d tiles in %s\n" % (tiles, def_file))
+    sys.exit(1)
 
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.max_hier()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.set_config("cell-box-visible", "false")
-
-colours = {"OUTLINE": "#404040"}
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current()
-    name = properties.source_name.split(".")[0] if properties.source_name else ""
-    layer = view.cellview(properties.cellview()).layout().get_info(properties.layer_index()).name
-    wanted = None
-    for key, colour in colours.items():
-        if layer.startswith(key):
-            wanted = colour
-    properties.visible = wanted is not None
-    if wanted:
-        properties.fill_color = int(wanted[1:], 16)
-        properties.frame_color = int(wanted[1:], 16)
-        properties.dither_pattern = 1 if layer.startswith("OUTLINE") else 0
+    for kind, index in layers.items():
+        if index == properties.layer_index():
+            colour = int(kinds[kind][1:], 16)
+            properties.fill_color = colour
+            properties.frame_color = colour
+            properties.dither_pattern = 0 if kind in ("tile", "register", "repeater", "cell") else 1
     view.set_layer_properties(iterator, properties)
     iterator.next()
-
-view.zoom_fit()
-view.save_image(os.path.abspath(png), 400, 1200)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-font", "1")
+view.zoom_box(pya.DBox(die[0] / 1000.0, die[1] / 1000.0, die[2] / 1000.0, die[3] / 1000.0))
+view.save_image(png, 300, 900)
 print("picture: wrote " + png)

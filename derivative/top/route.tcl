@@ -176,6 +176,28 @@ proc bus_wire {net x y0 y1 steps} {
 # on the bit's track, the trunk's on the track east of its tap pins, and
 # steps onto a tap pin's track at the pin's outer end: a mirrored tile's
 # pins face south, an upright tile's north.
+proc feedthrough_port {net} {
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {$current in $seen} continue
+    lappend seen $current
+    foreach iterm [$current getITerms] {
+      set cell [string map {\\ {}} [[$iterm getInst] getName]]
+      if {[regexp {^u_feedthrough\.out_(valid|data)(\[\d+\])?\$} $cell -> field bit]} {
+        return ft_out_$field$bit
+      }
+      if {[string match bus_feedthrough_* $cell]} {
+        foreach pin {A Y} {
+          lappend queue [[[$iterm getInst] findITerm $pin] getNet]
+        }
+      }
+    }
+  }
+  return ""
+}
+
 set wires 0
 dict for {name net} $bus_nets {
   set pin_x ""
@@ -202,21 +224,9 @@ dict for {name net} $bus_nets {
   if {$pin_x ne ""} {
     set x [expr {$pin_x + $track}]
   } else {
-    # The feedthrough's track is that of its port pins, found through the
-    # register at either end of the bit.
-    set port ""
-    foreach iterm [$net getITerms] {
-      set cell [string map {\\ {}} [[$iterm getInst] getName]]
-      if {[regexp {^u_feedthrough\.(?:north|out)_(valid|data)(\[\d+\])?\$} $cell -> field bit]} {
-        set port ft_out_$field$bit
-      } elseif {[string match bus_feedthrough_* $cell]} {
-        foreach other [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
-          if {[regexp {^u_feedthrough\.out_(valid|data)(\[\d+\])?\$} [string map {\\ {}} [[$other getInst] getName]] -> field bit]} {
-            set port ft_out_$field$bit
-          }
-        }
-      }
-    }
+    # The feedthrough's track is that of its port pins, found by following
+    # the bit's repeaters to its south port register.
+    set port [feedthrough_port $net]
     if {$port eq ""} {
       error "route: no feedthrough port for $name"
     }
