@@ -91,3 +91,16 @@ driver = "BUFx4_ASAP7_75t_L"
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# Spare ports for a later metal change across the tile's edge: each input
+# reaches a spare inverter whose output stays open, and each output comes
+# from a spare NAND2 whose tied inputs hold it low
+[[allow]]
+what = "unread_input"
+names = ["spare_in[*]"]
+reason = "spare_in feeds spare gates only; the top ties it low and a metal change may use it"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_out[*]"]
+reason = "spare_out is driven by spare gates tied to give a low level; the top leaves it open and a metal change may use it"
