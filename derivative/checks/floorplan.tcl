@@ -181,13 +181,21 @@ foreach inst $cells {
     set where south
     set track [iterm_x [$tile(0) findITerm [dict get $trunk_port $field]$bit]]
   } elseif {[regexp {^bus_(trunk|feedthrough)_\d+$} $name -> kind]} {
-    # a trunk repeater drives tiles 0 and 1, which share their x, and a
-    # feedthrough repeater the bit's south port register
+    # a trunk repeater drives tile 1 and the upper channel's repeater, and a
+    # feedthrough repeater the bit's south port register through the lower
+    # channel's repeater
     set group "$kind repeaters"
     set where hub
-    set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set load [lindex $loads 0]
-    set load_name [string map {\\ {}} [[$load getInst] getName]]
+    # through the bit's lower channel repeater, if it has one
+    set load ""
+    set driver $inst
+    for {set hop 0} {$hop < 2} {incr hop} {
+      set loads [lmap iterm [[[$driver findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set load [lindex $loads 0]
+      set load_name [string map {\\ {}} [[$load getInst] getName]]
+      if {![regexp {^bus_feedthrough_\d+_lower$} $load_name]} break
+      set driver [$load getInst]
+    }
     if {$kind eq "trunk" && [[$load getInst] getMaster] eq [$tile(0) getMaster]} {
       set track [iterm_x $load]
     } elseif {$kind eq "feedthrough" && [regexp {^u_feedthrough\.out_(valid|data)(\[\d+\])?\$} $load_name -> field bit]} {
