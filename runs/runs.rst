@@ -487,4 +487,24 @@ The record of each run is the file named in the last column.
      - not recorded
      - 0
      - not recorded (die 86,904)
-     - no record yet; figures in the design plan (Eight-lane derivative)
+     - ``2026-12-24-bc8-top.rst``
+   * - t4, top: a trunk repeater in each channel between tiles, clock trim on the extracted design
+     - 8
+     - ECO database and views; flat timing passes, clock 301.0 to 341.0 ps (skew 40.0); sign-off fails electrical (feedthrough slew 0.38 ns), equiv and crossings (configuration)
+     - flat timing +65.8
+     - 0
+     - flat timing +8.0
+     - 2 tracks at global route
+     - 0
+     - 1,886 (top cells)
+     - ``2026-12-24-bc8-top.rst``
+   * - t5, top: feedthrough repeaters in the channels, port buffers in the hold round
+     - 8
+     - ECO database and views; flat timing passes, clock 299.6 to 340.8 ps (skew 41.2); sign-off equiv, crossings, electrical, slack and clocks pass
+     - flat timing +65.8, sign-off +78.9
+     - 0
+     - flat timing +4.5, sign-off +8.3
+     - not recorded
+     - 0
+     - not recorded
+     - ``2026-12-24-bc8-top.rst``
