@@ -83,7 +83,12 @@ Not run or not met
   are not judged. ``levels`` needs a whole PASS of the tile first.
 - The tile's whole sign-off (``build/signoff/bc_lane_pair``) failed
   structure on its spare ports, which the configuration now allows
-  (``--only structure`` passes); the whole run was not repeated.
+  (``--only structure`` passes), and its static drop: 2.24% on VDD and
+  2.99% on VSS against 2%, fed over the M7 spines' pin shapes alone. The
+  top feeds the spines from its M8 straps every 5 um, so the tile's
+  configuration still needs sources at those crossings before the drop of
+  both levels can be judged together. Its DRC, LVS, equivalence, timing and
+  function checks passed in that run. The whole run was not repeated.
 - The top has no spare modules, and the tile's clock tree takes about 211 ps
   against the plan's 150 ps. The total stays under 380 ps.
 - Hold at the top is 4.5 ps in flat timing and 8.3 ps in sign-off.
