@@ -85,9 +85,13 @@ Not run or not met
   structure on its spare ports, which the configuration now allows
   (``--only structure`` passes), and its static drop: 2.24% on VDD and
   2.99% on VSS against 2%, fed over the M7 spines' pin shapes alone. The
-  top feeds the spines from its M8 straps every 5 um, so the tile's
-  configuration still needs sources at those crossings before the drop of
-  both levels can be judged together. Its DRC, LVS, equivalence, timing and
+  top feeds the spines from its M8 straps every 5 um, and with sources at
+  those 422 crossings (``derivative/checks/tile_sources.py``, ``--only
+  power,ir``) the tile alone still drops 2.35% on VDD and 3.11% on VSS, at a
+  metric store and at a clock buffer under the M7 band, where the tile has
+  no spine and its M6 collectors carry the current sideways. The tile's grid
+  under the band needs more metal before the drop of both levels can be
+  judged together. Its DRC, LVS, equivalence, timing and
   function checks passed in that run. The whole run was not repeated.
 - The top has no spare modules, and the tile's clock tree takes about 211 ps
   against the plan's 150 ps. The total stays under 380 ps.
