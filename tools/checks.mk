@@ -143,3 +143,6 @@ check-normalize3-mutant:
 # A sign error in place of the mutant, and a posterior with one label moved: both proofs must fail.
 check-normalize3-mutant-bad:
 	tests/normalize3_mutant/run.sh $(CHECKS)/normalize3_mutant_bad bad
+
+# The derivative's bench runs, two at a time
+BENCH_SIMULATOR = poppy sim --threads 2 --seed 1 --timescale 1ns/1ps
