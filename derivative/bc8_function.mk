@@ -14,40 +14,39 @@ function-bc8: $(BC8_SRC)/patched
 # that sign-off gives it. A run passes when the simulator exits 0, its last
 # line is BENCH PASS and no line says BENCH FAIL.
 BC8_BENCH = $(BC8)/bench
-BC8_POPPY = $(BC8_BENCH)/poppy
+BC8_SIM_RUNS = $(BC8_BENCH)/simulator
 BC8_DESIGN = design_bc8.json
-BC8_SIMULATOR = poppy sim --threads 2 --seed 1 --timescale 1ns/1ps
 BC8_MODELS = $(sort $(wildcard rtl/models/*.sv))
 BC8_BENCH_FILES = tests/xcheck/cells.sv $(BC8_TOP_RTL) $(BC8_MODELS) $(BC8_SRC)/tb/model/bc_model_pkg.sv $(BC8_SRC)/tb/antshrike_bc_tb.sv
 
-bc8_run = name=$$(echo "$$1" | sed "s/^+//; s/ +/,/g"); log=$(BC8_POPPY)/$$name.log; \
-  $(BC8_SIMULATOR) --top antshrike_bc_tb $(BC8_BENCH_FILES) $$1 +period_ns=$$period > $$log 2>&1; status=$$?; \
+bc8_run = name=$$(echo "$$1" | sed "s/^+//; s/ +/,/g"); log=$(BC8_SIM_RUNS)/$$name.log; \
+  $(BENCH_SIMULATOR) --top antshrike_bc_tb $(BC8_BENCH_FILES) $$1 +period_ns=$$period > $$log 2>&1; status=$$?; \
   if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; \
   then echo "pass  $$name"; else echo "FAIL  $$name (exit $$status)"; exit 1; fi
 
-.PHONY: bc8-bench-poppy bc8-bench-poppy-bad
-bc8-bench-poppy: $(BC8_SRC)/patched $(BC8_DESIGN)
-	rm -rf $(BC8_POPPY)
-	mkdir -p $(BC8_POPPY)
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BC8_DESIGN) > $(BC8_POPPY)/plusargs.txt
-	python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(BC8_DESIGN) > $(BC8_POPPY)/period_ns.txt
-	test -s $(BC8_POPPY)/plusargs.txt
-	period=$$(cat $(BC8_POPPY)/period_ns.txt); export period; \
-	  xargs -P 2 -d '\n' -n 1 sh -c '$(bc8_run)' run < $(BC8_POPPY)/plusargs.txt > $(BC8_POPPY)/verdicts.txt; \
-	  status=$$?; sort -k 2 $(BC8_POPPY)/verdicts.txt; test $$status -eq 0
-	test $$(grep -c "^pass " $(BC8_POPPY)/verdicts.txt) -eq $$(grep -c . $(BC8_POPPY)/plusargs.txt)
-	grep "^FIGURE" $(BC8_POPPY)/test=workload.log
+.PHONY: bc8-bench-sim bc8-bench-sim-bad
+bc8-bench-sim: $(BC8_SRC)/patched $(BC8_DESIGN)
+	rm -rf $(BC8_SIM_RUNS)
+	mkdir -p $(BC8_SIM_RUNS)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BC8_DESIGN) > $(BC8_SIM_RUNS)/plusargs.txt
+	python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(BC8_DESIGN) > $(BC8_SIM_RUNS)/period_ns.txt
+	test -s $(BC8_SIM_RUNS)/plusargs.txt
+	period=$$(cat $(BC8_SIM_RUNS)/period_ns.txt); export period; \
+	  xargs -P 2 -d '\n' -n 1 sh -c '$(bc8_run)' run < $(BC8_SIM_RUNS)/plusargs.txt > $(BC8_SIM_RUNS)/verdicts.txt; \
+	  status=$$?; sort -k 2 $(BC8_SIM_RUNS)/verdicts.txt; test $$status -eq 0
+	test $$(grep -c "^pass " $(BC8_SIM_RUNS)/verdicts.txt) -eq $$(grep -c . $(BC8_SIM_RUNS)/plusargs.txt)
+	grep "^FIGURE" $(BC8_SIM_RUNS)/test=workload.log
 
 # Two runs, one of a test that the bench does not have: that run must fail,
 # and the target with it, while the other passes.
-BC8_POPPY_BAD = $(BC8_BENCH)/poppy_bad
-bc8-bench-poppy-bad: $(BC8_SRC)/patched
-	mkdir -p $(BC8_POPPY_BAD)
+BC8_SIM_BAD = $(BC8_BENCH)/simulator_bad
+bc8-bench-sim-bad: $(BC8_SRC)/patched
+	mkdir -p $(BC8_SIM_BAD)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = ["+test=ahb", "+test=no_such_test"]; json.dump(d, open(sys.argv[2], "w"), indent=2)' \
-	  $(BC8_DESIGN) $(BC8_POPPY_BAD)/design.json
-	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bc8-bench-poppy BC8_DESIGN=$(BC8_POPPY_BAD)/design.json BC8_POPPY=$(BC8_POPPY_BAD)/runs
-	grep "^FAIL  test=no_such_test" $(BC8_POPPY_BAD)/runs/verdicts.txt
-	grep "^pass  test=ahb" $(BC8_POPPY_BAD)/runs/verdicts.txt
+	  $(BC8_DESIGN) $(BC8_SIM_BAD)/design.json
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bc8-bench-sim BC8_DESIGN=$(BC8_SIM_BAD)/design.json BC8_SIM_RUNS=$(BC8_SIM_BAD)/runs
+	grep "^FAIL  test=no_such_test" $(BC8_SIM_BAD)/runs/verdicts.txt
+	grep "^pass  test=ahb" $(BC8_SIM_BAD)/runs/verdicts.txt
 
 # Latency probe on the RTL
 # The probe runs the directed test, checks the window write latency of every
@@ -55,7 +54,7 @@ bc8-bench-poppy-bad: $(BC8_SRC)/patched
 # feedthrough at 2 cycles, and prints each lane's figures.
 BC8_LATENCY = $(BC8_BENCH)/latency
 BC8_LATENCY_FILES = $(BC8_BENCH_FILES) $(BC8_SRC)/tb/latency_probe.sv
-bc8_latency = $(BC8_SIMULATOR) --top latency_probe $(BC8_LATENCY_FILES) +test=directed $(1) > $(2) 2>&1
+bc8_latency = $(BENCH_SIMULATOR) --top latency_probe $(BC8_LATENCY_FILES) +test=directed $(1) > $(2) 2>&1
 
 .PHONY: bc8-latency-rtl bc8-latency-rtl-bad
 bc8-latency-rtl: $(BC8_SRC)/patched

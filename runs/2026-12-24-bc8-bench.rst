@@ -19,14 +19,14 @@ What was run
      - Simulator
      - Result
      - Logs
-   * - ``make bc8-bench-poppy``
+   * - ``make bc8-bench-sim``
      - the simulator, two runs at a time with two threads each
      - all 12 runs pass, 11 s in all
-     - ``build/bc8/bench/poppy``
-   * - ``make bc8-bench-poppy-bad``
+     - ``build/bc8/bench/simulator``
+   * - ``make bc8-bench-sim-bad``
      - the simulator
      - fails as it must (``test=no_such_test`` fails, ``test=ahb`` passes)
-     - ``build/bc8/bench/poppy_bad``
+     - ``build/bc8/bench/simulator_bad``
    * - ``make function-bc8``
      - Verilator, in sign-off's bench check
      - lock, design and bench pass (16 of 16 bench items in 682 s, of which 15 s simulation and the rest the build), ``SIGNOFF PARTIAL`` as ``--only`` gives
