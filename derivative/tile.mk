@@ -132,8 +132,8 @@ tile-picture: $(TILE)/eco.odb
 # Failing twins of the frame checks
 # A frame whose band is widened to 45 um takes in the last western supply
 # spine, and one whose band ends at 90 um cuts off the last trunk tap pins.
-# The grid and the abstract must then refuse the spine, and the floorplan the
-# pins.
+# The grid and the abstract must then refuse the spine among the band's
+# supply lines, and the floorplan the pins.
 TILE_BAD = $(TILE)/bad
 tile_bad = TILE_FRAME=$(1) IN=$(2) OUT=$(3) PART=abstract SDC=$(TILE_SDC) SHIFT_SDC=$(TILE_SHIFT_SDC) NETLIST=$(TILE)/1_synth.v \
   $(call pin,$(FLOW_CPUS)) $(LAYOUT) $(4) > $(TILE_BAD)/$(5).log 2>&1
@@ -152,8 +152,8 @@ $(TILE_BAD)/short_band.tcl: derivative/flow/tile_frame.tcl
 
 tile-frame-bad: $(TILE_BAD)/wide_band.tcl $(TILE_BAD)/short_band.tcl $(TILE)/2_3_taps.odb $(TILE)/eco.odb
 	! $(call tile_bad,$(TILE_BAD)/wide_band.tcl,$(TILE)/2_3_taps,$(TILE_BAD)/power,derivative/flow/power.tcl,power)
-	grep "power: VDD spine from 45.628 to 46.172 um reaches into the band" $(TILE_BAD)/power.log
+	grep "power: VDD M7 shape from 45.628 to 46.172 um in the band is not a band line" $(TILE_BAD)/power.log
 	! $(call tile_bad,$(TILE_BAD)/wide_band.tcl,$(TILE)/eco.odb,$(TILE_BAD),derivative/flow/views.tcl,views)
-	grep "views: VDD has M7 shapes over the band" $(TILE_BAD)/views.log
+	grep "views: supply shapes over the band at {.*45.900 VDD.*}, the frame.s band lines expected" $(TILE_BAD)/views.log
 	! $(call tile_bad,$(TILE_BAD)/short_band.tcl,,$(TILE_BAD)/floorplan,derivative/flow/floorplan.tcl,floorplan)
 	grep "floorplan: trunk tap pins from .* um leave the band from .* to 90.000 um" $(TILE_BAD)/floorplan.log

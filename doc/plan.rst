@@ -649,7 +649,8 @@ Buses over the tiles
 
 The feedthrough (257 bits) and the window trunk (262 bits) run north to
 south over the tiles on M7, in a band from x = 50 to 104 um of the tile.
-There the tile has no M7 except its trunk tap pins. There are no rows over
+There the tile has no M7 except its trunk tap pins and the supply lines on
+every other pin's track (Power, below). There are no rows over
 a tile, so every cell of a bus stands in a channel.
 
 - The tile has a trunk tap pin on every third M7 track (0.192 um) along its
@@ -764,19 +765,33 @@ Power
 The top's grid is the flat block's without M7: M1 and M2 rails, M3 risers,
 M6 collectors in the strip and the channels, and the M8 and M9 mesh over
 the whole die, phased to the bump rows as in the flat block. The mesh lands
-on the tiles' supply spines. The tile's grid ends in VDD and VSS spines on
-M7, 0.544 um wide, alternating every 5.4 um in two groups of nine beside the
-band (from x = 2.7 and 108.27 um of the tile), and these are the tile's
-supply pins. The top puts an M7 to M8 via wherever an M8 strap crosses a
-spine of its net. Inside the tile the M6 collectors carry the supply across
-the band. Because the top has no M7 supply, the buses keep every M7 track
-over the band.
+on the tiles' M7 supply pins, and the top puts an M7 to M8 via wherever an
+M8 strap crosses a pin of its net.
+
+The tile's grid ends in two kinds of M7 supply pins. Beside the band stand
+VDD and VSS spines, 0.544 um wide, alternating every 5.4 um in two groups of
+nine (from x = 2.7 and 108.27 um of the tile). In the band stand 132
+minimum-width lines (0.032 um), one on every other trunk tap pin's track
+inside the core, VDD and VSS in turn from the first pin's track at x =
+51.024 um. A pin's track is free over the tile's body, because the top's
+wire of the bit runs on the next track and steps onto the pin at the tile's
+edge. The remaining pins' tracks stay free for the top's own nets that
+cross a tile, such as hold buffer chains between two channels; with a line
+on every pin's track these took the buses' tracks and the top routed with
+28 violations. Each line meets every M6 collector of its net.
+
+The band holds the metric stores and a window buffer column, about 36 mA of
+each rail's 89 mA. With spines alone, that current crossed up to 36 um of
+M6 to the nearest spine, and the tile dropped 2.35% on VDD and 3.11% on VSS
+under the band. The M6 straps cannot be made wide enough to help, because
+the deck allows at most 0.64 um. The lines feed the collectors where the
+current is drawn.
 
 The top's M3 risers stand on a pitch of sixteen call chain pins (5.376 um),
 each halfway between two pins. On the flat block's 5.4 um pitch their via
 stacks broke spacing at tile 0's call pins. The drop limit is the flat
-block's, 2% of 0.63 V at the slow corner. No drop figure of the derivative
-is recorded yet.
+block's, 2% of 0.63 V at the slow corner, for each level and for both
+levels together.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

@@ -1,5 +1,6 @@
 # Power grid of the tile: M1 and M2 rails, M3 risers, M6 collectors, M7
-# spines beside the band as the tile's supply pins, M5 stripes over the macros
+# spines beside the band and minimum-width M7 lines on the trunk tap pins'
+# tracks in it as the tile's supply pins, M5 stripes over the macros
 
 source derivative/flow/settings.tcl
 source flow/libraries.tcl
@@ -12,6 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 
 # Core grid
@@ -26,8 +28,15 @@ add_pdn_stripe -grid core -layer M6 -width $collector_width -pitch $collector_pi
 foreach group $tile_spine_groups {
   lassign $group first count
   add_pdn_stripe -grid core -layer $tile_spine_layer -width $tile_spine_width -pitch [expr {2 * $tile_spine_step}] \
-    -offset [expr {$first - $core_left}] -number_of_straps $count -starts_with POWER
+    -offset [expr {$first - $core_left}] -number_of_straps [expr {($count + 1) / 2}] -nets VDD
+  add_pdn_stripe -grid core -layer $tile_spine_layer -width $tile_spine_width -pitch [expr {2 * $tile_spine_step}] \
+    -offset [expr {$first + $tile_spine_step - $core_left}] -number_of_straps [expr {$count / 2}] -nets VSS
 }
+# Band supply lines on every other trunk tap pin's track
+add_pdn_stripe -grid core -layer $tile_spine_layer -width $tile_band_line_width -pitch [expr {2 * $tile_band_line_step}] \
+  -offset [expr {$tile_trunk_first_x - $core_left}] -number_of_straps [expr {($tile_band_line_count + 1) / 2}] -nets VDD
+add_pdn_stripe -grid core -layer $tile_spine_layer -width $tile_band_line_width -pitch [expr {2 * $tile_band_line_step}] \
+  -offset [expr {$tile_trunk_first_x + $tile_band_line_step - $core_left}] -number_of_straps [expr {$tile_band_line_count / 2}] -nets VSS
 
 # Vias, with the cut pitches of the flat grid
 add_pdn_connect -grid core -layers {M1 M2}
@@ -42,11 +51,43 @@ add_pdn_stripe -grid macros -layer M5 -width $macro_stripe_width -pitch $macro_s
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6} -cut_pitch $via_pitch
 
+# The floorplan's M7 blockage over the band's body keeps the tile's wires
+# off the band, and would keep the band lines off it too: it is lifted while
+# the grid is built and laid again after.
+set lifted {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne $tile_spine_layer || [$box yMin] != 0} continue
+  lappend lifted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbObstruction_destroy $obstruction
+}
+if {[llength $lifted] != 1} {
+  error "power: [llength $lifted] M7 blockages over the band's body, one expected"
+}
 pdngen -failed_via_report $::env(OUT).failed_vias.rpt
 
-# Spines against the frame
-# Every M7 supply shape must be one of the frame's spines, and none may reach
-# into the band.
+# The blockage goes back as the floorplan lays it beside the pins: one
+# blockage a free track between two lines, as wide as a wire, and the band
+# on either side of the lines, 0.1 um off them as wide metal wants.
+lassign [lindex $lifted 0] body_left body_bottom body_right body_top
+set m7 [$tech findLayer $tile_spine_layer]
+set half [expr {round($tile_band_line_width / 2.0 * $dbu)}]
+set clearance [expr {round(0.1 * $dbu)}]
+set m7_pitch [expr {round(0.064 * $dbu)}]
+set first [expr {round($tile_trunk_first_x * $dbu)}]
+set step [expr {round($tile_band_line_step * $dbu)}]
+set last [expr {$first + ($tile_band_line_count - 1) * $step}]
+odb::dbObstruction_create $block $m7 $body_left $body_bottom [expr {$first - $half - $clearance}] $body_top
+odb::dbObstruction_create $block $m7 [expr {$last + $half + $clearance}] $body_bottom $body_right $body_top
+for {set x $first} {$x < $last} {incr x $step} {
+  for {set track [expr {$x + $m7_pitch}]} {$track < $x + $step} {incr track $m7_pitch} {
+    odb::dbObstruction_create $block $m7 [expr {$track - $half}] $body_bottom [expr {$track + $half}] $body_top
+  }
+}
+
+# Spines and band lines against the frame
+# Every M7 supply shape must be one of the frame's spines beside the band or
+# one of its band lines, each spanning the core from bottom to top.
 set expected {}
 foreach group $tile_spine_groups {
   lassign $group first count
@@ -54,6 +95,8 @@ foreach group $tile_spine_groups {
     lappend expected [format %.3f [expr {$first + $index * $tile_spine_step}]] [expr {$index % 2 ? "VSS" : "VDD"}]
   }
 }
+set expected [concat $expected [tile_band_lines]]
+set core [$block getCoreArea]
 set found {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -61,19 +104,31 @@ foreach net_name {VDD VSS} {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne $tile_spine_layer} continue
       set x0 [expr {[$wire xMin] / double($dbu)}]
       set x1 [expr {[$wire xMax] / double($dbu)}]
-      if {$x1 > $tile_band_left && $x0 < $tile_band_right} {
-        error [format "power: %s spine from %.3f to %.3f um reaches into the band" $net_name $x0 $x1]
+      set width [expr {$x1 - $x0}]
+      set in_band [expr {$x1 > $tile_band_left && $x0 < $tile_band_right}]
+      if {$in_band && abs($width - $tile_band_line_width) > 1e-6} {
+        error [format "power: %s M7 shape from %.3f to %.3f um in the band is not a band line" $net_name $x0 $x1]
       }
-      dict set found [format %.3f [expr {($x0 + $x1) / 2.0}]] $net_name
+      if {!$in_band && abs($width - $tile_spine_width) > 1e-6} {
+        error [format "power: %s M7 shape from %.3f to %.3f um beside the band is not a spine" $net_name $x0 $x1]
+      }
+      if {[$wire yMin] > [$core yMin] || [$wire yMax] < [$core yMax]} {
+        error [format "power: %s M7 shape at %.3f um does not span the core" $net_name [expr {($x0 + $x1) / 2.0}]]
+      }
+      set centre [format %.3f [expr {($x0 + $x1) / 2.0}]]
+      if {[dict exists $found $centre]} {
+        error "power: two M7 supply shapes at $centre um"
+      }
+      dict set found $centre $net_name
     }
   }
 }
 set expected_sorted [lsort -stride 2 -real -index 0 $expected]
 set found_sorted [lsort -stride 2 -real -index 0 [dict get $found]]
 if {$found_sorted ne $expected_sorted} {
-  error "power: spines at {$found_sorted}, the frame asks {$expected_sorted}"
+  error "power: M7 supply at {$found_sorted}, the frame asks {$expected_sorted}"
 }
-puts "power: [expr {[llength $expected] / 2}] spines on $tile_spine_layer as the frame gives them"
+puts "power: [expr {([llength $expected] - [llength [tile_band_lines]]) / 2}] spines and [expr {[llength [tile_band_lines]] / 2}] band lines on $tile_spine_layer as the frame gives them"
 
 write_db $::env(OUT).odb
 write_def $::env(OUT).def

@@ -77,3 +77,27 @@ set tile_spine_groups {
   {2.7 9}
   {108.27 9}
 }
+
+# Band supply lines
+# The band holds the metric stores and a window buffer column, whose supply
+# current would otherwise cross up to 36 um of M6 to the nearest spine: the
+# tile alone dropped 2.35% VDD and 3.11% VSS there. Each trunk tap pin's
+# track is free over the tile's body, since the top's wire of the bit runs
+# on the next track and enters the pin at the edge. A minimum-width M7
+# supply line stands on every other pin's track inside the core, VDD on the
+# first pin's track and then VSS and VDD in turn, as tile pins; the top's M8
+# straps land on them where they cross, and each line meets every M6
+# collector of its net. The other pins' tracks stay free for the top's
+# repeater and hold buffer nets that cross a tile.
+set tile_band_line_width 0.032
+set tile_band_line_step [expr {2 * $tile_trunk_pitch}]
+set tile_band_line_count [expr {([llength [tile_trunk_ports]] + 1) / 2}]
+proc tile_band_lines {} {
+  global tile_trunk_first_x tile_band_line_step tile_band_line_count
+  set lines {}
+  for {set index 0} {$index < $tile_band_line_count} {incr index} {
+    lappend lines [format %.3f [expr {$tile_trunk_first_x + $index * $tile_band_line_step}]] \
+      [expr {$index % 2 ? "VSS" : "VDD"}]
+  }
+  return $lines
+}

@@ -12,7 +12,7 @@ abstract {
   # Abstract, netlist and parasitics
   # The abstract blocks every layer in use over the whole tile, as the flat
   # block's does, but M7 only beside the band, where the top's wires run
-  # over the trunk tap pins. One extraction serves both corners, as in the
+  # between the trunk tap pins and the band supply lines. One extraction serves both corners, as in the
   # flat block.
   source flow/libraries.tcl
   read_db $::env(IN)
@@ -30,7 +30,8 @@ abstract {
   }
   set text [string map [list $whole $beside] $text]
 
-  # Shapes on M7 over the band: only the trunk tap pins may stand there.
+  # Shapes on M7 over the band: only the trunk tap pins and the band supply
+  # lines may stand there, each line on its pin's track.
   set pin ""
   set layer ""
   set in_band {}
@@ -49,17 +50,29 @@ abstract {
   }
   set trunk [tile_trunk_ports]
   foreach name [dict keys $in_band] {
-    if {$name ni $trunk} {
+    if {$name ni $trunk && $name ni {VDD VSS}} {
       error "views: $name has $tile_trunk_layer shapes over the band: [dict get $in_band $name]"
     }
   }
-  if {[dict size $in_band] != [llength $trunk]} {
-    error "views: [dict size $in_band] trunk tap pins over the band, [llength $trunk] expected"
+  set lines {}
+  foreach name {VDD VSS} {
+    if {![dict exists $in_band $name]} continue
+    foreach box [dict get $in_band $name] {
+      lassign $box x0 y0 x1 y1
+      lappend lines [format %.3f [expr {($x0 + $x1) / 2.0}]] $name
+    }
+  }
+  if {[lsort -stride 2 -real -index 0 $lines] ne [lsort -stride 2 -real -index 0 [tile_band_lines]]} {
+    error "views: supply shapes over the band at {$lines}, the frame's band lines expected"
+  }
+  set pins [expr {[dict size $in_band] - [dict exists $in_band VDD] - [dict exists $in_band VSS]}]
+  if {$pins != [llength $trunk]} {
+    error "views: $pins trunk tap pins over the band, [llength $trunk] expected"
   }
   set stream [open $out/$design.lef w]
   puts -nonewline $stream $text
   close $stream
-  puts "views: abstract with [dict size $in_band] pins and no other $tile_trunk_layer shape over the band"
+  puts "views: abstract with $pins trunk tap pins, [expr {[llength $lines] / 2}] band supply lines and no other $tile_trunk_layer shape over the band"
 
   write_verilog $out/$design.v
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules

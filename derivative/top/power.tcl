@@ -1,6 +1,6 @@
 # Power grid of the top: M1 and M2 rails, M3 risers and M6 collectors in the
 # strip and the channels, M8 and M9 mesh over the whole die, landing on the
-# tiles' M7 spines
+# tiles' M7 supply pins
 
 source flow/settings.tcl
 source derivative/top/settings.tcl
@@ -28,7 +28,7 @@ set collector_offset [expr {fmod($mesh_offset + $mesh_pitch / 4.0, $mesh_pitch)}
 puts [format "power: bump rows from %.3f um, M8 offset %.3f um, M6 offset %.3f um" $bump_first $mesh_offset $collector_offset]
 
 # Core grid
-# The top has no M7 supply, so the buses keep every M7 track over the band.
+# The top has no M7 supply, so the buses keep their M7 tracks over the band.
 # Cells in the strip and the channels reach the mesh through the risers'
 # stacks and the collectors.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
@@ -56,8 +56,9 @@ add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $via_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles
-# The mesh lands on each tile's M7 spines where an M8 strap of the same net
-# crosses them.
+# The mesh lands on each tile's M7 supply pins where an M8 strap of the same
+# net crosses them: the spines beside the band and the minimum-width lines on
+# the trunk tap pins' tracks in it.
 define_pdn_grid -name tiles -macro -voltage_domains CORE -cells [list $tile_master]
 add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch $via_pitch
 
