@@ -44,12 +44,45 @@ set core_mean [top_mean core_clk]
 set trims [expr {max(0, int(round(($tile_mean - $core_mean) / $clock_trim_step)))}]
 puts [format "eco: top registers at %.1f ps, tile registers at %.1f ps, %d trim buffers" $core_mean $tile_mean $trims]
 
+# Early top leaves
+# The tree leaves a few top register clock pins well ahead of the latest,
+# such as scan lockup latches beside the root, which alone set the skew of
+# both levels. Each pin more than clock_lift_window ahead of the top's latest
+# register gets a buffer of its own ahead of it.
+set top_pins {}
+foreach pin [all_registers -clock_pins -clock core_clk] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq $tile_master} continue
+  lappend top_pins [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] / $late_derate}]
+}
+set latest [tcl::mathfunc::max {*}[dict values $top_pins]]
+set early_pins {}
+dict for {name arrival} $top_pins {
+  if {$arrival < $latest - $clock_lift_window} {
+    lappend early_pins $name
+  }
+}
+
 set before {}
 foreach inst [$block getInsts] {
   lappend before $inst
 }
 global_route -start_incremental
 delay_top_tree $trims
+set lifts 0
+foreach name $early_pins {
+  set pin [get_pins $name]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set box [$inst getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  $inst setDoNotTouch 0
+  [[$inst findITerm [get_property $pin lib_pin_name]] getNet] setDoNotTouch 0
+  insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell $clock_lift_buffer \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name clock_lift_$lifts -net_name clock_lift_${lifts}_out
+  incr lifts
+}
+puts [format "eco: top registers from %.1f to %.1f ps, %d clock pins lifted" \
+  [tcl::mathfunc::min {*}[dict values $top_pins]] $latest $lifts]
 
 # Inputs that meet logic unbuffered after repair get a buffer at the port
 set port_buffers 0

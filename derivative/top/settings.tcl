@@ -47,3 +47,5 @@ set bus_drivers {INV INVx8_ASAP7_75t_L BUF BUFx8_ASAP7_75t_L}
 # top tree's root (a BUFx4 and its wire, 26 ps at the slow corner extracted)
 set eco_hold_margin 8
 set clock_trim_step 26.0
+set clock_lift_window 55.0
+set clock_lift_buffer BUFx2_ASAP7_75t_L
