@@ -8,7 +8,7 @@ set out $::env(OUT)
 switch $::env(PART) {
 
 abstract {
-  # Abstract, netlist and parasitics, one extraction for both corners as in
+  # Abstract, netlist and parasitics, one extraction for every corner as in
   # the flat block
   source flow/libraries.tcl
   read_db $::env(IN)
@@ -16,7 +16,7 @@ abstract {
   write_verilog $out/$design.v
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/work/$design.spef
-  foreach corner {slow fast} {
+  foreach corner {slow fast typical} {
     file copy -force $out/work/$design.spef $out/${design}_$corner.spef
   }
   file delete $out/work/$design.spef
@@ -26,7 +26,7 @@ timing {
   # Timing model at one corner, in a session of its own, from the SDC
   # without port drivers
   set corner $::env(CORNER)
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS fast FF typical TT} $corner]
   define_corners $corner
   foreach vt {LVT SLVT RVT} {
     foreach group {AO INVBUF OA SIMPLE} {
