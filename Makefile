@@ -43,6 +43,7 @@ include derivative/tile.mk
 include derivative/top.mk
 include derivative/bc8_function.mk
 include derivative/bc8_checks.mk
+include derivative/release.mk
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_5_spares.odb
@@ -403,16 +404,20 @@ layout-signoff: $(BUILD)/eco.odb
 layout-signoff-g125: $(BUILD)/eco.odb
 	$(GRADE_SIGNOFF) --only lock,$(CONSTRAINT_CHECKS) --out $(SIGNOFF_OUT)/layout_g125 -j $(LAYOUT_JOBS)
 
-# What CI runs: lock, design and bench of the frozen and the patched RTL at
-# both grades, mutants and coverage of the patched RTL, the flow through
-# detailed routing to the ECO database with the flow check on it, the
-# floorplan and scan rules and the early checks of both grades on the placed
-# design, the four-state check, the Vt share and the equivalence of the final
-# netlist. Each part starts as soon as its inputs exist, on its CPU list; the
-# lists bound the load, not -j. The mutants set the time.
-CI_TARGETS = function function-g125 function-eco1 function-eco1-g125 eco check early early-g125 flow-check xcheck check-vt equivalence
+# What CI runs: lock, design and bench of release 1.2's frozen RTL and of ECO
+# 1's patched RTL at 1.1 GHz, and of the derivative; the derivative's RTL
+# proved equal to release 1.2.1's; both levels of the derivative through
+# detailed routing to their ECO databases and views, with the early checks
+# of both levels, the floorplan and scan rules and the equivalence of each
+# level's final netlist. The frozen releases' flow, grades, mutants and
+# layout checks run in their sign-off targets. The layout has the flow's
+# cores, 0-7, and the benches and the proofs share 8-14.
+CI_BENCH_CPUS = 8-14
+CI_TARGETS = function function-eco1 function-bc8 bc8-equivalence bc8-ci-layout
 ci:
-	$(MAKE) --no-print-directory -j $(words $(CI_TARGETS)) PIN_CORES=1 $(CI_TARGETS)
+	$(MAKE) --no-print-directory -j $(words $(CI_TARGETS)) PIN_CORES=1 BENCH_CPUS=$(CI_BENCH_CPUS) BENCH_JOBS=2 \
+	  ECO1_FUNCTION_CPUS=$(CI_BENCH_CPUS) ECO1_FUNCTION_CHECKS=$(BENCH_CHECKS) ECO1_FUNCTION_JOBS=2 \
+	  EARLY_CPUS=$(CI_BENCH_CPUS) CHECK_CPUS=$(CI_BENCH_CPUS) $(CI_TARGETS)
 
 # RECORD=1 renews runs/signoff.csv with the figures of the run.
 SIGNOFF_RECORD = $(if $(RECORD),--record)

@@ -7,7 +7,7 @@ BC8_FUNCTION_JOBS ?= 2
 
 .PHONY: function-bc8
 function-bc8: $(BC8_SRC)/patched
-	$(BC8_SIGNOFF) --only lock,design,bench --out build/signoff/function_bc8 -j $(BC8_FUNCTION_JOBS)
+	$(call pin,$(BENCH_CPUS)) $(BC8_SIGNOFF) --only lock,design,bench --out build/signoff/function_bc8 -j $(BC8_FUNCTION_JOBS)
 
 # Bench runs in the simulator
 # Every run of the design file, two at a time, each logged under the name

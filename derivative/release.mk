@@ -1,0 +1,32 @@
+# Release 2.0: the eight-lane derivative from a clean checkout
+#
+# Both levels to their ECO databases and views, the hand-off package, the
+# project's own checks and flat timing, then the tile's whole sign-off and,
+# once it has passed, the top's, whose levels check reads the tile's run.
+# The checks run on with -k, so that one build lists every miss.
+
+BC8_TILE_SIGNOFF = signoff run signoff/bc_lane_pair.toml
+BC8_RELEASE_LAYOUT = tile-eco tile-views top-eco top-views bc8-handoff
+BC8_RELEASE_CHECKS = bc8-tile-sources-check bc8-checks flat-timing bc8-equivalence
+
+.PHONY: signoff-2.0 bc8-release-checks
+bc8-release-checks:
+	$(MAKE) --no-print-directory $(BC8_RELEASE_LAYOUT)
+	$(MAKE) --no-print-directory -k $(BC8_RELEASE_CHECKS)
+
+signoff-2.0: bc8-release-checks
+	$(BC8_TILE_SIGNOFF) --out $(SIGNOFF_OUT)/bc_lane_pair -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	$(BC8_SIGNOFF) --out $(SIGNOFF_OUT)/antshrike_bc8 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+# CI of the derivative
+# Both levels through detailed routing to their ECO databases and views,
+# then the early checks of both levels on their placed designs, the floorplan
+# and scan rules and the equivalence of each level's final netlist.
+.PHONY: bc8-ci-layout bc8-early
+bc8-early:
+	$(call pin,$(EARLY_CPUS)) $(BC8_TILE_SIGNOFF) --early $(TILE)/3_3_place.def --out $(SIGNOFF_OUT)/bc_lane_pair_early -j $(EARLY_JOBS)
+	$(call pin,$(EARLY_CPUS)) $(BC8_SIGNOFF) --early $(TOP)/3_3_place.def --out $(SIGNOFF_OUT)/antshrike_bc8_early -j $(EARLY_JOBS)
+
+bc8-ci-layout:
+	$(MAKE) --no-print-directory tile-eco tile-views top-eco top-views
+	$(MAKE) --no-print-directory -k bc8-early bc8-check-floorplan bc8-check-scan bc8-final-equivalence
