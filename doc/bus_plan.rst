@@ -373,3 +373,558 @@ reset and the configuration bus. Should either grow into a problem, M3's capacit
 west strip and the table channel can be lowered for the global router, so
 that the long runs move up to M5 and M7 over the middle columns, which carry
 almost no bus wiring now. That has not been tried.
+
+Eight-lane derivative
+---------------------
+
+In release 2.0 (``antshrike_bc8``) the lanes sit in four copies of the
+two-lane tile ``bc_lane_pair``, and the top carries four buses between the
+tiles and the edges. The window trunk runs from the south pins up to every
+tile, and the credits come back down beside it. The feedthrough runs from the
+north pins to the south pins over all four tiles. The call chain passes
+from tile to tile through the lanes' stations and ends at the merge in the
+hub channel. The configuration bus runs from the control hub down the west
+strip to the tiles' west pins. There are no rows over a tile, so every
+register, repeater and hold buffer of a bus stands in one of the five
+channels (north, upper, hub, lower and south) or in the west strip.
+
+The figures in this section belong to run t6, the top's layout over the
+views of the tile's ECO run, unless they name another run. Lengths, cell counts and places were taken
+from t6's ECO DEF by ``checks/bus_wires.py``, the slacks from a flat timing session of both levels on
+t6's netlists and parasitics (Routed slack, below), and the latencies from
+the derivative's latency check on the RTL and on t6's netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Width
+     - Registers (stations)
+     - Latency bound
+   * - window trunk
+     - 262 up (``win_valid``, ``win_hdr``, ``win_lane``, ``win_data``), 8 credits down, two from each tile
+     - the south port registers (``u_window_trunk.lane_*``), then every lane's intake register one cycle later; the credits return through the ``win_credit`` registers of ``u_window_trunk``
+     - 4 cycles from the south pins to a lane's first buffer write
+   * - feedthrough
+     - 257 (``ft_in_valid``, ``ft_in_data``)
+     - north port register, south port register
+     - 3 cycles pin to pin (the interface fixes 2)
+   * - call chain
+     - 134 (valid, lane, header and data) and a ready at each hop
+     - each lane's station (two in a tile), then the merge ``u_call_merge`` and the ``call_*`` port registers
+     - none
+   * - configuration bus
+     - 78 bits (``cfg_valid``, ``cfg_op``, ``cfg_lane``, ``cfg_index``, ``cfg_data``) and ``enable`` for each lane, and the responses back
+     - one register stage for each lane in the west strip; lanes 3 and 4 take the hub's command, and every other lane the stage next nearer the hub
+     - none
+
+Layers
+~~~~~~
+
+The feedthrough and the window trunk cross the tiles on M7, in a band from
+x = 50 to 104 um of the tile. Along its north edge the tile has a trunk tap
+pin on every third M7 track, 264 pins from x = 51.024 um, for the 262 trunk
+bits and its two credits. A trunk bit's wire passes over a tile on the track
+east of its pin and steps onto the pin at the tile's edge, and a feedthrough
+bit keeps the third track from the north channel to the south channel. Tiles
+0 and 1 face the north and upper channels with their taps, and the mirrored
+tiles 2 and 3 face the lower and south channels.
+
+The call chain's pins are on M5 east of the band, every 0.336 um from
+x = 104.028 um, with ``call_in_*`` on the tile's north edge and
+``call_out_*`` on its south edge at the same x. One tile's ``call_out``
+therefore meets the next tile's ``call_in`` straight across the upper or
+lower channel. The configuration bus reaches the tiles' west pins on M4.
+
+Routed length by layer, with every net between a bus's registers and pins
+(repeaters and hold buffers included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Length (mm)
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - trunk, south pins to port registers
+     - 8.5
+     - 17%
+     - 22%
+     - 30%
+     - 13%
+     - 16%
+     - 2%
+   * - trunk, port registers to the tiles
+     - 134.5
+     - 0%
+     - 1%
+     - 0%
+     - 2%
+     - 1%
+     - 96%
+   * - credits, tiles to the south pins
+     - 3.8
+     - 4%
+     - 7%
+     - 20%
+     - 8%
+     - 29%
+     - 32%
+   * - feedthrough, north pins to north registers
+     - 2.6
+     - 25%
+     - 43%
+     - 6%
+     - 19%
+     - 0%
+     - 6%
+   * - feedthrough, north to south registers
+     - 130.3
+     - 0%
+     - 1%
+     - 0%
+     - 3%
+     - 0%
+     - 95%
+   * - feedthrough, south registers to pins
+     - 2.9
+     - 14%
+     - 31%
+     - 10%
+     - 18%
+     - 5%
+     - 21%
+   * - call chain, tile 0 to tile 1 and tile 3 to tile 2
+     - 1.1
+     - 0%
+     - 0%
+     - 0%
+     - 100%
+     - 0%
+     - 0%
+   * - call chain, tiles 1 and 2 to the merge
+     - 2.6
+     - 1%
+     - 6%
+     - 8%
+     - 83%
+     - 2%
+     - 0%
+   * - call chain, merge to the east pins
+     - 3.1
+     - 22%
+     - 16%
+     - 41%
+     - 2%
+     - 19%
+     - 0%
+   * - configuration bus, hub to the tiles
+     - 32.5
+     - 3%
+     - 35%
+     - 5%
+     - 39%
+     - 1%
+     - 17%
+
+The long runs keep to their tracks. 96% of the trunk's wire from its port
+registers to the tiles and 95% of the feedthrough's between its registers
+are on M7. In the flat block's release 1.2 database M5 and M7 together
+carried 74% and 84% of the same two buses. A call chain hop between two
+tiles is one M5 wire of about 4.1 um for each bit. Much of the wire on the
+lower layers belongs to the short segments in the channels, between the
+pins and the port registers with their hold buffers.
+
+Repeaters
+~~~~~~~~~
+
+Every trunk bit and every feedthrough bit has three repeaters, which the
+flow places and fixes under the bit's track before the first placement: a
+BUFx6f in the upper and lower channels and a larger buffer in the hub
+channel (BUFx12f on the trunk, BUFx16f on the feedthrough). The trunk's south
+port register drives tile 3's pins and the lower channel's repeater, and
+every repeater drives the next tile's pins, so tile 0 is three repeaters from
+the register. The gate behind each trunk port register and each feedthrough
+north register is sized up to INVx8 and stands beside it. These cells and their nets are kept from repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Channel repeaters
+     - Other buffers and inverters
+     - Hold buffers
+   * - trunk, south pins to port registers
+     - none
+     - 261 input buffers, 1 from repair
+     - 1,842
+   * - trunk, port registers to the tiles
+     - 262 BUFx12f (hub), 524 BUFx6f (upper, lower)
+     - 262 INVx8 beside the registers, 39 from repair
+     - none
+   * - credits
+     - none
+     - 8 inverters from synthesis, 8 output buffers, 43 from repair
+     - none
+   * - feedthrough, north pins to north registers
+     - none
+     - 257 input buffers
+     - 887
+   * - feedthrough, north to south registers
+     - 257 BUFx16f (hub), 514 BUFx6f (upper, lower)
+     - 257 INVx8 beside the north registers, 3 from repair
+     - 2
+   * - feedthrough, south registers to pins
+     - none
+     - 257 INVx1 from synthesis, 257 output buffers, 8 from repair
+     - 3
+   * - call chain, between tiles
+     - none
+     - none
+     - none
+   * - call chain, tiles 1 and 2 to the merge, and the readies
+     - none
+     - 3 INVx1 from synthesis
+     - none
+   * - call chain, merge to the east pins
+     - none
+     - 135 from synthesis, 135 port buffers, 3 from repair
+     - 240
+   * - configuration bus
+     - none
+     - 632 from synthesis, 222 from repair
+     - 272
+
+Nearly all hold buffers of the trunk and the feedthrough stand between the
+pins and the port registers, in the south and north channels, and those of
+the call chain stand in the hub channel. The configuration bus's cells stand in
+the west strip beside the four tiles (185 to 374 beside each), with 18 in the
+channels.
+
+The floorplan check on t6 (``make bc8-check-floorplan``) finds every port
+register and hub repeater of the two wide buses in its channel:
+
+.. code-block:: text
+
+   check buses        PASS  257 feedthrough north, 257 feedthrough south, 262 trunk, 262 trunk repeaters, 257 feedthrough repeaters; each in its channel, 142 beside their track, the farthest 1.438 um (u_feedthrough.north_data[63]$_DFF_P_)
+
+A register is wider than a bit's three tracks, so 142 cells stand beside
+their track rather than under it, all within the 2 um that the check allows.
+Its channel check on t6 measures 22.000, 14.911, 34.933, 15.089 and 40.067
+rows from north to south. The check does not look at the BUFx6f repeaters
+of the upper and lower channels, whose counts above come from the DEF.
+
+Stations
+~~~~~~~~
+
+Places of the bus registers in t6 (lower left corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Where
+     - x (um)
+     - y (um)
+   * - trunk, south port registers
+     - 262
+     - south channel, under their bits' tracks
+     - 64.4 to 113.8
+     - 3.8 to 12.2
+   * - feedthrough, north port registers
+     - 257
+     - north channel, under their pins
+     - 65.0 to 116.5
+     - 502.7 to 507.9
+   * - feedthrough, south port registers
+     - 257
+     - south channel, under their pins
+     - 65.0 to 116.5
+     - 2.2 to 8.4
+   * - trunk, ``win_credit`` registers
+     - 8
+     - one in the south channel, three in the west strip beside tile 3, four in the lower channel
+     - 11.0 to 140.0
+     - 12.4 to 133.9
+   * - call merge and ``call_*`` port registers
+     - 269
+     - hub channel, beside the east pins (y = 253.8 to 261.8 um)
+     - 119.1 to 166.6
+     - 253.5 to 261.6
+   * - configuration stage of lane 0
+     - 78
+     - west strip
+     - 6.4 to 11.8
+     - 424.2 to 474.1
+   * - lane 1
+     - 78
+     - west strip
+     - 6.4 to 11.8
+     - 356.1 to 428.5
+   * - lane 2
+     - 78
+     - west strip
+     - 6.4 to 11.8
+     - 293.8 to 358.8
+   * - lane 3
+     - 78
+     - west strip
+     - 6.4 to 11.8
+     - 270.3 to 308.1
+   * - lane 4
+     - 78
+     - west strip
+     - 6.4 to 11.8
+     - 207.4 to 226.5
+   * - lane 5
+     - 78
+     - west strip
+     - 6.4 to 11.8
+     - 152.6 to 207.6
+   * - lane 6
+     - 78
+     - west strip
+     - 6.4 to 11.8
+     - 92.3 to 162.8
+   * - lane 7
+     - 78
+     - west strip
+     - 6.4 to 11.8
+     - 34.3 to 89.9
+
+The tiles span y = 384.5 to 502.5 um (tile 0), 262.5 to 380.5 (tile 1),
+135.0 to 253.0 (tile 2) and 13.0 to 131.0 (tile 3). Each lane's
+configuration stage therefore stands at about its lane's height, and the
+``win_credit`` registers sit between the tiles' credit pins and the south
+pins. The trunk has no station between its south register and the lanes, as
+the design plan decided for the eight-lane derivative (Buses over the tiles).
+
+Routed slack
+~~~~~~~~~~~~
+
+The slacks are timed flat. The top's own timing sees a tile only through
+its Liberty model, so a path into a tile is judged by the model's setup arc
+and not by the tile's own wires and cells.
+``checks/bus_slack.tcl`` reads both levels' netlists and parasitics as the
+flat timing check does, with the tile's parasitics under every tile
+instance, and the functional constraints at 909 ps with their 5% derates.
+For each segment it reports the worst setup and hold over the paths through
+the segment's pins (the top's ports, the tiles' pins or the inputs of the
+feedthrough's hub repeaters), and it fails on negative slack or on a segment
+without a path. It runs in a batch session of the layout tool (``LAYOUT`` in
+the tools' make include), one corner a session, for example:
+
+.. code-block:: sh
+
+   CORNER=slow SDC=constraints/func.sdc PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 THREADS=4 \
+     TOP_NETLIST=build/bc8/top/views/antshrike_bc8.v TOP_SPEF=build/bc8/top/views/antshrike_bc8_slow.spef \
+     TILE_NETLIST=build/bc8/tile/views/bc_lane_pair.v TILE_SPEF=build/bc8/tile/views/bc_lane_pair_slow.spef \
+     $LAYOUT checks/bus_slack.tcl
+
+On t6 it passed at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Worst setup, SS (ps)
+     - Worst hold, FF (ps)
+   * - trunk, south pins to port registers
+     - +157.4
+     - +31.2
+   * - trunk, port registers to tile 3
+     - +428.1
+     - +82.0
+   * - trunk, port registers to tile 2
+     - +363.1
+     - +131.2
+   * - trunk, port registers to tile 1
+     - +263.3
+     - +189.9
+   * - trunk, port registers to tile 0
+     - +157.5
+     - +223.3
+   * - credits, tiles to the ``win_credit`` registers
+     - +275.7
+     - +51.1
+   * - credits, registers to the pins
+     - +139.9
+     - +62.9
+   * - feedthrough, north pins to north registers
+     - +295.3
+     - +12.6
+   * - feedthrough, north to south registers
+     - +450.8
+     - +101.1
+   * - feedthrough, south registers to pins
+     - +262.8
+     - +41.4
+   * - call chain, tile 0 to tile 1
+     - +381.3
+     - +58.5
+   * - call chain, tile 3 to tile 2
+     - +381.7
+     - +58.3
+   * - call chain, tiles 1 and 2 to the merge
+     - +183.9
+     - +43.4
+   * - call chain, readies
+     - +302.0
+     - +65.1
+   * - call chain, merge and the east pins
+     - +75.3
+     - +19.7
+   * - configuration bus, ``cfg_*`` of tiles 0 and 3
+     - +205.4
+     - +58.4
+   * - configuration bus, ``cfg_*`` of tiles 1 and 2
+     - +271.3
+     - +48.3
+   * - configuration bus, ``enable``
+     - +93.8
+     - +49.6
+   * - responses, tiles to the hub
+     - +437.5
+     - +32.5
+
+The worst setup of each bus is +157.4 ps on the trunk (``win_data[228]``
+into its port register, with the hop to tile 0 at +157.5 ps), +262.8 ps on
+the feedthrough (``ft_out_data[179]``), +75.3 ps on the call chain
+(``call_ready`` into the merge) and +93.8 ps on the configuration bus (lane
+6's ``enable`` into its engine in tile 3). The smallest hold slacks at the
+fast corner are on port paths: +12.6 ps at ``ft_in_data[99]``, +19.7 ps at
+``call_data[33]`` and +31.2 ps at ``win_valid``. The whole design's worst
+paths in the flat timing of t6 are not on a bus (+18.7 ps of setup into a
+tile's posterior registers, +8.0 ps of hold at a station's scan input).
+
+The trunk's hop to tile 0, about 480 um, is its longest one-cycle path. Its
+worst bit (``win_data[86]`` to lane 1) at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Delay (ps)
+   * - clock to output of the south port register
+     - 66.5
+   * - rebuffer and INVx8 beside the register
+     - 50.7
+   * - BUFx6f in the lower channel, with the wire from the south channel
+     - 95.5
+   * - BUFx12f in the hub channel
+     - 71.9
+   * - BUFx6f in the upper channel
+     - 100.9
+   * - tile 0 up to the intake register (two hold buffers, the input buffer)
+     - 220.1
+
+The bit leaves the upper channel's repeater 385 ps after the clock edge at
+the port register. The two hold buffers inside the tile, about 125 ps, come
+from the tile's own hold repair, whose budgets give every input a minimum
+delay of 0. In the top, every bit of the hop to tile 0 has at least
++223.3 ps of hold slack at the fast corner.
+
+For comparison, the top's layout flow, which times the tiles by their
+models, ended t6 at +44.04 ps of setup and +31.58 ps of hold at the slow
+corner and +9.09 ps of hold at the fast corner, and sign-off's timing checks
+on t6 (bc8_pre) at +54.8 ps of setup and +8.8 ps of hold at the fast
+corner. The worst hold there is a scan path
+between two feedthrough south registers, not a bus path.
+
+Latency
+~~~~~~~
+
+``make bc8-check-latency`` runs release 1.2.1's latency probe, with the
+derivative's bench patch, on the RTL and on t6's netlists of both levels
+(``test=directed``, seed 1, ``core_clk`` at 0.909 ns). Both runs passed and
+printed the same FIGURE lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency
+     - Lane
+     - Bound
+     - RTL (cycles)
+     - Netlists of t6 (cycles)
+   * - feedthrough, ``ft_in_*`` to ``ft_out_*``
+     - all
+     - 3 cycles
+     - 2 on 57,895 of 57,895 beats
+     - 2 on 59,049 of 59,049 beats
+   * - window write, south pins to the lane's first buffer write
+     - every lane, 0 to 7
+     - 4 cycles
+     - 3
+     - 3
+   * - credit, header beat at the pins to its ``win_credit``
+     - 0
+     - the interface gives 4
+     - 4
+     - 4
+   * - credit, data beat at the pins to its ``win_credit``
+     - 0
+     - the interface gives 7
+     - 7
+     - 7
+   * - call chain, the beat leaving the lane's packer to the ``call_*`` pins, least to largest over 160 beats
+     - 0
+     - none
+     - 5 to 35
+     - 5 to 33
+   * - call chain
+     - 1
+     - none
+     - 4 to 15
+     - 4 to 22
+   * - call chain
+     - 2
+     - none
+     - 3 to 11
+     - 3 to 11
+   * - call chain
+     - 3
+     - none
+     - 2 to 4
+     - 2 to 4
+   * - call chain
+     - 4
+     - none
+     - 2 to 4
+     - 2 to 4
+   * - call chain
+     - 5
+     - none
+     - 3 to 11
+     - 3 to 11
+   * - call chain
+     - 6
+     - none
+     - 4 to 26
+     - 4 to 24
+   * - call chain
+     - 7
+     - none
+     - 5 to 40
+     - 5 to 43
+
+The window write takes 3 cycles in every lane, as in the flat block, so the
+one-cycle trunk hop to tile 0 costs no cycle. The least call chain latency
+grows by one cycle for each lane between a lane and the merge: 2 cycles for
+lanes 3 and 4 beside it, up to 5 for the chain ends, lanes 0 and 7. The
+largest figures include waits behind other lanes' beats, and they part
+between the two runs for the reason given above for the flat block (the
+netlist's register models switch after their clock). The bench record
+"Derivative bench: ECO 1's bench on antshrike_bc8" gives the same RTL
+figures.
+
+The configuration bus's latency was not measured. By its RTL, lanes 3 and 4
+take a command one register stage after the hub, and each lane farther out
+one stage more, up to four for lanes 0 and 7. ``enable`` passes the same
+number of registers, so an enable change and a later command reach a lane in
+order.

@@ -16,6 +16,8 @@ s11, the whole sign-off of both grades' ECO configurations on
 ir check of each ECO configuration on the same DEF, and the views and their
 read-back from v1. Sections that give figures of the earlier databases r18
 (release 1.1) or r19 (release 1.2, s10) say so. Each figure names its run.
+The eight-lane derivative of release 2.0 has a section of its own at the
+end.
 
 Speed grades
 ------------
@@ -650,3 +652,365 @@ given in the interface document under "Window stream" and "Credits":
   for windows of at least three lanes at once (three windows of 288 bytes).
 * At the end of a run it completes each lane's partly filled set with empty
   headers, or the last windows wait until the next run.
+
+Eight-lane derivative (release 2.0)
+-----------------------------------
+
+``antshrike_bc8`` is the eight-lane block of release 2.0. It has release
+1.2.1's function and interface at ``LANES = 8``, so ``ID`` reads
+``0x4243_0208`` and ``win_credit`` has eight bits, and every other port,
+register and latency is as the interface document gives it. It is built in
+two levels: a hardened two-lane tile, ``bc_lane_pair``, placed four times,
+and the top, which adds the window trunk, the feedthrough, the call merge,
+the control hub and the core reset synchronizer. There is one grade, 1.1 GHz.
+
+The derivative's sign-off runs are in progress, and it is not signed off.
+The figures here come from run t6 (the top's layout, ending in its ECO
+database), from bc8_pre (a partial sign-off run on t6 with the layout and
+timing checks), from the flat timing of both levels on t6 and from the tile's own ECO run. Power,
+drop and the currents per bump are not given, because the top's drop has not
+been run.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The abstract (``antshrike_bc8.lef`` of t6) is a class BLOCK of 170.21 x
+510.57 um (86,904 um2) with 1,047 signal pins, ``VDD`` and ``VSS`` on M9 (27
+and 28 straps) and obstructions over the whole outline on M1 to M9 and the
+threshold-voltage layers. It has two signal pins more than release 1.2.1,
+the two extra ``win_credit`` bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span along the edge
+   * - north
+     - ``ft_in_*``
+     - 257
+     - M7 (257)
+     - x = 65.0 to 115.3 um
+   * - south
+     - ``ft_out_*``, ``win_*``
+     - 527
+     - M5 (172), M7 (355)
+     - x = 63.9 to 117.8 um
+   * - east
+     - ``call_*``
+     - 135
+     - M4 (78), M6 (57)
+     - y = 253.8 to 261.8 um
+   * - west
+     - clocks, resets, AHB-Lite, ``scan_*``, ``test_mode``
+     - 128
+     - M4 (74), M6 (54)
+     - y = 197.8 to 317.7 um
+
+The north and south pins stand over the band in which the buses cross the
+tiles, and the east and west pins beside the hub channel between tiles 1
+and 2. Unlike release 1.2.1, every north pin is on M7.
+
+Hand-off package
+~~~~~~~~~~~~~~~~
+
+``make bc8-handoff`` collects the package in ``build/bc8/handoff`` from the
+top's ECO database and views and the tile's views, and writes a manifest of
+checksums over it. The target fails unless the manifest lists 16 files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``antshrike_bc8.gds``
+     - the top's ECO layout, merged with the kit's cell layouts and the tile's layout
+   * - ``antshrike_bc8.lef``
+     - the abstract
+   * - ``antshrike_bc8.v``
+     - the top's netlist, in which the four tiles are instances ``tiles[k].u_tile`` of ``bc_lane_pair``
+   * - ``antshrike_bc8_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - the top's timing model at each corner, in which each tile is timed by the tile's own model
+   * - ``antshrike_bc8_slow.spef``, ``_fast.spef``, ``_typical.spef``
+     - the top's parasitics, one extraction under three names, because the platform has one extraction model
+   * - ``constraints/func.sdc``, ``constraints/interface.sdc``, ``constraints/shift.sdc``
+     - the source constraints of the functional mode at 1.1 GHz, the port budgets, drivers, loads and derates, and the scan shift mode
+   * - ``bc_lane_pair/bc_lane_pair.v``
+     - the tile's netlist, for flat timing
+   * - ``bc_lane_pair/bc_lane_pair_slow.spef``, ``_fast.spef``, ``_typical.spef``
+     - the tile's parasitics, one extraction under three names
+   * - ``SHA256SUMS``
+     - a checksum for every other file
+
+The timing models are written as release 1.2.1's are, each corner in a
+session of its own from the functional constraints without the ports'
+driving cells. The package carries no written SDC view, only the source
+constraints. Their budgets refer to the register nearest the mean clock
+arrival, which ``interface.sdc`` finds with a helper of the sign-off
+environment (``at_mean_arrival``) that the package does not contain, and
+which needs the netlist. With the timing model alone, the chip moves the
+budgets by the mean arrival as described under "Constraints view".
+
+The package was not written in the runs above. t6's views, which it copies,
+were read by the flat timing and by the bus slack sessions of the bus plan,
+and the tile's views by the top's layout and sign-off's checks.
+
+Timing flat
+~~~~~~~~~~~
+
+The top's timing model, and sign-off's timing of the top, see a tile only
+through its model, so a path across a tile's edge is judged by the model's
+arcs. To time those paths with both levels' cells and wires, read both
+netlists and put the tile's parasitics under every tile instance. In OpenSTA's
+commands, with the block at the top and the kit's cell and macro libraries
+of the corner read first (not the tile's model):
+
+.. code-block:: tcl
+
+   read_verilog bc_lane_pair/bc_lane_pair.v
+   read_verilog antshrike_bc8.v
+   link_design antshrike_bc8
+   read_sdc constraints/func.sdc
+   read_spef antshrike_bc8_slow.spef
+   foreach k {0 1 2 3} {
+     read_spef -path "tiles\[$k\].u_tile" bc_lane_pair/bc_lane_pair_slow.spef
+   }
+
+In a chip, each ``-path`` gets the block's instance in front (for example
+``u_caller/tiles[0].u_tile``), and the top's parasitics are read with
+``-path u_caller``. The project's flat timing check (``make flat-timing``)
+does the same with each mode and corner in a session of its own. On t6 it
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup (ps)
+     - Worst hold (ps)
+   * - func
+     - SS
+     - +18.7
+     - +22.2
+   * - func
+     - FF
+     - +208.2
+     - +8.0
+   * - shift
+     - SS
+     - +2,255.6
+     - +22.2
+   * - shift
+     - FF
+     - +2,340.3
+     - +8.0
+
+The worst setup path runs inside a tile, between two registers of a lane's
+posterior unit, with the same slack in all four tiles. The worst hold is at
+a call station's scan input in tile 0. The sessions that time the tiles by
+their models see no path inside a tile, so their figures differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing of t6
+     - Setup, SS (ps)
+     - Hold, SS (ps)
+     - Hold, FF (ps)
+   * - the top's layout flow, tiles by their models (ECO round)
+     - +44.04
+     - +31.58
+     - +9.09
+   * - sign-off's timing checks, tiles by their models (bc8_pre)
+     - +54.8
+     - +27.9
+     - +8.8
+   * - flat, both levels
+     - +18.7
+     - +22.2
+     - +8.0
+
+The flat sessions report 1,704 drivers without parasitics, which were not
+sorted by kind or checked for loads. The slack of each bus segment, timed
+flat, is in the bus plan (Eight-lane derivative, Routed slack).
+
+The tile
+~~~~~~~~
+
+``bc_lane_pair`` holds two lanes (``lanes[s].u_lane``) and their call
+stations (``lanes[s].u_station``), where ``s`` is the slot. The chip never
+places it, because it is inside the block's layout, but its names appear in
+flat paths. Its abstract is a class BLOCK of 154.17 x 117.99 um with
+810 signal pins: 276 on M4 at the west edge, the 264 trunk taps on M7 and
+135 call chain pins on M5 at the north edge, and 135 call chain pins on M5
+at the south edge. Its supply pins are on M7.
+
+Tiles 0 and 1 stand upright north of the hub channel and tiles 2 and 3 are
+mirrored south of it, and slot 0 is always the lane farther from the hub:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Slot 0
+     - Slot 1
+   * - 0
+     - lane 0
+     - lane 1
+   * - 1
+     - lane 2
+     - lane 3
+   * - 2
+     - lane 5
+     - lane 4
+   * - 3
+     - lane 7
+     - lane 6
+
+The tile is closed alone against a budget for each port, which stands for
+the top (design plan, Eight-lane derivative, Tile port budgets, which gives
+the reason for each). A budget is the part of the 879 ps, left of the 909 ps
+period after 30 ps of uncertainty, that the top takes before an input pin or
+after an output pin. It is counted from the tile's mean register clock
+arrival, and the rest is the tile's. Every input is driven by a BUFx2 and
+the clock by a BUFx4, and every output carries 4 fF. The budgets of the
+tile's sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Top, late (ps)
+     - Top, early (ps)
+     - Left to the tile (ps)
+   * - ``win_valid``, ``win_hdr``, ``win_lane``, ``win_data``
+     - in
+     - 600
+     - 0
+     - 279
+   * - ``cfg_*``
+     - in
+     - 350
+     - 0
+     - 529
+   * - ``credit``, ``rsp_*``, ``busy``, ``set_ready``
+     - out
+     - 560
+     - 0
+     - 319
+   * - ``enable``, ``spare_in``
+     - in
+     - 200
+     - 0
+     - 679
+   * - ``call_in_valid``, ``call_in_lane``, ``call_in_hdr``, ``call_in_data``, ``rst``, ``scan_in``
+     - in
+     - 450
+     - 0
+     - 429
+   * - ``call_out_valid``, ``call_out_lane``, ``call_out_hdr``, ``call_out_data``
+     - out
+     - 700
+     - 0
+     - 179
+   * - ``call_in_ready``
+     - out
+     - 300
+     - 0
+     - 579
+   * - ``call_out_ready``
+     - in
+     - 650
+     - 0
+     - 229
+   * - ``scan_out``
+     - out
+     - 650
+     - 0
+     - 229
+   * - ``tile_id``
+     - in
+     - 100
+     - 0
+     - 779
+   * - ``spare_out``
+     - out
+     - 200
+     - 0
+     - 679
+
+The tile's ECO run met these budgets with +7.31 ps of setup and +13.38 ps of
+hold at the slow corner and +8.04 ps of hold at the fast corner.
+
+Clock at the tile pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters on the west edge in the middle of the hub channel, and
+the top drives each tile's clock pin from its own BUFx16f, with a second one
+halfway for tiles 0 and 3. Behind the pin the tile's own tree adds 206.9 to
+231.3 ps over its 9,470 register clock pins at the slow corner, 216.4 ps on
+average (tile ECO run). The top's flow takes that mean as the tile's
+insertion and brings its own registers to the same mean as the tiles'
+registers, that is, the arrival at the tile's pin plus 216.4 ps. In t6's ECO
+round it found the top's registers at 295.8 ps and the tiles' at 331.2 ps,
+and delayed the top's tree by one trim buffer.
+
+The result over both levels at the slow corner, from the flat timing of t6
+(late derate taken out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - Count
+     - Earliest (ps)
+     - Latest (ps)
+     - Mean (ps)
+   * - top
+     - 2,195
+     - 302.9
+     - 353.9
+     - 325.4
+   * - tiles
+     - 37,920
+     - 306.7
+     - 338.4
+     - 319.8
+   * - both levels
+     - 40,115
+     - 302.9
+     - 353.9
+     - skew 50.9
+
+The budget is release 1.2.1's, 380 ps of insertion and 60 ps of skew from
+the block's pin. As for the flat block, the chip delivers ``core_clk`` to
+the block's pin aligned with its neighbours' registers. The tile pins are
+inside the block and need nothing from the chip.
+
+Call rate
+~~~~~~~~~
+
+The bench record "Derivative bench: ECO 1's bench on antshrike_bc8" measured
+2,361 calls per 1000 cycles in ``test=workload`` in the simulator (295 per
+lane, against the specification's 250, and 2,370 in Verilator), which is about 2.6 billion calls a second at 1.1 GHz.
+The sender order matters more than at six lanes. Eight lanes need 0.56
+beats a cycle, more than two lanes can take, so the DRAM controller's sender
+keeps up only with windows of at least three lanes waiting (interface
+document, Sender order). A sender that sends whole windows one at a time got
+1,062 calls per 1000 cycles (``test=sender_order``).
+
+Not yet run or read
+~~~~~~~~~~~~~~~~~~~
+
+* The sign-off checks that bc8_pre left out, for a verdict of PARTIAL:
+  lock, design, bench, coverage, mutants, gate simulation, RTL, power, drop
+  (ir), DRC, LVS, levels, goals, faults and record.
+* The top's power and drop, and so the currents per bump.
+* The hand-off package itself, and a read-back of the top's views like
+  release 1.2.1's (Read-back). None of the runs above read the top's timing
+  models, or placed the abstract in a top and routed to its pins.
+* The GDS, which only sign-off's DRC and LVS would read.
