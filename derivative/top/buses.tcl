@@ -1,14 +1,14 @@
-# Repeaters of the feedthrough and the window trunk in the hub channel,
-# placed and fixed before the first global placement
+# Repeaters of the feedthrough and the window trunk in the channels between
+# the tiles, placed and fixed before the first global placement
 #
 # Over a tile there is no row for a repeater, and repair after placement put
 # the trunk's repeaters wherever it found room, up to 190 ps apart. The
 # trunk runs from its south port register up past each tile's tap pins:
 # tile 3's at the south channel, tile 2's at the lower channel, tile 1's at
 # the upper channel and tile 0's at the north channel. The feedthrough runs
-# from its north port register to its south port register. Repeaters in the
-# lower and upper channels, four um tall, overflowed their horizontal tracks
-# at global route, so each bit gets one repeater in the hub channel.
+# from its north port register to its south port register. Each bit of
+# either bus gets a repeater in the upper, hub and lower channels, a small
+# one in the four um channels and a large one in the hub.
 
 source flow/settings.tcl
 source derivative/top/settings.tcl
