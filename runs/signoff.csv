@@ -19,6 +19,26 @@ antshrike_bc,setup_slack_ns,0.147491
 antshrike_bc,synth_cells,83087
 antshrike_bc,timed_endpoints,127521
 antshrike_bc,wire_length_um,950374
+antshrike_bc_eco1,bench_calls_per_kcycle,1813
+antshrike_bc_eco1,bench_calls_per_kcycle_burst,1061
+antshrike_bc_eco1,bench_credit_latency_data,7
+antshrike_bc_eco1,bench_credit_latency_hdr,4
+antshrike_bc_eco1,bench_ft_latency,2
+antshrike_bc_eco1,bench_lanes,6
+antshrike_bc_eco1,calls_per_lane_kcycle,302.167
+antshrike_bc_eco1,cell_area_um2,17400
+antshrike_bc_eco1,core_area_um2,63373.6
+antshrike_bc_eco1,die_area_um2,65916.4
+antshrike_bc_eco1,excepted_endpoints,260
+antshrike_bc_eco1,exceptions,11
+antshrike_bc_eco1,hold_slack_ns,0.000313
+antshrike_bc_eco1,max_delays_ns,2.727
+antshrike_bc_eco1,period_ns,0.909
+antshrike_bc_eco1,power_mw,175.567
+antshrike_bc_eco1,setup_slack_ns,0.147492
+antshrike_bc_eco1,synth_cells,83177
+antshrike_bc_eco1,timed_endpoints,127533
+antshrike_bc_eco1,wire_length_um,951787
 antshrike_bc_g125,bench_calls_per_kcycle,1815
 antshrike_bc_g125,bench_calls_per_kcycle_burst,1061
 antshrike_bc_g125,bench_credit_latency_data,7
@@ -40,26 +60,6 @@ antshrike_bc_g125,setup_slack_ns,0.038492
 antshrike_bc_g125,synth_cells,83087
 antshrike_bc_g125,timed_endpoints,127521
 antshrike_bc_g125,wire_length_um,950374
-antshrike_bc_eco1,bench_calls_per_kcycle,1813
-antshrike_bc_eco1,bench_calls_per_kcycle_burst,1061
-antshrike_bc_eco1,bench_credit_latency_data,7
-antshrike_bc_eco1,bench_credit_latency_hdr,4
-antshrike_bc_eco1,bench_ft_latency,2
-antshrike_bc_eco1,bench_lanes,6
-antshrike_bc_eco1,calls_per_lane_kcycle,302.167
-antshrike_bc_eco1,cell_area_um2,17400
-antshrike_bc_eco1,core_area_um2,63373.6
-antshrike_bc_eco1,die_area_um2,65916.4
-antshrike_bc_eco1,excepted_endpoints,260
-antshrike_bc_eco1,exceptions,11
-antshrike_bc_eco1,hold_slack_ns,0.000313
-antshrike_bc_eco1,max_delays_ns,2.727
-antshrike_bc_eco1,period_ns,0.909
-antshrike_bc_eco1,power_mw,175.567
-antshrike_bc_eco1,setup_slack_ns,0.147492
-antshrike_bc_eco1,synth_cells,83177
-antshrike_bc_eco1,timed_endpoints,127533
-antshrike_bc_eco1,wire_length_um,951787
 antshrike_bc_g125_eco1,bench_calls_per_kcycle,1815
 antshrike_bc_g125_eco1,bench_calls_per_kcycle_burst,1061
 antshrike_bc_g125_eco1,bench_credit_latency_data,7
@@ -81,3 +81,17 @@ antshrike_bc_g125_eco1,setup_slack_ns,0.038492
 antshrike_bc_g125_eco1,synth_cells,83177
 antshrike_bc_g125_eco1,timed_endpoints,127533
 antshrike_bc_g125_eco1,wire_length_um,951787
+bc_lane_pair,bench_calls_per_kcycle,2370
+bc_lane_pair,bench_lanes,8
+bc_lane_pair,cell_area_um2,5469.6
+bc_lane_pair,core_area_um2,17607.3
+bc_lane_pair,die_area_um2,18190.5
+bc_lane_pair,excepted_endpoints,0
+bc_lane_pair,exceptions,2
+bc_lane_pair,hold_slack_ns,0.006636
+bc_lane_pair,period_ns,0.909
+bc_lane_pair,power_mw,55.9817
+bc_lane_pair,setup_slack_ns,0.008996
+bc_lane_pair,synth_cells,25613
+bc_lane_pair,timed_endpoints,39810
+bc_lane_pair,wire_length_um,285715
