@@ -72,7 +72,7 @@ bc8-check-scan-bad: $(BC8_CELL_MODELS)
 BC8_LATENCY_CHECK = $(BC8_CHECKS)/latency
 BC8_LATENCY_BENCH = $(BC8_SRC)/tb/model/bc_model_pkg.sv $(BC8_SRC)/tb/antshrike_bc_tb.sv $(BC8_SRC)/tb/latency_probe.sv
 BC8_FIGURES = ^window write latency of lane\|^FIGURE
-bc8_latency_netlist = $(BC8_SIMULATOR) --top latency_probe -nospecify -D NETLIST $(BC8_CELL_MODELS) $(BC8_CHECK_MODELS) \
+bc8_latency_netlist = $(BENCH_SIMULATOR) --top latency_probe -nospecify -D NETLIST $(BC8_CELL_MODELS) $(BC8_CHECK_MODELS) \
   $(BC8_TOP_NETLIST) $(BC8_TILE_NETLIST) $(BC8_LATENCY_BENCH) +test=directed $(1) > $(2) 2>&1
 
 .PHONY: bc8-check-latency bc8-check-latency-bad
