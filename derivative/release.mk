@@ -8,7 +8,7 @@
 
 BC8_TILE_SIGNOFF = signoff run signoff/bc_lane_pair.toml
 BC8_RELEASE_LAYOUT = tile-eco tile-views top-eco top-views bc8-handoff
-BC8_RELEASE_CHECKS = bc8-tile-sources-check bc8-checks flat-timing bc8-equivalence
+BC8_RELEASE_CHECKS = bc8-tile-sources-check bc8-bump-sources-check bc8-checks flat-timing bc8-equivalence
 
 .PHONY: signoff-2.0 bc8-release-checks
 bc8-release-checks:

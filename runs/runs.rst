@@ -508,3 +508,33 @@ The record of each run is the file named in the last column.
      - 0
      - not recorded
      - ``2026-12-24-bc8-top.rst``
+   * - t6, tile: supply lines on every other trunk tap pin's track in the M7 band
+     - 2
+     - ECO database and views; sign-off power and ir: drop 0.99% (3.11% on t5's tile)
+     - flow +7.3
+     - 0
+     - flow +8.0
+     - 1 track at global route
+     - 0
+     - 5,470 (sign-off)
+     - ``2026-12-24-bc8-signoff.rst``
+   * - t6, top: over t6's tile, early clock pins lifted in the hold round
+     - 8
+     - ECO database and views; flat timing passes, clock 302.9 to 353.9 ps (skew 50.9)
+     - flat timing +18.7, sign-off +54.8
+     - 0
+     - flat timing +8.0, sign-off +8.8
+     - not recorded
+     - 0
+     - 2,054 (sign-off, top cells)
+     - ``2026-12-24-bc8-signoff.rst``
+   * - s15, tile ``bc_lane_pair`` whole sign-off with ``--record`` on t6
+     - 2
+     - SIGNOFF PASS, 27 checks
+     - sign-off +9.0
+     - 0
+     - sign-off +6.6
+     - n/a
+     - 0
+     - 5,470
+     - ``2026-12-24-bc8-signoff.rst``
