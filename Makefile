@@ -43,6 +43,7 @@ include derivative/tile.mk
 include derivative/top.mk
 include derivative/bc8_function.mk
 include derivative/bc8_checks.mk
+include derivative/bc8_mutants.mk
 include derivative/release.mk
 
 synth: $(BUILD)/1_synth.v

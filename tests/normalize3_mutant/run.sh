@@ -1,28 +1,47 @@
 #!/bin/bash
-# Settles the surviving normalize3 mutant (max0 inverted in the recursion's
-# normalize3) with three proofs. The mutated copies are made here from the RTL.
+# Settles a surviving mutant of the recursion's normalize3 (max0 inverted, or
+# max1 without '!diff12[11]') with three proofs on mutated copies of the RTL.
 set -euo pipefail
 
-WORK=${1:?usage: run.sh WORK_FOLDER [bad]}
+USAGE="usage: run.sh WORK_FOLDER [good|bad] [max0|max1] [RTL_FOLDER]"
+WORK=${1:?$USAGE}
 MODE=${2:-good}
+MUTANT=${3:-max0}
 TESTS=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$TESTS/../.." && pwd)
+SOURCE=$(cd "${4:-$ROOT/rtl}" && pwd)
 
 rm -rf "$WORK"
 mkdir -p "$WORK"
 cd "$WORK"
-cp "$ROOT"/rtl/normalize3.sv "$ROOT"/rtl/lse_select.sv "$ROOT"/rtl/lse_finish.sv \
-   "$ROOT"/rtl/crf_recursion.sv "$ROOT"/rtl/crf_posterior.sv .
+cp "$SOURCE"/normalize3.sv "$SOURCE"/lse_select.sv "$SOURCE"/lse_finish.sv \
+   "$SOURCE"/crf_recursion.sv "$SOURCE"/crf_posterior.sv .
 cp "$TESTS"/recursion_offset.sv "$TESTS"/posterior_offset.sv "$TESTS"/*.sby .
 
 # mutated copies
-original='assign max0 = !diff01\[11\] && !diff02\[11\];'
-mutated='assign max0 = !(!diff01[11] \&\& !diff02[11]);'
+case "$MUTANT" in
+  max0)
+    original='assign max0 = !diff01\[11\] && !diff02\[11\];'
+    mutated='assign max0 = !(!diff01[11] \&\& !diff02[11]);'
+    wrong_sign='result1 = diff10;'
+    sign_error='result1 = diff01;'
+    ;;
+  max1)
+    original='assign max1 = diff01\[11\] && !diff12\[11\];'
+    mutated="assign max1 = diff01[11] \\&\\& 1'b1;"
+    wrong_sign='result2 = diff21;'
+    sign_error='result2 = diff12;'
+    ;;
+  *)
+    echo "$USAGE"
+    exit 1
+    ;;
+esac
 if [ "$MODE" = bad ]; then
-  # a sign error in one result, which no common offset explains, and a
-  # posterior whose labels are moved apart
-  original='result1 = diff10;'
-  mutated='result1 = diff01;'
+  # a sign error in the mutated term's branch, which no common offset
+  # explains, and a posterior whose labels are moved apart
+  original=$wrong_sign
+  mutated=$sign_error
   sed -i 's/^read_slang /read_slang -D BAD /' posterior_offset.sby
   sed -i 's/^depth .*/depth 12/' recursion_offset.sby
 fi
@@ -59,9 +78,9 @@ tail -3 posterior_offset.log
 if [ "$MODE" = bad ]; then
   grep -q "DONE (FAIL" recursion_offset.log
   grep -q "DONE (FAIL" posterior_offset.log
-  echo "normalize3 bad inputs: both proofs fail"
+  echo "normalize3 $MUTANT bad inputs: both proofs fail"
 else
   grep -q "DONE (PASS" recursion_offset.log
   grep -q "DONE (PASS" posterior_offset.log
-  echo "normalize3 mutant: no call record changes"
+  echo "normalize3 $MUTANT mutant: no call record changes"
 fi
