@@ -230,22 +230,22 @@ last column also says what is still open.
      - The tile's outline, 154.17 x 117.99 um beside an 11.72 um west strip, follows from the top's. Two lanes' ten macros, cells and taps start at 72.7% of the tile's core, against the flat block's 62%, and nothing showed that two lanes route there.
      - high
      - The tile's floorplan is the flat block's cut to two lanes (one macro row per lane, the metric stores in their own column pair, 15 um channels), and the tile was routed in trials before its full flow was built.
-     - Record "Tile trial route": runs t2 and t3 route with 0 violations, and the tile's sign-off layout checks on t3 (s3) pass all eight groups at 75.4% fill (setup +25.7 ps, hold +5.9 ps). Still open: the tile's clock insertion (213 ps mean at the slow corner) is over the 150 ps that the top first allowed it. The top's clock tree absorbs it in run t3 (340.2 ps at most, skew 47.3 ps). The function, logic, power, drop and deck checks of sign-off have not been run on the tile.
+     - Record "Tile trial route": runs t2 and t3 route with 0 violations, and the tile's sign-off layout checks on t3 (s3) pass all eight groups at 75.4% fill (setup +25.7 ps, hold +5.9 ps). The tile's whole sign-off passes on run t6 (s15, 27 checks), with a drop of 0.99% once the band has supply lines (record "Release 2.0: the derivative's drop, sign-off and release build"). Still open: the tile's clock insertion (216 ps mean at the slow corner in t6) is over the 150 ps that the top first allowed it. The top's clock tree absorbs it (353.9 ps at most over both levels, skew 50.9 ps, t6).
    * - D2
      - Release 1.2.1's bench is built for six lanes. Its ``LANES`` constant sets the ``ID`` value that it expects (``0x4243_0206``) and the ``STATUS`` bits that must read 0, it names ``antshrike_bc`` as its DUT, and the latency probe taps ``lanes[i].u_lane``, which the derivative has under ``tiles[k].u_tile``.
      - medium
      - A patch on release 1.2.1's bench sets ``LANES`` to 8, so the ``ID`` check expects ``0x4243_0208`` field by field and the workload takes its lane count from ``ID`` bits 7:0. It names the derivative as the DUT and leads the probe through the tiles by slot. At eight lanes the sender's free draw left a lane without a beat in ``test=core_reset``, so the sender now serves lanes without a beat since reset first.
-     - Record "Derivative bench: ECO 1's bench on antshrike_bc8": all twelve runs pass in the simulator and in Verilator, with the ``ID`` checks and ``FIGURE lanes 8``, and ``test=core_reset`` fails in 0 of 80 seeds (13 before the sender change). Still open: coverage, mutants, gate simulation and sign-off's goals check were not run. The seed sweeps ran in the simulator only, and every run at 0.909 ns.
+     - Record "Derivative bench: ECO 1's bench on antshrike_bc8": all twelve runs pass in the simulator and in Verilator, with the ``ID`` checks and ``FIGURE lanes 8``, and ``test=core_reset`` fails in 0 of 80 seeds (13 before the sender change). The tile's whole sign-off ran the same bench with its coverage, mutants and gate simulation (s15, all pass), and the top's runs coverage and mutants (pass). The mutants' three survivors got tests of their own (record "Surviving mutants of the derivative"). Still open: the seed sweeps ran in the simulator only, and every run at 0.909 ns.
    * - D3
      - The window trunk must reach tile 0's tap pins from the south port register, about 480 um away, in one cycle, with no rows over the tiles for repeaters. A trunk station in the hub channel would add a cycle, so the buffer write would take 4 cycles, the bound, and the credit latencies at the pins would move.
      - high
      - No station. The trial top measured the hop, and the top's flow fixes the port registers under their tracks, puts one BUFx12f repeater for each bit in the hub channel and lays the bus wires over the tiles before detailed routing.
-     - The trial top (run t1) needed 540 to 615 ps against the top's 600 ps budget. The flat timing of both levels in run t3 passes with setup +40.0 ps at the slow corner over every path, the trunk's included. The bench measures a window write latency of 3 cycles in every lane on the RTL. Still open: the latency probe on the derivative's layout netlist is being built, and no run of it is recorded. Its netlist half ran once on the first synthesis of both levels, outside the make targets.
+     - The trial top (run t1) needed 540 to 615 ps against the top's 600 ps budget. The flat timing of both levels in run t3 passes with setup +40.0 ps at the slow corner over every path, the trunk's included. The bench measures a window write latency of 3 cycles in every lane on the RTL. ``make bc8-check-latency`` runs the probe on the RTL and on both levels' final netlists: 3 cycles in every lane, feedthrough 2 cycles (t6). The flat timing of t6 passes with +18.7 ps.
    * - D4
      - CI ran in 1,517 s of its 30 minutes on release 1.2.1 alone, with about 280 s of room. The derivative adds two layouts, an eight-lane bench (sign-off's bench check took 682 s in Verilator), equivalence proofs (86 s) and the flat timing of both levels.
      - medium
-     - Not settled. The derivative's targets are not in ``make ci``, so they leave CI's time as it was.
-     - Not measured. No CI run with any of the derivative's targets has been timed, and none of them is run by CI.
+     - CI runs the derivative's function checks, its RTL proof, both levels through detailed routing to their ECO databases and views, the early checks of both levels, the floorplan and scan rules and both levels' final netlist equivalence. The frozen releases keep their benches at 1.1 GHz in CI, and their full rebuilds, grades, mutants and coverage move to their sign-off targets.
+     - ``.ci/run`` in a clean clone of ``32ce05e`` with an empty ``HOME``: 744 s (record "Release 2.0: the derivative's drop, sign-off and release build"). Flat timing is not in CI.
    * - D5
      - A metal-only change that needs a new signal across the tile's edge cannot add a port to a hardened tile, and a change inside the tile is made in all four places alike.
      - medium

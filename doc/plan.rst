@@ -793,6 +793,13 @@ stacks broke spacing at tile 0's call pins. The drop limit is the flat
 block's, 2% of 0.63 V at the slow corner, for each level and for both
 levels together.
 
+The chip's bumps over the derivative stand on a 30 um pitch, in the flat
+block's checkerboard of 16 um pads. On the flat block's 40 um pitch the top
+dropped 2.02% on ``VDD`` and 2.32% on ``VSS`` at the tiles in sign-off,
+which draws each tile's current at the middle row of its M7 pins. The drop
+of both levels together is over 2% with either array (record "Release 2.0:
+the derivative's drop, sign-off and release build").
+
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
 

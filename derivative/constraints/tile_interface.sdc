@@ -7,7 +7,7 @@
 # the top, the next tile's station across a channel a few rows tall. Each
 # input's budget is the part of the 879 ps (909 ps less 30 ps of
 # uncertainty) that the top takes before the tile's pin; each output's is
-# the part that the top takes after it. The derivation is in the bus plan.
+# the part that the top takes after it. The derivation is in the design plan, section "Tile port budgets".
 
 set clock_ports [get_ports core_clk]
 set trunk_inputs [get_ports {win_valid win_hdr win_lane* win_data*}]
