@@ -664,12 +664,12 @@ two levels: a hardened two-lane tile, ``bc_lane_pair``, placed four times,
 and the top, which adds the window trunk, the feedthrough, the call merge,
 the control hub and the core reset synchronizer. There is one grade, 1.1 GHz.
 
-The derivative's sign-off runs are in progress, and it is not signed off.
+The derivative's release build (s16) signed the tile off and left the top
+open on one item of drc (Sign-off of release 2.0, below).
 The figures here come from run t6 (the top's layout, ending in its ECO
 database), from bc8_pre (a partial sign-off run on t6 with the layout and
 timing checks), from the flat timing of both levels on t6 and from the tile's own ECO run. Power,
-drop and the currents per bump are not given, because the top's drop has not
-been run.
+drop and the currents per bump come from s16.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1003,14 +1003,121 @@ keeps up only with windows of at least three lanes waiting (interface
 document, Sender order). A sender that sends whole windows one at a time got
 1,062 calls per 1000 cycles (``test=sender_order``).
 
+Power
+~~~~~
+
+The top's grid is a mesh on M8 (horizontal, 1.44 um straps every 5 um per
+net) and M9 (vertical, 2 um straps every 6 um per net) that lands on the
+tiles' M7 supply pins, the spines beside the band and the band's supply
+lines (design plan, section "Eight-lane derivative", Power). The chip must
+place this bump array, or a denser one, over the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - pitch
+     - 30 um in both directions
+   * - pad
+     - 16 um square
+   * - columns
+     - six, 10.1, 40.1, 70.1, 100.1, 130.1 and 160.1 um from the west edge
+   * - rows
+     - seventeen, 15.3 um from the south edge and every 30 um to 495.3 um
+   * - arrangement
+     - checkerboard, ``VDD`` where the row and column numbers (from 0 at the south-west corner) add up to an even number
+   * - bumps
+     - 51 of each rail (102 ``VDD`` and 153 ``VSS`` source points on the M9 straps under the pads)
+
+With the flat block's 40 um array the top dropped 2.02% on ``VDD`` and
+2.32% on ``VSS`` at the tiles. Release 2.0's sign-off (s16) gives 233.7 mW
+for the block, 55.98 mW of it in each tile, and these drops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``VDD``
+     - ``VSS``
+   * - top, 30 um bumps (s16)
+     - 1.62% (10.2 mV at the clock leaf buffer ``clkbuf_leaf_52_core_clk``, north channel)
+     - 1.74% (11.0 mV at ``_09642_``, north channel)
+   * - tile alone, fed where the top's M8 straps land (s16)
+     - 0.58%
+     - 0.99%
+
+The two levels' drops add, so a tile's cells can see more than 2% of
+0.63 V, the statement of work's limit shared out between the levels. This
+is a known miss of release 2.0. Sign-off draws each tile's current at the
+middle row of the tile's M7 pins, so the top's figure at the tiles is
+pessimistic, but the top's own cells in the north channel already use
+1.74%. The chip must keep its own grid, package and bumps within a separate
+budget as well.
+
+The current of each bump was summed by ``checks/bump_currents.py`` from the
+current files of s16's ir check: the currents of the grid resistors that
+leave each bump's source points. Each rail's bumps carry 371.0 mA in all,
+the power over the supply voltage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - ``VDD`` bumps
+     - ``VDD`` per bump
+     - ``VSS`` bumps
+     - ``VSS`` per bump
+   * - 10.1 um
+     - 9
+     - 1.3 to 9.3 mA
+     - 8
+     - 2.2 to 4.6 mA
+   * - 40.1 um
+     - 8
+     - 3.3 to 8.9 mA
+     - 9
+     - 1.5 to 23.3 mA
+   * - 70.1 um
+     - 9
+     - 2.5 to 36.4 mA
+     - 8
+     - 3.7 to 9.0 mA
+   * - 100.1 um
+     - 8
+     - 3.6 to 10.4 mA
+     - 9
+     - 2.2 to 23.2 mA
+   * - 130.1 um
+     - 9
+     - 2.0 to 24.5 mA
+     - 8
+     - 3.4 to 9.0 mA
+   * - 160.1 um
+     - 8
+     - 2.6 to 7.1 mA
+     - 9
+     - 1.3 to 16.6 mA
+
+The bumps over the tiles' band carry the most, because sign-off draws the
+tiles' current there. These are static averages of the workload; peak and
+dynamic currents and electromigration were not analysed.
+
+Sign-off of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-2.0`` in a clean clone of ``cddc83e`` (s16) gave SIGNOFF
+PASS for the tile and SIGNOFF OPEN for the top, whose only failing item is
+drc's M4.W.3 at the tiles' SRAM pins. There the deck leaves the fakeram
+cells inside the tile's layout empty, while the tile passes the deck on the
+same layout with the SRAMs' pins drawn. ``make bc8-drc-nested`` checks that
+every such marker lies on a tile's SRAM. The chip's own DRC, with the real
+SRAM layouts in place, must see none of them.
+
 Not yet run or read
 ~~~~~~~~~~~~~~~~~~~
 
-* The sign-off checks that bc8_pre left out, for a verdict of PARTIAL:
-  lock, design, bench, coverage, mutants, gate simulation, RTL, power, drop
-  (ir), DRC, LVS, levels, goals, faults and record.
-* The top's power and drop, and so the currents per bump.
-* The hand-off package itself, and a read-back of the top's views like
-  release 1.2.1's (Read-back). None of the runs above read the top's timing
-  models, or placed the abstract in a top and routed to its pins.
-* The GDS, which only sign-off's DRC and LVS would read.
+* A read-back of the top's views like release 1.2.1's (Read-back). None of
+  the runs above read the top's timing models, or placed the abstract in a
+  chip and routed to its pins.
+* The hand-off package was written by s16 and not read by anything after.

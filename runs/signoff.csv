@@ -19,6 +19,26 @@ antshrike_bc,setup_slack_ns,0.147491
 antshrike_bc,synth_cells,83087
 antshrike_bc,timed_endpoints,127521
 antshrike_bc,wire_length_um,950374
+antshrike_bc8,bench_calls_per_kcycle,2370
+antshrike_bc8,bench_calls_per_kcycle_burst,1062
+antshrike_bc8,bench_credit_latency_data,7
+antshrike_bc8,bench_credit_latency_hdr,4
+antshrike_bc8,bench_ft_latency,2
+antshrike_bc8,bench_lanes,8
+antshrike_bc8,calls_per_lane_kcycle,296.25
+antshrike_bc8,cell_area_um2,2053.7
+antshrike_bc8,core_area_um2,83980.8
+antshrike_bc8,die_area_um2,86903.1
+antshrike_bc8,excepted_endpoints,532
+antshrike_bc8,exceptions,11
+antshrike_bc8,hold_slack_ns,0.00884
+antshrike_bc8,max_delays_ns,2.727
+antshrike_bc8,period_ns,0.909
+antshrike_bc8,power_mw,233.718
+antshrike_bc8,setup_slack_ns,0.054759
+antshrike_bc8,synth_cells,5909
+antshrike_bc8,timed_endpoints,14469
+antshrike_bc8,wire_length_um,381785
 antshrike_bc_eco1,bench_calls_per_kcycle,1813
 antshrike_bc_eco1,bench_calls_per_kcycle_burst,1061
 antshrike_bc_eco1,bench_credit_latency_data,7
