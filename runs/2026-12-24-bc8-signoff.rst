@@ -154,7 +154,7 @@ floorplan and scan rules and both levels' final netlist equivalence.
 Release build
 -------------
 
-s16 ran ``make signoff-2.0 RECORD=1`` in ``/work``'s clean clone of
+s16 ran ``make signoff-2.0 RECORD=1`` in a clean clone of
 ``cddc83e``, started there and not brought forward. It took 6,404 s and
 exited 0::
 

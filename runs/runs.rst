@@ -538,3 +538,13 @@ The record of each run is the file named in the last column.
      - 0
      - 5,470
      - ``2026-12-24-bc8-signoff.rst``
+   * - s16, release 2.0: ``make signoff-2.0 RECORD=1`` from a clean clone of ``cddc83e``
+     - 8
+     - tile SIGNOFF PASS (27 checks); top SIGNOFF OPEN, 28 passed, open on drc M4.W.3 at the tiles' SRAM pins (tool row); 6,404 s
+     - tile +9.0, top +54.8, flat +18.7
+     - 0
+     - tile +6.6, top +8.8, flat +8.0
+     - n/a
+     - 6,466 markers, all on the tiles' SRAMs
+     - tile 5,470, top 2,054
+     - ``2026-12-24-bc8-signoff.rst``
