@@ -235,28 +235,3 @@ bc8-final-equivalence-bad: bc8-final-equivalence-inputs
 	python3 derivative/checks/trade_pins.py $(BC8_FINAL_EQUIVALENCE)/top/layout.v $(BC8_FINAL_EQUIVALENCE)/bad/top.v \
 	  --reverse '^\\tiles\[2\]\.u_tile$$' cfg_valid
 	EXPECT=difference $(call bc8_top_layout_proof,$(BC8_FINAL_EQUIVALENCE)/bad/top.v,top_crossed_cfg_valid)
-
-# SRAM pins under the top's deck
-# The deck at the top draws no pins for the fakeram macros nested in the
-# tile's layout, so the M4 ends of the tile's macro grid vias on their supply
-# pins read as M4.W.3 there, while the tile's own run, which draws the pins,
-# passes the deck on the same layout. Every such marker of the top's whole
-# run must lie on one of the tiles' SRAMs. The twin moves one marker into the
-# west strip.
-BC8_DRC_RUN ?= $(SIGNOFF_OUT)/antshrike_bc8
-BC8_NESTED = $(BC8_CHECKS)/nested_macros
-bc8_nested = PLATFORM_DIR=$(PLATFORM_DIR) python3 derivative/checks/nested_macros.py $(1) $(BC8_DRC_TOP_DEF) $(BC8_TILE_DEF) M4.W.3
-BC8_DRC_TOP_DEF ?= $(BC8)/top/eco.def
-
-.PHONY: bc8-drc-nested bc8-drc-nested-bad
-bc8-drc-nested:
-	$(call bc8_inputs,$(BC8_DRC_RUN)/drc/violations.txt $(BC8_DRC_TOP_DEF) $(BC8_TILE_DEF),$(BC8_NESTED))
-	$(call bc8_nested,$(BC8_DRC_RUN)/drc/violations.txt)
-
-bc8-drc-nested-bad:
-	$(call bc8_inputs,$(BC8_DRC_RUN)/drc/violations.txt $(BC8_DRC_TOP_DEF) $(BC8_TILE_DEF),$(BC8_NESTED)/bad)
-	grep -v "^M4.W.3 " $(BC8_DRC_RUN)/drc/violations.txt > $(BC8_NESTED)/bad/violations.txt
-	grep -m 20 "^M4.W.3 " $(BC8_DRC_RUN)/drc/violations.txt >> $(BC8_NESTED)/bad/violations.txt
-	echo "M4.W.3 6.000 300.000 6.096 300.000" >> $(BC8_NESTED)/bad/violations.txt
-	! $(call bc8_nested,$(BC8_NESTED)/bad/violations.txt) > $(BC8_NESTED)/bad/check.log
-	grep "FAIL 1 of 21 M4.W.3 markers lie on no SRAM of a tile" $(BC8_NESTED)/bad/check.log

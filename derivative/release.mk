@@ -2,13 +2,12 @@
 #
 # Both levels to their ECO databases and views, the hand-off package, the
 # project's own checks and flat timing, then the tile's whole sign-off and,
-# once it has passed, the top's, whose levels check reads the tile's run,
-# and the check that stands in for the top's deck on the tiles' SRAM pins.
+# once it has passed, the top's, whose levels check reads the tile's run.
 # The checks run on with -k, so that one build lists every miss.
 
 BC8_TILE_SIGNOFF = signoff run signoff/bc_lane_pair.toml
 BC8_RELEASE_LAYOUT = tile-eco tile-views top-eco top-views bc8-handoff
-BC8_RELEASE_CHECKS = bc8-tile-sources-check bc8-bump-sources-check bc8-checks flat-timing bc8-equivalence
+BC8_RELEASE_CHECKS = bc8-tile-sources-check bc8-bump-sources-check tile-frame-bad bc8-checks flat-timing bc8-equivalence
 
 .PHONY: signoff-2.0 bc8-release-checks
 bc8-release-checks:
@@ -18,7 +17,6 @@ bc8-release-checks:
 signoff-2.0: bc8-release-checks
 	$(BC8_TILE_SIGNOFF) --out $(SIGNOFF_OUT)/bc_lane_pair -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	$(BC8_SIGNOFF) --out $(SIGNOFF_OUT)/antshrike_bc8 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-	$(MAKE) --no-print-directory bc8-drc-nested bc8-drc-nested-bad
 
 # CI of the derivative
 # Both levels through detailed routing to their ECO databases and views,

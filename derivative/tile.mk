@@ -133,7 +133,9 @@ tile-picture: $(TILE)/eco.odb
 # A frame whose band is widened to 45 um takes in the last western supply
 # spine, and one whose band ends at 90 um cuts off the last trunk tap pins.
 # The grid and the abstract must then refuse the spine among the band's
-# supply lines, and the floorplan the pins.
+# supply lines, and the floorplan the pins. A frame that leaves the supply
+# vias' M4 pads as the grid generator draws them must fail the grid's pad
+# check.
 TILE_BAD = $(TILE)/bad
 tile_bad = TILE_FRAME=$(1) IN=$(2) OUT=$(3) PART=abstract SDC=$(TILE_SDC) SHIFT_SDC=$(TILE_SHIFT_SDC) NETLIST=$(TILE)/1_synth.v \
   $(call pin,$(FLOW_CPUS)) $(LAYOUT) $(4) > $(TILE_BAD)/$(5).log 2>&1
@@ -150,7 +152,13 @@ $(TILE_BAD)/short_band.tcl: derivative/flow/tile_frame.tcl
 	! cmp -s $< $@.part
 	mv $@.part $@
 
-tile-frame-bad: $(TILE_BAD)/wide_band.tcl $(TILE_BAD)/short_band.tcl $(TILE)/2_3_taps.odb $(TILE)/eco.odb
+$(TILE_BAD)/untrimmed_vias.tcl: derivative/flow/tile_frame.tcl
+	mkdir -p $(TILE_BAD)/work
+	{ cat $<; echo 'set supply_via_m4_trim 0.0'; } > $@
+
+tile-frame-bad: $(TILE_BAD)/wide_band.tcl $(TILE_BAD)/short_band.tcl $(TILE_BAD)/untrimmed_vias.tcl $(TILE)/2_3_taps.odb $(TILE)/eco.odb
+	! $(call tile_bad,$(TILE_BAD)/untrimmed_vias.tcl,$(TILE)/2_3_taps,$(TILE_BAD)/power,derivative/flow/power.tcl,untrimmed_vias)
+	grep "power: supply vias with M4 pads of an even multiple of 24 nm in height (M4.W.3): [0-9]* of VIA45_1_2_58_58 with a 96 nm pad" $(TILE_BAD)/untrimmed_vias.log
 	! $(call tile_bad,$(TILE_BAD)/wide_band.tcl,$(TILE)/2_3_taps,$(TILE_BAD)/power,derivative/flow/power.tcl,power)
 	grep "power: VDD M7 shape from 45.628 to 46.172 um in the band is not a band line" $(TILE_BAD)/power.log
 	! $(call tile_bad,$(TILE_BAD)/wide_band.tcl,$(TILE)/eco.odb,$(TILE_BAD),derivative/flow/views.tcl,views)

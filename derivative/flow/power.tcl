@@ -66,6 +66,90 @@ if {[llength $lifted] != 1} {
 }
 pdngen -failed_via_report $::env(OUT).failed_vias.rpt
 
+# M4 pads of the supply vias
+# The macro grid's vias take the whole 96 nm height of an SRAM's M4 supply
+# pin as their M4 pad, four times M4's minimum width, which M4.W.3 forbids.
+# Over the pin the pad merges with the SRAM's metal; in a GDS whose SRAM
+# cells are empty, as at a level above the tile, it stands alone. Each such
+# via is redrawn with its pad shortened at the top by supply_via_m4_trim, to
+# an odd multiple on the 24 nm grid that still encloses its cuts.
+set m4 [$tech findLayer M4]
+set m4_width [expr {round(0.024 * $dbu)}]
+set trim [expr {round($supply_via_m4_trim * $dbu)}]
+proc even_m4_height {height} {
+  global m4_width
+  return [expr {$height % $m4_width == 0 && $height / $m4_width % 2 == 0 && $height <= 20 * $m4_width}]
+}
+set trimmed_vias {}
+set trimmed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set todo {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      foreach shape [[$box getBlockVia] getBoxes] {
+        if {[$shape getTechLayer] eq $m4 && [even_m4_height [expr {[$shape yMax] - [$shape yMin]}]]} {
+          lappend todo $box
+          break
+        }
+      }
+    }
+    foreach box $todo {
+      set via [$box getBlockVia]
+      set name [$via getName]
+      if {$trim > 0 && ![dict exists $trimmed_vias $name]} {
+        set new [odb::dbVia_create $block ${name}_m4trim]
+        set pad_top {}
+        set cut_top {}
+        foreach shape [$via getBoxes] {
+          set layer [$shape getTechLayer]
+          set top [$shape yMax]
+          if {$layer eq $m4} {
+            set top [expr {$top - $trim}]
+            set pad_top $top
+          } elseif {[$layer getName] in {V3 V4}} {
+            lappend cut_top $top
+          }
+          odb::dbBox_create $new $layer [$shape xMin] [$shape yMin] [$shape xMax] $top
+        }
+        foreach top $cut_top {
+          if {$top + round(0.011 * $dbu) > $pad_top} {
+            error "power: via $name's cut would lose its M4 enclosure with a pad shortened by $supply_via_m4_trim um"
+          }
+        }
+        dict set trimmed_vias $name $new
+      }
+      if {$trim > 0} {
+        lassign [$box getViaXY] x y
+        set type [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire [dict get $trimmed_vias $name] $x $y $type
+        incr trimmed
+      }
+    }
+  }
+}
+# Check: no supply via keeps an M4 pad of an even multiple of the width.
+set even {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      foreach shape [[$box getBlockVia] getBoxes] {
+        set height [expr {[$shape yMax] - [$shape yMin]}]
+        if {[$shape getTechLayer] eq $m4 && [even_m4_height $height]} {
+          dict incr even [format "%s with a %d nm pad" [[$box getBlockVia] getName] [expr {round($height * 1000.0 / $dbu)}]]
+        }
+      }
+    }
+  }
+}
+if {[dict size $even]} {
+  set found [join [lmap {kind count} $even {format "%d of %s" $count $kind}] ", "]
+  error "power: supply vias with M4 pads of an even multiple of 24 nm in height (M4.W.3): $found"
+}
+puts "power: $trimmed supply vias redrawn with shortened M4 pads ([dict keys $trimmed_vias]); none keeps an M4 pad of an even multiple of 24 nm"
+
 # The blockage goes back as the floorplan lays it beside the pins: one
 # blockage a free track between two lines, as wide as a wire, and the band
 # on either side of the lines, 0.1 um off them as wide metal wants.
