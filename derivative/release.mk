@@ -2,8 +2,9 @@
 #
 # Both levels to their ECO databases and views, the hand-off package, the
 # project's own checks and flat timing, then the tile's whole sign-off and,
-# once it has passed, the top's, whose levels check reads the tile's run.
-# The checks run on with -k, so that one build lists every miss.
+# once it has passed, the top's, whose levels check reads the tile's run,
+# and the drop of both levels together on the two runs' powers. The checks
+# run on with -k, so that one build lists every miss.
 
 BC8_TILE_SIGNOFF = signoff run signoff/bc_lane_pair.toml
 BC8_RELEASE_LAYOUT = tile-eco tile-views top-eco top-views bc8-handoff
@@ -17,6 +18,7 @@ bc8-release-checks:
 signoff-2.0: bc8-release-checks
 	$(BC8_TILE_SIGNOFF) --out $(SIGNOFF_OUT)/bc_lane_pair -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	$(BC8_SIGNOFF) --out $(SIGNOFF_OUT)/antshrike_bc8 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	$(MAKE) --no-print-directory -k bc8-flat-drop bc8-flat-drop-bad
 
 # CI of the derivative
 # Both levels through detailed routing to their ECO databases and views,

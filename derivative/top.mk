@@ -165,6 +165,39 @@ flat-timing: $(TOP_VIEW_FILES) $(TILE_VIEW_FILES)
 	  grep "^flat timing" $(FLAT_TIMING)/$$1_$$2.log || { echo "flat timing: $$1 $$2 gave no verdict"; status=1; }; \
 	done; exit $$status
 
+# Drop of both levels together
+# Each tile's supply shapes and cells are laid into the top, every cell draws
+# the power of its level's sign-off run, the tile's SRAMs also the
+# specification's macro power, and the top's sign-off bumps feed the grid,
+# each as a square of the M9 strap's 2 um width. The failing twin reads the
+# top's power table with every figure tripled.
+FLAT_DROP = $(TOP)/flat_drop
+FLAT_DROP_TOP_POWER = $(SIGNOFF_OUT)/antshrike_bc8/power/instances.tsv
+FLAT_DROP_TILE_POWER = $(SIGNOFF_OUT)/bc_lane_pair/power/instances.tsv
+FLAT_DROP_MACRO_MW = $(shell sed -n '/^\[power.macro_mw\]/,/^$$/s/^\([a-z0-9_]*\) = \([0-9.]*\)$$/\1 \2/p' signoff/bc_lane_pair.limits.toml)
+flat_drop = PART=flat IN=$(TOP)/eco.odb TILE_SHAPES=$(FLAT_DROP)/tile_shapes.txt TOP_POWER=$(1) TILE_POWER=$(FLAT_DROP_TILE_POWER) \
+  MACRO_MW="$(FLAT_DROP_MACRO_MW)" TILE_MASTER=bc_lane_pair SOURCES=$(TOP_SIGNOFF_CONFIG) SOURCE_SIZE=2.0 DROP_LIMIT_PCT=2 \
+  OUT=$(FLAT_DROP)/$(2) $(call pin,$(FLOW_CPUS)) $(LAYOUT) derivative/checks/flat_drop.tcl > $(FLAT_DROP)/$(2).log 2>&1
+
+$(FLAT_DROP)/tile_shapes.txt: $(call top_stamp,$(TILE)/eco.odb derivative/checks/flat_drop.tcl)
+	mkdir -p $(FLAT_DROP)
+	PART=export IN=$(TILE)/eco.odb OUT=$@.part $(call pin,$(FLOW_CPUS)) $(LAYOUT) derivative/checks/flat_drop.tcl > $(FLAT_DROP)/export.log 2>&1 || { tail -5 $(FLAT_DROP)/export.log; exit 1; }
+	mv $@.part $@
+
+.PHONY: bc8-flat-drop bc8-flat-drop-bad
+bc8-flat-drop: $(FLAT_DROP)/tile_shapes.txt $(TOP)/eco.odb
+	test -s $(FLAT_DROP_TOP_POWER) && test -s $(FLAT_DROP_TILE_POWER)
+	test "$(words $(FLAT_DROP_MACRO_MW))" = 6
+	$(call flat_drop,$(FLAT_DROP_TOP_POWER),both) || { tail -5 $(FLAT_DROP)/both.log; exit 1; }
+	grep "^flat drop" $(FLAT_DROP)/both.log
+
+bc8-flat-drop-bad: $(FLAT_DROP)/tile_shapes.txt $(TOP)/eco.odb
+	test -s $(FLAT_DROP_TOP_POWER)
+	awk -F '\t' 'BEGIN { OFS = "\t" } NR > 1 { for (i = 3; i <= 6; i++) $$i *= 3 } { print }' $(FLAT_DROP_TOP_POWER) > $(FLAT_DROP)/top_power_tripled.tsv
+	! $(call flat_drop,$(FLAT_DROP)/top_power_tripled.tsv,tripled)
+	grep "^flat drop V.*: FAIL" $(FLAT_DROP)/tripled.log
+	grep "flat drop: over 2% on a rail" $(FLAT_DROP)/tripled.log
+
 # Hold round on the routed top
 $(TOP)/eco.odb: $(call top_stamp,$(TOP)/final.odb $(TOP)/tile_insertion derivative/top/eco.tcl derivative/top/balance.tcl $(BC8_SDC_FILES) $(TOP_MODE_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
 	TILE_INSERTION=$$(cat $(TOP)/tile_insertion) $(call top_layout,final,eco,derivative/top/eco.tcl)

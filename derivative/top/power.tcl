@@ -34,13 +34,15 @@ puts [format "power: bump rows from %.3f um, M8 offset %.3f um, M6 offset %.3f u
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# The risers stand on a pitch of sixteen call chain pins, each halfway
+# The risers stand on a pitch of twelve call chain pins, each halfway
 # between two pins of the tiles' call chain, because their via stacks beside
 # the north and south edges' call pins broke spacing at the pins that they
-# met on the flat block's 5.4 um pitch.
+# met on the flat block's 5.4 um pitch. On sixteen pins the feedthrough's
+# input registers in the north channel dropped 2.0% with both levels flat;
+# on eight, a scan flop no longer fits between two risers' stacks.
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set tile_left [expr {[[[$block findInst "tiles\[0\].u_tile"] getBBox] xMin] / double($dbu)}]
-set top_riser_pitch [expr {16 * $tile_call_pitch}]
+set top_riser_pitch [expr {12 * $tile_call_pitch}]
 set first_riser [expr {$tile_left + $tile_call_first_x + $tile_call_pitch / 2.0}]
 set riser_offset [expr {fmod($first_riser - $core_left + 100 * $top_riser_pitch, $top_riser_pitch)}]
 add_pdn_stripe -grid core -layer M3 -width $riser_width -pitch $top_riser_pitch -offset $riser_offset
