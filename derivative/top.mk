@@ -165,6 +165,35 @@ flat-timing: $(TOP_VIEW_FILES) $(TILE_VIEW_FILES)
 	  grep "^flat timing" $(FLAT_TIMING)/$$1_$$2.log || { echo "flat timing: $$1 $$2 gave no verdict"; status=1; }; \
 	done; exit $$status
 
+# Read-back of both levels' abstracts and timing models, one session a part:
+# each abstract with the kit's technology against its netlist's ports, and
+# each corner's model against the ports, with the fast model's clock to
+# output clearly under the slow one's. The twin reads the tile's slow model
+# in place of its fast one.
+BC8_VIEW_READ = $(BC8)/checks/views
+bc8_read_view = DESIGN=$(1) VIEWS=$(2) WORK=$(3) PART=$(4) CORNER=$(5) $(call pin,$(FLOW_CPUS)) $(LAYOUT) derivative/checks/read_views.tcl > $(3)/$(4)_$(5).log 2>&1
+bc8_read_back = $(call bc8_read_view,$(1),$(2),$(BC8_VIEW_READ)/$(1),$(3),$(4)) || { tail -5 $(BC8_VIEW_READ)/$(1)/$(3)_$(4).log; exit 1; }
+
+.PHONY: bc8-check-views bc8-check-views-bad
+bc8-check-views: $(TOP_VIEW_FILES) $(TILE_VIEW_FILES)
+	rm -rf $(BC8_VIEW_READ)
+	mkdir -p $(BC8_VIEW_READ)/bc_lane_pair $(BC8_VIEW_READ)/antshrike_bc8
+	for part in "abstract any" "model slow" "model fast" "model typical"; do \
+	  set -- $$part; \
+	  $(call bc8_read_back,bc_lane_pair,$(TILE_VIEWS),$$1,$$2); \
+	  $(call bc8_read_back,antshrike_bc8,$(TOP_VIEWS),$$1,$$2); \
+	done
+	grep -h "^read views" $(BC8_VIEW_READ)/*/*.log
+
+bc8-check-views-bad: $(TILE_VIEW_FILES)
+	rm -rf $(BC8_VIEW_READ)/bad
+	mkdir -p $(BC8_VIEW_READ)/bad/views $(BC8_VIEW_READ)/bad/read
+	ln -s $(abspath $(TILE_VIEWS)/bc_lane_pair.v $(TILE_VIEWS)/bc_lane_pair_slow.lib) $(BC8_VIEW_READ)/bad/views/
+	cp $(TILE_VIEWS)/bc_lane_pair_slow.lib $(BC8_VIEW_READ)/bad/views/bc_lane_pair_fast.lib
+	$(call bc8_read_view,bc_lane_pair,$(BC8_VIEW_READ)/bad/views,$(BC8_VIEW_READ)/bad/read,model,slow)
+	! $(call bc8_read_view,bc_lane_pair,$(BC8_VIEW_READ)/bad/views,$(BC8_VIEW_READ)/bad/read,model,fast)
+	grep "read views FAIL bc_lane_pair model fast: the fast model's clock to output .* is not clearly under the slow model's" $(BC8_VIEW_READ)/bad/read/model_fast.log
+
 # Drop of both levels together
 # Each tile's supply shapes and cells are laid into the top, every cell draws
 # the power of its level's sign-off run, the tile's SRAMs also the
