@@ -230,7 +230,7 @@ last column also says what is still open.
      - The tile's outline, 154.17 x 117.99 um beside an 11.72 um west strip, follows from the top's. Two lanes' ten macros, cells and taps start at 72.7% of the tile's core, against the flat block's 62%, and nothing showed that two lanes route there.
      - high
      - The tile's floorplan is the flat block's cut to two lanes (one macro row per lane, the metric stores in their own column pair, 15 um channels), and the tile was routed in trials before its full flow was built.
-     - Record "Tile trial route": runs t2 and t3 route with 0 violations, and the tile's sign-off layout checks on t3 (s3) pass all eight groups at 75.4% fill (setup +25.7 ps, hold +5.9 ps). The tile's whole sign-off passes on run t6 (s15, 27 checks), with a drop of 0.99% once the band has supply lines (record "Release 2.0: the derivative's drop, sign-off and release build"). Still open: the tile's clock insertion (216 ps mean at the slow corner in t6) is over the 150 ps that the top first allowed it. The top's clock tree absorbs it (353.9 ps at most over both levels, skew 50.9 ps, t6).
+     - Record "Tile trial route": runs t2 and t3 route with 0 violations, and the tile's sign-off layout checks on t3 (s3) pass all eight groups at 75.4% fill (setup +25.7 ps, hold +5.9 ps). The tile's whole sign-off passes on run t6 (s15, 27 checks), with a drop of 0.99% once the band has supply lines (record "Release 2.0: the derivative's drop, sign-off and release build"), and again in release 2.0.1's build (s17), where both levels together drop 1.69% and 1.65% (record "Release 2.0.1: drc at the top and the drop of both levels"). Still open: the tile's clock insertion (216 ps mean at the slow corner in t6, 209 ps in s17) is over the 150 ps that the top first allowed it. The top's clock tree absorbs it (353.9 ps at most over both levels, skew 50.9 ps, t6; 346.7 ps and 52.8 ps in s17).
    * - D2
      - Release 1.2.1's bench is built for six lanes. Its ``LANES`` constant sets the ``ID`` value that it expects (``0x4243_0206``) and the ``STATUS`` bits that must read 0, it names ``antshrike_bc`` as its DUT, and the latency probe taps ``lanes[i].u_lane``, which the derivative has under ``tiles[k].u_tile``.
      - medium

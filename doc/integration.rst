@@ -16,8 +16,8 @@ s11, the whole sign-off of both grades' ECO configurations on
 ir check of each ECO configuration on the same DEF, and the views and their
 read-back from v1. Sections that give figures of the earlier databases r18
 (release 1.1) or r19 (release 1.2, s10) say so. Each figure names its run.
-The eight-lane derivative of release 2.0 has a section of its own at the
-end.
+The eight-lane derivative of releases 2.0 and 2.0.1 has a section of its
+own at the end.
 
 Speed grades
 ------------
@@ -653,10 +653,10 @@ given in the interface document under "Window stream" and "Credits":
 * At the end of a run it completes each lane's partly filled set with empty
   headers, or the last windows wait until the next run.
 
-Eight-lane derivative (release 2.0)
------------------------------------
+Eight-lane derivative (release 2.0.1)
+-------------------------------------
 
-``antshrike_bc8`` is the eight-lane block of release 2.0. It has release
+``antshrike_bc8`` is the eight-lane block of release 2.0.1. It has release
 1.2.1's function and interface at ``LANES = 8``, so ``ID`` reads
 ``0x4243_0208`` and ``win_credit`` has eight bits, and every other port,
 register and latency is as the interface document gives it. It is built in
@@ -664,12 +664,15 @@ two levels: a hardened two-lane tile, ``bc_lane_pair``, placed four times,
 and the top, which adds the window trunk, the feedthrough, the call merge,
 the control hub and the core reset synchronizer. There is one grade, 1.1 GHz.
 
-The derivative's release build (s16) signed the tile off and left the top
-open on one item of drc (Sign-off of release 2.0, below).
-The figures here come from run t6 (the top's layout, ending in its ECO
-database), from bc8_pre (a partial sign-off run on t6 with the layout and
-timing checks), from the flat timing of both levels on t6 and from the tile's own ECO run. Power,
-drop and the currents per bump come from s16.
+Release 2.0.1 is the derivative as signed off: its release build (s17)
+gave SIGNOFF PASS at both levels (Sign-off of release 2.0.1, below). It
+differs from release 2.0 only in the tile's supply vias on the SRAM pins
+and in the top's M3 risers (design plan, section "Eight-lane derivative",
+Power). The outline, pins, budgets and clock figures here come from run t6
+(the top's layout, ending in its ECO database), from bc8_pre (a partial
+sign-off run on t6 with the layout and timing checks), from the flat timing
+of both levels on t6 and from the tile's own ECO run; s17's timing is in
+the sign-off section. Power, drop and the currents per bump come from s17.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1031,8 +1034,8 @@ place this bump array, or a denser one, over the block:
      - 51 of each rail (102 ``VDD`` and 153 ``VSS`` source points on the M9 straps under the pads)
 
 With the flat block's 40 um array the top dropped 2.02% on ``VDD`` and
-2.32% on ``VSS`` at the tiles. Release 2.0's sign-off (s16) gives 233.7 mW
-for the block, 55.98 mW of it in each tile, and these drops:
+2.32% on ``VSS`` at the tiles. Release 2.0.1's sign-off (s17) gives 233.6 mW
+for the block, 55.93 mW of it in each tile, and these drops:
 
 .. list-table::
    :header-rows: 1
@@ -1040,23 +1043,28 @@ for the block, 55.98 mW of it in each tile, and these drops:
    * - Level
      - ``VDD``
      - ``VSS``
-   * - top, 30 um bumps (s16)
-     - 1.62% (10.2 mV at the clock leaf buffer ``clkbuf_leaf_52_core_clk``, north channel)
-     - 1.74% (11.0 mV at ``_09642_``, north channel)
-   * - tile alone, fed where the top's M8 straps land (s16)
+   * - top alone, 30 um bumps, each tile's current at its pins' middle row (sign-off, s17)
+     - 1.60% (10.1 mV at tile 1)
+     - 1.62% (10.2 mV at tile 0)
+   * - tile alone, fed where the top's M8 straps land (sign-off, s17)
      - 0.58%
-     - 0.99%
+     - 1.05%
+   * - both levels, tiles laid flat into the top (``make bc8-flat-drop``, s17)
+     - 1.69% (10.6 mV at the clock leaf buffer ``clkbuf_leaf_25_core_clk``, north channel)
+     - 1.65% (10.4 mV at ``_09619_``, north channel)
 
-The two levels' drops add, so a tile's cells can see more than 2% of
-0.63 V, the statement of work's limit shared out between the levels. This
-is a known miss of release 2.0. Sign-off draws each tile's current at the
-middle row of the tile's M7 pins, so the top's figure at the tiles is
-pessimistic, but the top's own cells in the north channel already use
-1.74%. The chip must keep its own grid, package and bumps within a separate
-budget as well.
+The two levels' drops add. Sign-off judges each level alone and draws each
+tile's current at the middle row of the tile's M7 pins, so its two figures
+added, 2.67% on ``VSS``, overstate what any cell sees. The flat analysis
+gives every cell of both levels its own current on one network of both
+grids, and its worst cells are the top's feedthrough registers and clock
+buffers in the north channel, within the statement of work's 2%. Release
+2.0 missed it (2.01% on ``VSS`` in the same analysis of s16's databases),
+and the top's risers now stand closer. The chip must keep its own grid,
+package and bumps within a separate budget as well.
 
 The current of each bump was summed by ``checks/bump_currents.py`` from the
-current files of s16's ir check: the currents of the grid resistors that
+current files of s17's ir check: the currents of the grid resistors that
 leave each bump's source points. Each rail's bumps carry 371.0 mA in all,
 the power over the supply voltage.
 
@@ -1070,9 +1078,9 @@ the power over the supply voltage.
      - ``VSS`` per bump
    * - 10.1 um
      - 9
-     - 1.3 to 9.3 mA
+     - 1.3 to 9.1 mA
      - 8
-     - 2.2 to 4.6 mA
+     - 2.1 to 4.5 mA
    * - 40.1 um
      - 8
      - 3.3 to 8.9 mA
@@ -1085,7 +1093,7 @@ the power over the supply voltage.
      - 3.7 to 9.0 mA
    * - 100.1 um
      - 8
-     - 3.6 to 10.4 mA
+     - 3.6 to 10.5 mA
      - 9
      - 2.2 to 23.2 mA
    * - 130.1 um
@@ -1095,29 +1103,57 @@ the power over the supply voltage.
      - 3.4 to 9.0 mA
    * - 160.1 um
      - 8
-     - 2.6 to 7.1 mA
+     - 2.6 to 7.2 mA
      - 9
-     - 1.3 to 16.6 mA
+     - 1.3 to 16.5 mA
 
 The bumps over the tiles' band carry the most, because sign-off draws the
-tiles' current there. These are static averages of the workload; peak and
+tiles' current there; with the tiles' current where their cells draw it,
+as in the flat analysis, it would spread over more bumps. The flat analysis
+does not write currents per bump. These are static averages of the workload; peak and
 dynamic currents and electromigration were not analysed.
 
-Sign-off of release 2.0
-~~~~~~~~~~~~~~~~~~~~~~~
+Sign-off of release 2.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff-2.0`` in a clean clone of ``cddc83e`` (s16) gave SIGNOFF
-PASS for the tile and SIGNOFF OPEN for the top, whose only failing item is
-drc's M4.W.3 at the tiles' SRAM pins. There the deck leaves the fakeram
-cells inside the tile's layout empty, while the tile passes the deck on the
-same layout with the SRAMs' pins drawn. ``make bc8-drc-nested`` checks that
-every such marker lies on a tile's SRAM. The chip's own DRC, with the real
-SRAM layouts in place, must see none of them.
+``make signoff-2.0`` in a clean clone of ``e769a99`` (s17) gave SIGNOFF
+PASS for the tile (27 checks) and then for the top (29 checks, ``levels``
+and ``goals`` among them), and the flat timing and flat drop of both levels
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - s17
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Clock, SS
+   * - tile's sign-off
+     - +29.7
+     - +4.7
+     - skew 33.6 ps over its 9,470 pins
+   * - top's sign-off, tiles by their models
+     - +69.5
+     - +8.1
+     - skew 24.1 ps over its own pins; port registers 20.8 ps from the mean (at most 45.5)
+   * - flat, both levels
+     - +48.1
+     - +7.8
+     - 293.9 to 346.7 ps over 40,114 pins, skew 52.8 ps
+
+Release 2.0 (s16, ``cddc83e``) left the top open on drc's M4.W.3 at the
+tiles' SRAM pins. The tile's macro grid drew each via's M4 pad as tall as
+the SRAM's 96 nm pin, and where the deck sees no SRAM metal, as at the top,
+such a pad breaks the rule. Release 2.0.1 draws these pads 72 nm tall.
 
 Not yet run or read
 ~~~~~~~~~~~~~~~~~~~
 
-* A read-back of the top's views like release 1.2.1's (Read-back). None of
-  the runs above read the top's timing models, or placed the abstract in a
-  chip and routed to its pins.
-* The hand-off package was written by s16 and not read by anything after.
+* ``make bc8-check-views`` reads both levels' abstracts against their
+  netlists and each corner's timing model against them, with the fast
+  model's clock to output under the slow one's (on s17's views: top 569.2,
+  432.9 and 355.6 ps at slow, typical and fast). It does not time the
+  top's model against the budgets, as release 1.2.1's read-back does, and
+  nothing has placed the abstract in a chip and routed to its pins.
+* The hand-off package was written by s17 and not read by anything after
+  but that check.

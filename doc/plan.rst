@@ -787,18 +787,37 @@ under the band. The M6 straps cannot be made wide enough to help, because
 the deck allows at most 0.64 um. The lines feed the collectors where the
 current is drawn.
 
-The top's M3 risers stand on a pitch of sixteen call chain pins (5.376 um),
-each halfway between two pins. On the flat block's 5.4 um pitch their via
-stacks broke spacing at tile 0's call pins. The drop limit is the flat
-block's, 2% of 0.63 V at the slow corner, for each level and for both
-levels together.
+The tile's macro grid reaches each SRAM's M4 supply pins from M5 stripes.
+The grid generator draws each via's M4 pad as tall as the pin, 96 nm, which
+is four times M4's 24 nm width, and the deck forbids an even multiple
+(M4.W.3). Over the pin the pad merges with the SRAM's own metal, but the
+SRAMs have no layout in this kit, so at the top, where the tile's SRAM cells
+are empty, every pad stood alone and failed. The tile's grid stage redraws
+these vias with a 72 nm pad on the 24 nm grid, still enclosing the cuts by
+12 nm, and refuses any supply via with an even-multiple pad.
+
+The top's M3 risers stand on a pitch of twelve call chain pins (4.032 um),
+each halfway between two pins, so VDD and VSS risers alternate every
+2.016 um. On the flat block's 5.4 um pitch their via stacks broke spacing
+at tile 0's call pins. On sixteen pins (5.376 um) the feedthrough's input
+registers in the north channel, 257 flops that toggle with every beat,
+dropped 2.0% of ``VSS`` with both levels flat. On eight pins the drop fell
+to 1.3%, but a scan flop no longer fits between two risers' via stacks and
+the feedthrough's registers found no place in the channel.
+
+The drop limit is the flat block's, 2% of 0.63 V at the slow corner, for
+each level and for both levels together. Sign-off judges each level alone
+and draws a tile's whole current at the middle row of its M7 pins, so its
+two figures added overstate what any cell sees. ``make bc8-flat-drop``
+measures the drop of both levels together instead: it lays each tile's
+supply shapes and powered cells into the top, gives every cell the power of
+its level's sign-off run and the SRAMs the statement of work's macro power,
+and feeds the grid from the top's sign-off bumps.
 
 The chip's bumps over the derivative stand on a 30 um pitch, in the flat
 block's checkerboard of 16 um pads. On the flat block's 40 um pitch the top
-dropped 2.02% on ``VDD`` and 2.32% on ``VSS`` at the tiles in sign-off,
-which draws each tile's current at the middle row of its M7 pins. The drop
-of both levels together is over 2% with either array (record "Release 2.0:
-the derivative's drop, sign-off and release build").
+dropped 2.02% on ``VDD`` and 2.32% on ``VSS`` at the tiles in sign-off
+(record "Release 2.0: the derivative's drop, sign-off and release build").
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

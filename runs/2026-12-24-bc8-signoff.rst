@@ -92,7 +92,10 @@ with them, and the tile passes on the same layout. At the top the fakeram
 cells nested in the tile's layout are left empty. This is a fault of the
 check at a hierarchy, so it stands in ``signoff/pending`` with a 'tool:'
 reason, and ``make bc8-drc-nested`` (with a failing twin) checks instead
-that every M4.W.3 marker of the top's run lies on a tile's SRAM.
+that every M4.W.3 marker of the top's run lies on a tile's SRAM. Release
+2.0.1 found the diagnosis wrong: the via ends break the rule wherever the
+SRAMs' metal is not drawn, and the tile now draws them 72 nm tall (record
+"Release 2.0.1: drc at the top and the drop of both levels").
 
 **ir** failed with the flat block's 40 um bump array: 2.02% on ``VDD`` and
 2.32% on ``VSS``, both at the tiles. Sign-off draws each tile's current

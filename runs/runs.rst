@@ -548,3 +548,23 @@ The record of each run is the file named in the last column.
      - 6,466 markers, all on the tiles' SRAMs
      - tile 5,470, top 2,054
      - ``2026-12-24-bc8-signoff.rst``
+   * - t7, both levels: the tile's supply vias on the SRAM pins with 72 nm M4 pads, the top's risers on twelve call chain pins
+     - 8
+     - ECO databases and views; the top's drc passes (``--only drc``); flat drop on s16's databases 1.52% / 1.61% with the new risers
+     - tile flow +18.3, top flow +74.9
+     - 0
+     - tile flow +7.1, top flow +8.0
+     - not recorded
+     - 0
+     - n/a
+     - ``2026-12-24-bc8-release-2.0.1.rst``
+   * - s17, release 2.0.1: ``make signoff-2.0 RECORD=1`` from a clean clone of ``e769a99``
+     - 8
+     - tile SIGNOFF PASS (27 checks), top SIGNOFF PASS (29 checks); flat drop 1.69% / 1.65%; 6,760 s
+     - tile +29.7, top +69.5, flat +48.1
+     - 0
+     - tile +4.7, top +8.1, flat +7.8
+     - n/a
+     - 0
+     - tile 5,458, top 1,998
+     - ``2026-12-24-bc8-release-2.0.1.rst``
