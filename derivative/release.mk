@@ -23,12 +23,14 @@ signoff-2.0: bc8-release-checks
 # CI of the derivative
 # Both levels through detailed routing to their ECO databases and views,
 # then the early checks of both levels on their placed designs, the floorplan
-# and scan rules and the equivalence of each level's final netlist.
+# and scan rules and the equivalence of each level's final netlist. The
+# sources are made before the layout's own make starts, which would
+# otherwise remake them beside CI's benches while these read them.
 .PHONY: bc8-ci-layout bc8-early
 bc8-early:
 	$(call pin,$(EARLY_CPUS)) $(BC8_TILE_SIGNOFF) --early $(TILE)/3_3_place.def --out $(SIGNOFF_OUT)/bc_lane_pair_early -j $(EARLY_JOBS)
 	$(call pin,$(EARLY_CPUS)) $(BC8_SIGNOFF) --early $(TOP)/3_3_place.def --out $(SIGNOFF_OUT)/antshrike_bc8_early -j $(EARLY_JOBS)
 
-bc8-ci-layout:
+bc8-ci-layout: $(BC8_SRC)/patched
 	$(MAKE) --no-print-directory tile-eco tile-views top-eco top-views
 	$(MAKE) --no-print-directory -k bc8-early bc8-check-floorplan bc8-check-scan bc8-final-equivalence
