@@ -245,7 +245,7 @@ last column also says what is still open.
      - CI ran in 1,517 s of its 30 minutes on release 1.2.1 alone, with about 280 s of room. The derivative adds two layouts, an eight-lane bench (sign-off's bench check took 682 s in Verilator), equivalence proofs (86 s) and the flat timing of both levels.
      - medium
      - CI runs the derivative's function checks, its RTL proof, both levels through detailed routing to their ECO databases and views, the early checks of both levels, the floorplan and scan rules and both levels' final netlist equivalence. The frozen releases keep their benches at 1.1 GHz in CI, and their full rebuilds, grades, mutants and coverage move to their sign-off targets.
-     - ``.ci/run`` in a clean clone of ``32ce05e`` with an empty ``HOME``: 744 s (record "Release 2.0: the derivative's drop, sign-off and release build"). Flat timing is not in CI.
+     - ``.ci/run`` in a clean clone of ``32ce05e`` with an empty ``HOME``: 744 s (record "Release 2.0: the derivative's drop, sign-off and release build"), and 904 s at ``ef950c8`` (record "Release 2.0.1: drc at the top and the drop of both levels"). Flat timing is not in CI.
    * - D5
      - A metal-only change that needs a new signal across the tile's edge cannot add a port to a hardened tile, and a change inside the tile is made in all four places alike.
      - medium

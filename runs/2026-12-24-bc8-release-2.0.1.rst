@@ -211,6 +211,19 @@ eco1`` on it then made ECO 1 with 0 router violations, and its
 the working build by an earlier session. Neither release's sign-off was run
 again.
 
+CI
+--
+
+``.ci/run`` in a clean clone of ``bc7f774`` with an empty ``HOME`` failed
+after 9 minutes: sign-off's design and bench of ``antshrike_bc_eco1`` and
+``antshrike_bc8`` found no files. The derivative's layout target starts a
+make of its own, which remade ``build/eco1/src`` at the same time as CI's
+make and removed it while the benches read it. The layout target now
+depends on the derivative's sources, so they are made once, first. A clean
+clone of ``ef950c8`` then passed in 904 s::
+
+    ci: exit 0 after 904 s
+
 Not run
 -------
 
