@@ -15,7 +15,9 @@ slot per set.
 
 Release 2.0 is an eight-lane derivative, ``antshrike_bc8``, built from
 hardened two-lane tiles. It has ``LANES = 8`` and the ports, registers and
-timing of this document, with the function of release 1.2.1.
+timing of this document, with the function of release 1.2.1. Release 2.1.1
+changes the derivative in metal: ``STATUS`` gains a stall bit for each lane,
+and the metal revision in ``ID`` becomes 0x03.
 
 Ports
 -----
@@ -391,7 +393,9 @@ states.
      - core
      - 0
      - bit ``i``: lane ``i`` is decoding a set; bit ``8+i`` (from release
-       1.2.1): lane ``i`` holds a complete set that it has not started
+       1.2.1): lane ``i`` holds a complete set that it has not started; bit
+       ``16+i`` (from release 2.1.1): lane ``i``'s decode is held by a full
+       call FIFO
    * - 0x0008
      - ``CTRL``
      - RW
@@ -480,27 +484,35 @@ metal-only release.
      - 0x4243
    * - 15:8
      - metal revision
-     - 0x01 up to release 1.2, 0x02 from release 1.2.1
+     - 0x01 up to release 1.2, 0x02 in releases 1.2.1 to 2.1, 0x03 from release 2.1.1
    * - 7:0
      - ``LANES``
-     - 6 in releases 1.0 to 1.2.1, 8 in release 2.0
+     - 6 in releases 1.0 to 1.2.1, 8 from release 2.0
 
 So release 1.2 reads ``0x4243_0106`` and release 1.2.1 reads ``0x4243_0206``.
 
 The revision field tells software which register function it has, not
-which layout: 0x01 is the function of releases 1.0 to 1.2, and 0x02 adds
-``STATUS`` bits ``8+i``. Release 2.0 has the function of release 1.2.1, so
-it reads ``0x4243_0208`` and is told apart from release 1.2.1 by its lane
-count alone.
+which layout: 0x01 is the function of releases 1.0 to 1.2, 0x02 adds
+``STATUS`` bits ``8+i``, and 0x03 adds ``STATUS`` bits ``16+i``. Release 2.0
+has the function of release 1.2.1, so it reads ``0x4243_0208`` and is told
+apart from release 1.2.1 by its lane count alone. Release 2.1.1 reads
+``0x4243_0308``.
 
-``STATUS`` bits ``i`` and ``8+i`` are registered in the same ``core_clk``
-cycle, from the lane's busy flag and from its window intake's complete-set
-flag. A read therefore never shows a lane that has just started as both idle
-and without a set: in the cycle where lane ``i`` starts, bit ``8+i`` falls
-and bit ``i`` rises together. Bits of lanes that the build does not have, and
-every other bit, read 0. Up to release 1.2, bits 31:8 read 0. The layout of
-bits ``8+i`` holds for up to 8 lanes. In release 2.0 the eight lanes fill
-bits 0 to 15, and bits 16 to 31 read 0.
+``STATUS`` bits ``i``, ``8+i`` and ``16+i`` are registered in the same
+``core_clk`` cycle, from the lane's busy flag, from its window intake's
+complete-set flag and from its stall, the condition that ``STALLS[i]``
+counts (the decode waits because the call FIFO cannot take the next beat).
+One read therefore gives one cycle's view of each lane. It never shows a
+lane that has just started as both idle and without a set: in the cycle
+where lane ``i`` starts, bit ``8+i`` falls and bit ``i`` rises together. A
+lane whose bits ``i`` and ``16+i`` both read 1 has a set in progress that
+the call stream is holding back.
+
+Bits of lanes that the build does not have, and every other bit, read 0. Up
+to release 1.2, bits 31:8 read 0, and up to revision 0x02 (releases 1.2.1 to
+2.1), bits 31:16 read 0. The layout of bits ``8+i`` and ``16+i`` holds for
+up to 8 lanes. In release 2.1.1 the eight lanes fill bits 0 to 23, and bits
+24 to 31 read 0.
 
 Table writes. A table write is done only while its lane is stopped: ``CTRL``
 bit ``L`` is 0 and the lane is not decoding a set (``STATUS`` bit ``L`` is
