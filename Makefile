@@ -45,6 +45,7 @@ include derivative/bc8_function.mk
 include derivative/bc8_checks.mk
 include derivative/bc8_mutants.mk
 include derivative/release.mk
+include derivative/eco2.mk
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_5_spares.odb
