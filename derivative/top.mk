@@ -82,9 +82,20 @@ $(TOP)/2_4_power.odb: $(call top_stamp,$(TOP)/2_3_taps.odb derivative/top/power.
 $(TOP)/2_5_buses.odb: $(call top_stamp,$(TOP)/2_4_power.odb derivative/top/buses.tcl $(TOP_FLOW_COMMON))
 	$(call top_layout,2_4_power,2_5_buses,derivative/top/buses.tcl)
 
+# Spare cell modules of the flat block's pattern, placed and fixed
+$(TOP)/2_6_spares.odb: $(call top_stamp,$(TOP)/2_5_buses.odb derivative/top/spares.tcl flow/spares.tcl flow/global_place.tcl derivative/top/stage.tcl \
+  $(BC8_SDC_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
+	$(call top_layout,2_5_buses,2_6_spares,derivative/top/spares.tcl)
+
+# The call merge left without a module: the stage must fail on the 40 um rule
+.PHONY: top-spares-bad
+top-spares-bad: $(TOP)/2_5_buses.odb
+	! SPARE_GROUPS="merge {0 0}" $(call top_layout,2_5_buses,2_6_spares_bad,derivative/top/spares.tcl)
+	grep "spares: [0-9]* registers farther than 40 um from every module, the worst u_call_merge" $(TOP)/logs/2_6_spares_bad.log
+
 # Placement
-$(TOP)/3_1_global_place.odb: $(call top_stamp,$(TOP)/2_5_buses.odb flow/global_place.tcl derivative/top/stage.tcl $(BC8_SDC_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
-	$(call top_stage,2_5_buses,3_1_global_place,flow/global_place.tcl)
+$(TOP)/3_1_global_place.odb: $(call top_stamp,$(TOP)/2_6_spares.odb flow/global_place.tcl derivative/top/stage.tcl $(BC8_SDC_FILES) $(TOP_TILE_VIEWS) $(TOP_FLOW_COMMON))
+	$(call top_stage,2_6_spares,3_1_global_place,flow/global_place.tcl)
 
 $(TOP)/3_2_scan_stitch.odb: $(call top_stamp,$(TOP)/3_1_global_place.odb $(TOP)/tile_scan derivative/top/scan_stitch.tcl flow/scan_rules.tcl $(TOP_FLOW_COMMON))
 	TILE_SCAN="$$(cat $(TOP)/tile_scan)" $(call top_layout,3_1_global_place,3_2_scan_stitch,derivative/top/scan_stitch.tcl)

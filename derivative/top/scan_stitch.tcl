@@ -157,14 +157,17 @@ foreach run $chains {
   foreach flop $run {
     lassign $flop inst port x y
     if {$previous ne "" && [lindex $previous 1] ne $port} {
-      # Lockup latch on the launching clock, transparent while it is low
+      # Lockup latch on the launching clock, transparent while it is low.
+      # It stands at its launching flop: halfway to the next flop, where a
+      # segment crosses the hub channel, it was up to 59 um from every spare
+      # module.
       lassign $previous launch launch_port launch_x launch_y
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
       set net [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
       [$latch findITerm Q] connect $net
-      $latch setLocation [expr {($launch_x + $x) / 2}] [expr {($launch_y + $y) / 2}]
+      $latch setLocation $launch_x $launch_y
       $latch setPlacementStatus PLACED
       incr latches
     }

@@ -49,3 +49,25 @@ set eco_hold_margin 8
 set clock_trim_step 26.0
 set clock_lift_window 55.0
 set clock_lift_buffer BUFx2_ASAP7_75t_L
+
+# Spare cells
+# Each group's modules share out the span of its registers, as few in the
+# range as bring them within spare_aim. The strip takes one module beside
+# each tile's spare outputs and up to spare_strip_most more. A register
+# farther than spare_limit from every module fails the stage, and so do
+# fewer than spare_hub_flops core_clk spare flops beside the hub's core
+# registers, which the first metal change needs.
+set spare_groups {
+  hub_core {6 6}
+  hub_fabric {2 2}
+  merge {1 2}
+  north {1 2}
+  upper {0 2}
+  lower {0 2}
+  south {1 3}
+}
+set spare_strip_most 8
+set spare_tile_slide 15.0
+set spare_aim 30.0
+set spare_limit 40.0
+set spare_hub_flops 8
