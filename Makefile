@@ -46,6 +46,7 @@ include derivative/bc8_checks.mk
 include derivative/bc8_mutants.mk
 include derivative/release.mk
 include derivative/eco2.mk
+include derivative/eco2_function.mk
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_5_spares.odb
