@@ -160,8 +160,8 @@ tile-frame-bad: $(TILE_BAD)/wide_band.tcl $(TILE_BAD)/short_band.tcl $(TILE_BAD)
 	! $(call tile_bad,$(TILE_BAD)/untrimmed_vias.tcl,$(TILE)/2_3_taps,$(TILE_BAD)/power,derivative/flow/power.tcl,untrimmed_vias)
 	grep "power: supply vias with M4 pads of an even multiple of 24 nm in height (M4.W.3): [0-9]* of VIA45_1_2_58_58 with a 96 nm pad" $(TILE_BAD)/untrimmed_vias.log
 	! $(call tile_bad,$(TILE_BAD)/wide_band.tcl,$(TILE)/2_3_taps,$(TILE_BAD)/power,derivative/flow/power.tcl,power)
-	grep "power: VDD M7 shape from 45.628 to 46.172 um in the band is not a band line" $(TILE_BAD)/power.log
+	grep "power: VSS M7 shape from 45.628 to 46.172 um in the band is not a band line" $(TILE_BAD)/power.log
 	! $(call tile_bad,$(TILE_BAD)/wide_band.tcl,$(TILE)/eco.odb,$(TILE_BAD),derivative/flow/views.tcl,views)
-	grep "views: supply shapes over the band at {.*45.900 VDD.*}, the frame.s band lines expected" $(TILE_BAD)/views.log
+	grep "views: supply shapes over the band at {.*45.900 VSS.*}, the frame.s band lines expected" $(TILE_BAD)/views.log
 	! $(call tile_bad,$(TILE_BAD)/short_band.tcl,,$(TILE_BAD)/floorplan,derivative/flow/floorplan.tcl,floorplan)
 	grep "floorplan: trunk tap pins from .* um leave the band from .* to 90.000 um" $(TILE_BAD)/floorplan.log

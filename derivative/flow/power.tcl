@@ -24,6 +24,41 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins [list 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M3 -width $riser_width -pitch $riser_pitch -offset [expr {$riser_pitch / 4}]
+
+# Risers at the macros' keep-out edges
+# A row beside a macro starts at the keep-out's edge, and its first cells
+# drew their supply along up to 4.6 um of M1 and M2 rail to the nearest
+# riser of their net: the tile's worst VSS point was a clock buffer there.
+# A VSS and a VDD riser stand just outside each edge, unless a riser of the
+# regular pattern is already that close.
+set core_right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+set regular {}
+for {set x [expr {$core_left + $riser_pitch / 4}]} {$x < $core_right} {set x [expr {$x + $riser_pitch / 2}]} {
+  lappend regular $x
+}
+set edge_risers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach {edge outward} [list [expr {[$box xMin] / double($dbu) - $halo_x}] -1 [expr {[$box xMax] / double($dbu) + $halo_x}] 1] {
+    foreach {net offset} [list VSS $edge_riser_offset VDD [expr {$edge_riser_offset + $edge_riser_step}]] {
+      set x [expr {$edge + $outward * $offset}]
+      if {$x - $riser_width < $core_left || $x + $riser_width > $core_right} continue
+      set near 0
+      foreach other [concat $regular [dict values $edge_risers]] {
+        if {abs($other - $x) < $edge_riser_step - 0.01} {
+          set near 1
+        }
+      }
+      if {!$near} {
+        dict set edge_risers [format %.3f_%s $x $net] $x
+        add_pdn_stripe -grid core -layer M3 -width $riser_width -pitch $riser_pitch -offset [expr {$x - $core_left}] \
+          -number_of_straps 1 -nets $net
+      }
+    }
+  }
+}
+puts "power: [dict size $edge_risers] risers at the macros' keep-out edges"
 add_pdn_stripe -grid core -layer M6 -width $collector_width -pitch $collector_pitch -offset $collector_offset
 foreach group $tile_spine_groups {
   lassign $group first count

@@ -33,6 +33,10 @@ set clock_pin_layer M4
 # band, where the tile has no spine.
 set collector_pitch 5.0
 set collector_offset 1.25
+# Edge risers: the first one's centre from a macro keep-out's edge, and the
+# step to the second
+set edge_riser_offset 0.25
+set edge_riser_step 0.36
 
 # Spare cells
 # Four rows of the regular pattern over the tile's 116 um, one module in the

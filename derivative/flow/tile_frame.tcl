@@ -69,13 +69,15 @@ proc tile_call_ports {side} {
 # Supply spines
 # VDD and VSS spines on M7, exported as the tile's supply pins, alternate
 # every tile_spine_step in two groups beside the band, each group starting
-# with VDD at its first x. The top's M8 straps cross them.
+# with VDD at its first x. An even count gives each rail as many spines: with
+# nine a group, each started and ended on VDD, ten VDD spines stood against
+# eight VSS. The top's M8 straps cross them.
 set tile_spine_layer M7
 set tile_spine_width 0.544
-set tile_spine_step 5.4
+set tile_spine_step 4.8
 set tile_spine_groups {
-  {2.7 9}
-  {108.27 9}
+  {2.7 10}
+  {108.27 10}
 }
 
 # Band supply lines
