@@ -48,7 +48,6 @@ include derivative/release.mk
 include derivative/eco2.mk
 include derivative/eco2_function.mk
 include derivative/eco2/tile.mk
-include derivative/eco2/top.mk
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_5_spares.odb
