@@ -47,6 +47,7 @@ include derivative/bc8_mutants.mk
 include derivative/release.mk
 include derivative/eco2.mk
 include derivative/eco2_function.mk
+include derivative/eco2/top.mk
 include derivative/eco2/tile.mk
 
 synth: $(BUILD)/1_synth.v
