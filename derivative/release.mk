@@ -1,24 +1,27 @@
-# Release 2.0: the eight-lane derivative from a clean checkout
+# Release 2.1: the eight-lane derivative from a clean checkout
 #
 # Both levels to their ECO databases and views, the hand-off package, the
-# project's own checks and flat timing, then the tile's whole sign-off and,
-# once it has passed, the top's, whose levels check reads the tile's run,
-# and the drop of both levels together on the two runs' powers. The checks
-# run on with -k, so that one build lists every miss.
+# project's own checks and flat timing, the read-back of both levels' views,
+# then the tile's whole sign-off and, once it has passed, the top's, whose
+# levels check reads the tile's run. On the two runs' powers the drop solver
+# is compared with sign-off on each level alone, and the drop of both levels
+# together is measured. The checks run on with -k, so that one build lists
+# every miss.
 
 BC8_TILE_SIGNOFF = signoff run signoff/bc_lane_pair.toml
 BC8_RELEASE_LAYOUT = tile-eco tile-views top-eco top-views bc8-handoff
-BC8_RELEASE_CHECKS = bc8-tile-sources-check bc8-bump-sources-check tile-frame-bad bc8-checks flat-timing bc8-equivalence
+BC8_RELEASE_CHECKS = bc8-tile-sources-check bc8-bump-sources-check tile-frame-bad top-spares-bad bc8-checks flat-timing \
+  bc8-equivalence bc8-check-views bc8-check-views-bad
 
-.PHONY: signoff-2.0 bc8-release-checks
+.PHONY: signoff-2.1 bc8-release-checks
 bc8-release-checks:
 	$(MAKE) --no-print-directory $(BC8_RELEASE_LAYOUT)
 	$(MAKE) --no-print-directory -k $(BC8_RELEASE_CHECKS)
 
-signoff-2.0: bc8-release-checks
+signoff-2.1: bc8-release-checks
 	$(BC8_TILE_SIGNOFF) --out $(SIGNOFF_OUT)/bc_lane_pair -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	$(BC8_SIGNOFF) --out $(SIGNOFF_OUT)/antshrike_bc8 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-	$(MAKE) --no-print-directory -k bc8-flat-drop bc8-flat-drop-bad
+	$(MAKE) --no-print-directory -k bc8-drop-engine bc8-drop-engine-bad bc8-flat-drop bc8-flat-drop-bad
 
 # CI of the derivative
 # Both levels through detailed routing to their ECO databases and views,

@@ -205,18 +205,52 @@ bc8-check-views-bad: $(TILE_VIEW_FILES)
 	! $(call bc8_read_view,bc_lane_pair,$(BC8_VIEW_READ)/bad/views,$(BC8_VIEW_READ)/bad/read,model,fast)
 	grep "read views FAIL bc_lane_pair model fast: the fast model's clock to output .* is not clearly under the slow model's" $(BC8_VIEW_READ)/bad/read/model_fast.log
 
+# Drop solver against sign-off, on each level alone
+# The solver of the combined analysis runs the tile fed at its sign-off
+# sources and the top with each tile drawing its sign-off power as one
+# instance, with the powers of each level's sign-off run, and its voltage at
+# every cell is compared with sign-off's. Where it reads a level's worst cell
+# lower than sign-off does, the combined analysis scales its figures by the
+# larger ratio. A hardened block's or SRAM's one node is left out of the
+# ratio, because sign-off draws a block's whole current at one node.
+DROP_ENGINE = $(TOP)/drop_engine
+TILE_MACRO_COUNTS = fakeram_256x64 6 fakeram_256x128 2 fakeram7_256x32 2
+drop_engine = IN=$(2) TOP_POWER=$(FLAT_DROP_TOP_POWER) TILE_POWER=$(FLAT_DROP_TILE_POWER) MACRO_MW="$(FLAT_DROP_MACRO_MW)" \
+  TILE_MACROS="$(TILE_MACRO_COUNTS)" TILE_MASTER=bc_lane_pair SOURCES=$(3) DROP_LIMIT_PCT=100 PART=$(1) OUT=$(DROP_ENGINE)/$(1) \
+  $(call pin,$(FLOW_CPUS)) $(LAYOUT) derivative/checks/flat_drop.tcl > $(DROP_ENGINE)/$(1).log 2>&1 || { tail -5 $(DROP_ENGINE)/$(1).log; exit 1; }
+
+.PHONY: bc8-drop-engine
+bc8-drop-engine: $(TILE)/eco.odb $(TOP)/eco.odb
+	test -s $(FLAT_DROP_TOP_POWER) && test -s $(FLAT_DROP_TILE_POWER)
+	mkdir -p $(DROP_ENGINE)
+	$(call drop_engine,tile,$(TILE)/eco.odb,$(TILE_SIGNOFF_CONFIG))
+	$(call drop_engine,top,$(TOP)/eco.odb,$(TOP_SIGNOFF_CONFIG))
+	python3 derivative/checks/drop_engine.py tile $(SIGNOFF_OUT)/bc_lane_pair/ir $(DROP_ENGINE)/tile --instances $(FLAT_DROP_TILE_POWER) \
+	  --macros fakeram_256x64,fakeram_256x128,fakeram7_256x32 --scale-out $(DROP_ENGINE)/tile.factor | tee $(DROP_ENGINE)/tile.compare
+	python3 derivative/checks/drop_engine.py top $(SIGNOFF_OUT)/antshrike_bc8/ir $(DROP_ENGINE)/top --instances $(FLAT_DROP_TOP_POWER) \
+	  --macros bc_lane_pair --scale-out $(DROP_ENGINE)/top.factor | tee $(DROP_ENGINE)/top.compare
+	sort -g $(DROP_ENGINE)/tile.factor $(DROP_ENGINE)/top.factor | tail -1 > $(DROP_ENGINE)/factor
+	echo "drop engine: the combined analysis takes a factor of $$(cat $(DROP_ENGINE)/factor)"
+
+# A sign-off table of another level: the comparison must refuse it.
+.PHONY: bc8-drop-engine-bad
+bc8-drop-engine-bad: bc8-drop-engine
+	! python3 derivative/checks/drop_engine.py tile $(SIGNOFF_OUT)/antshrike_bc8/ir $(DROP_ENGINE)/tile --instances $(FLAT_DROP_TILE_POWER) > $(DROP_ENGINE)/bad.log 2>&1
+	grep "drop engine: VDD tables of sign-off and the engine name different instances" $(DROP_ENGINE)/bad.log
+
 # Drop of both levels together
 # Each tile's supply shapes and cells are laid into the top, every cell draws
 # the power of its level's sign-off run, the tile's SRAMs also the
 # specification's macro power, and the top's sign-off bumps feed the grid,
-# each as a square of the M9 strap's 2 um width. The failing twin reads the
-# top's power table with every figure tripled.
+# each as a square of its M9 strap's width on the strap. The figures are
+# scaled by the drop solver's factor against sign-off. The failing twin
+# reads the top's power table with every figure tripled.
 FLAT_DROP = $(TOP)/flat_drop
 FLAT_DROP_TOP_POWER = $(SIGNOFF_OUT)/antshrike_bc8/power/instances.tsv
 FLAT_DROP_TILE_POWER = $(SIGNOFF_OUT)/bc_lane_pair/power/instances.tsv
 FLAT_DROP_MACRO_MW = $(shell sed -n '/^\[power.macro_mw\]/,/^$$/s/^\([a-z0-9_]*\) = \([0-9.]*\)$$/\1 \2/p' signoff/bc_lane_pair.limits.toml)
 flat_drop = PART=flat IN=$(TOP)/eco.odb TILE_SHAPES=$(FLAT_DROP)/tile_shapes.txt TOP_POWER=$(1) TILE_POWER=$(FLAT_DROP_TILE_POWER) \
-  MACRO_MW="$(FLAT_DROP_MACRO_MW)" TILE_MASTER=bc_lane_pair SOURCES=$(TOP_SIGNOFF_CONFIG) SOURCE_SIZE=2.0 DROP_LIMIT_PCT=2 \
+  MACRO_MW="$(FLAT_DROP_MACRO_MW)" TILE_MASTER=bc_lane_pair SOURCES=$(TOP_SIGNOFF_CONFIG) DROP_SCALE=$$(cat $(DROP_ENGINE)/factor) DROP_LIMIT_PCT=2 \
   OUT=$(FLAT_DROP)/$(2) $(call pin,$(FLOW_CPUS)) $(LAYOUT) derivative/checks/flat_drop.tcl > $(FLAT_DROP)/$(2).log 2>&1
 
 $(FLAT_DROP)/tile_shapes.txt: $(call top_stamp,$(TILE)/eco.odb derivative/checks/flat_drop.tcl)
@@ -225,13 +259,13 @@ $(FLAT_DROP)/tile_shapes.txt: $(call top_stamp,$(TILE)/eco.odb derivative/checks
 	mv $@.part $@
 
 .PHONY: bc8-flat-drop bc8-flat-drop-bad
-bc8-flat-drop: $(FLAT_DROP)/tile_shapes.txt $(TOP)/eco.odb
+bc8-flat-drop: $(FLAT_DROP)/tile_shapes.txt $(TOP)/eco.odb bc8-drop-engine
 	test -s $(FLAT_DROP_TOP_POWER) && test -s $(FLAT_DROP_TILE_POWER)
 	test "$(words $(FLAT_DROP_MACRO_MW))" = 6
 	$(call flat_drop,$(FLAT_DROP_TOP_POWER),both) || { tail -5 $(FLAT_DROP)/both.log; exit 1; }
 	grep "^flat drop" $(FLAT_DROP)/both.log
 
-bc8-flat-drop-bad: $(FLAT_DROP)/tile_shapes.txt $(TOP)/eco.odb
+bc8-flat-drop-bad: $(FLAT_DROP)/tile_shapes.txt $(TOP)/eco.odb bc8-drop-engine
 	test -s $(FLAT_DROP_TOP_POWER)
 	awk -F '\t' 'BEGIN { OFS = "\t" } NR > 1 { for (i = 3; i <= 6; i++) $$i *= 3 } { print }' $(FLAT_DROP_TOP_POWER) > $(FLAT_DROP)/top_power_tripled.tsv
 	! $(call flat_drop,$(FLAT_DROP)/top_power_tripled.tsv,tripled)
@@ -297,16 +331,18 @@ bc8-tile-sources-check: $(TILE_SOURCES)
 	echo "tile sources: $(TILE_SIGNOFF_CONFIG) holds the sources of $(TOP)/eco.def"
 
 # The chip's bumps over the top, as its sign-off's supply sources: a
-# checkerboard of 16 um pads on a 30 um pitch, from the top's ECO DEF. On
-# the flat block's 40 um pitch the top dropped 2.02% on VDD and 2.32% on VSS
-# at the tiles. bc8-bump-sources renews the table at the end of the top's
-# configuration, and bc8-bump-sources-check fails when it differs.
-BC8_BUMP_PITCH = 30
+# checkerboard of 16 um pads on the pitch of the top's settings, from the
+# top's ECO DEF. On the flat block's 40 um pitch the top dropped 2.02% on
+# VDD and 2.32% on VSS at the tiles, and 1.62% on 30 um.
+# bc8-bump-sources renews the table at the end of the top's configuration,
+# and bc8-bump-sources-check fails when it differs.
+BC8_BUMP_PITCH = $(shell sed -n 's/^set bump_pitch \([0-9.]*\)$$/\1/p' derivative/top/settings.tcl)
 TOP_SIGNOFF_CONFIG = signoff/antshrike_bc8.toml
 TOP_BUMPS = $(TOP)/bump_sources.toml
 TOP_BUMPS_HEADER = ^\# Generated by checks.bump_sources.py
 
-$(TOP_BUMPS): $(call top_stamp,$(TOP)/eco.def checks/bump_sources.py)
+$(TOP_BUMPS): $(call top_stamp,$(TOP)/eco.def checks/bump_sources.py derivative/top/settings.tcl)
+	test -n "$(BC8_BUMP_PITCH)"
 	python3 checks/bump_sources.py $(TOP)/eco.def --pitch $(BC8_BUMP_PITCH) > $@.part
 	mv $@.part $@
 

@@ -10,6 +10,13 @@
 # PART=flat    the top's ECO database (IN) with that list (TILE_SHAPES) laid
 #              into every tile, the bumps of the top's sign-off (SOURCES),
 #              the cell powers of both sign-offs (TOP_POWER, TILE_POWER)
+# PART=tile    the tile alone (IN), fed at its sign-off sources (SOURCES),
+#              to compare the solver set up here with sign-off's figure
+# PART=top     the top alone (IN), each tile drawing its sign-off power as
+#              one instance, as sign-off models a hardened block
+#
+# Every source is a square of its wire's width on the wire at the feed
+# point, and takes the place of the net's pins.
 
 source flow/settings.tcl
 
@@ -33,6 +40,188 @@ proc read_powers {path} {
   }
   return $powers
 }
+
+# Design: a database, or a DEF with the LEF files in LEFS
+proc read_design {path} {
+  if {[file extension $path] eq ".def"} {
+    foreach lef $::env(LEFS) {
+      read_lef $lef
+    }
+    read_def $path
+  } else {
+    read_db $path
+  }
+}
+
+# Layer resistance
+# Sheet resistance of each metal from the platform's per-micron figure at
+# its minimum width, and each cut's from its via's. The platform gives none
+# for M8, M9 and V9, which take M7's and V8's.
+proc set_resistances {} {
+  set tech [ord::get_db_tech]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set text [read [set stream [open $::env(PLATFORM_DIR)/setRC.tcl]]]
+  close $stream
+  set ohms [dict create]
+  foreach {-> kind layer kilohms} [regexp -all -inline -line {^set_layer_rc -(layer|via) (\S+) -resistance (\S+)} $text] {
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      error "flat drop: setRC.tcl names an unknown layer $layer"
+    }
+    if {$kind eq "layer"} {
+      dict set ohms $layer [expr {$kilohms * 1e3 * [$tech_layer getWidth] / double($dbu)}]
+    } else {
+      dict set ohms $layer [expr {$kilohms * 1e3}]
+    }
+  }
+  foreach {layer from} {M8 M7 M9 M7 V9 V8} {
+    dict set ohms $layer [dict get $ohms $from]
+  }
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9} {
+    if {![dict exists $ohms $layer]} {
+      error "flat drop: no resistance for $layer"
+    }
+    [$tech findLayer $layer] setResistance [dict get $ohms $layer]
+  }
+  puts "flat drop: ohms $ohms"
+}
+
+# Sources
+# The solver feeds a net at all of its pins, so the net's own pins are
+# taken off and become plain wires, and each feed point of the sign-off
+# configuration (SOURCES) becomes a pin: a square of the wire's width on the
+# supply wire of that layer under the point.
+proc set_sources {} {
+  global supply_volts
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set text [read [set stream [open $::env(SOURCES)]]]
+  close $stream
+  foreach {name volts} [list VDD $supply_volts VSS 0.0] {
+    set net [$block findNet $name]
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach port [$net getBTerms] {
+      foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+          odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+        }
+        odb::dbBPin_destroy $pin
+      }
+    }
+    if {![regexp "\n$name = \\\[(\[^\n\]*)\\\]\n" $text -> points]} {
+      error "flat drop: no $name sources in $::env(SOURCES)"
+    }
+    set wires {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          lappend wires $box
+        }
+      }
+    }
+    set port [lindex [$net getBTerms] 0]
+    if {$port eq ""} {
+      set port [odb::dbBTerm_create $net flat_drop_source]
+    }
+    set pin [odb::dbBPin_create $port]
+    set count 0
+    foreach {-> layer x y} [regexp -all -inline {\["(M\d)", ([0-9.]+), ([0-9.]+)\]} $points] {
+      set x [expr {round($x * $dbu)}]
+      set y [expr {round($y * $dbu)}]
+      set found ""
+      foreach box $wires {
+        if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+          set found $box
+          break
+        }
+      }
+      if {$found eq ""} {
+        error [format "flat drop: no %s wire on %s under the source at (%.3f, %.3f)" $name $layer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+      set half [expr {min([$found xMax] - [$found xMin], [$found yMax] - [$found yMin]) / 2}]
+      odb::dbBox_create $pin [$found getTechLayer] \
+        [expr {max([$found xMin], $x - $half)}] [expr {max([$found yMin], $y - $half)}] \
+        [expr {min([$found xMax], $x + $half)}] [expr {min([$found yMax], $y + $half)}]
+      incr count
+    }
+    if {$count == 0} {
+      error "flat drop: no $name source read from $::env(SOURCES)"
+    }
+    $pin setPlacementStatus FIRM
+    set_pdnsim_net_voltage -net $name -voltage $volts
+    puts "flat drop: $count $name sources"
+  }
+}
+
+# Powers
+# Every instance draws what the power table gives it, so the solver reads no
+# activity of its own. The tables name instances without the database's
+# escapes.
+proc set_powers {powers} {
+  set block [ord::get_db_block]
+  set total 0.0
+  set unknown {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set plain [string map {\\ {}} $name]
+    if {[dict exists $powers $plain]} {
+      set watts [dict get $powers $plain]
+    } else {
+      set watts 0.0
+      lappend unknown $plain
+    }
+    set_pdnsim_inst_power -inst $name -power $watts
+    set total [expr {$total + $watts}]
+  }
+  if {[llength $unknown] > 0} {
+    error "flat drop: [llength $unknown] instances have no power, among them [lrange $unknown 0 4]"
+  }
+  puts [format "flat drop: %.2f mW over %d instances" [expr {$total * 1e3}] [llength [$block getInsts]]]
+}
+
+# Drop per rail
+proc analyze_drop {} {
+  global supply_volts
+  set limit $::env(DROP_LIMIT_PCT)
+  set failed 0
+  foreach net {VDD VSS} {
+    analyze_power_grid -net $net -voltage_file $::env(OUT).$net.voltage.csv
+    set stream [open $::env(OUT).$net.voltage.csv]
+    gets $stream
+    set worst 0.0
+    set where ""
+    set lines 0
+    while {[gets $stream line] >= 0} {
+      lassign [split $line ,] name terminal layer x y volts
+      set drop [expr {$net eq "VDD" ? $supply_volts - $volts : $volts}]
+      if {$drop > $worst} {
+        set worst $drop
+        set where "$name ($x, $y)"
+      }
+      incr lines
+    }
+    close $stream
+    if {$lines == 0} {
+      error "flat drop: the solver wrote no voltage for $net"
+    }
+    set scale [expr {[info exists ::env(DROP_SCALE)] ? $::env(DROP_SCALE) : 1.0}]
+    if {![string is double -strict $scale] || $scale < 1.0} {
+      error "flat drop: a scale of '$scale' for the solver against sign-off, 1 or more expected"
+    }
+    set worst [expr {$worst * $scale}]
+    set percent [expr {100.0 * $worst / $supply_volts}]
+    set verdict [expr {$percent <= $limit ? "pass" : "FAIL"}]
+    if {$verdict ne "pass"} {
+      set failed 1
+    }
+    puts [format "flat drop %s: %s %.3f%% (at most %s), %.2f mV at %s, %d pins, scaled by %.3f" $net $verdict $percent $limit [expr {$worst * 1e3}] $where $lines $scale]
+  }
+  if {$failed} {
+    error "flat drop: over $limit% on a rail"
+  }
+}
+
 
 set part $::env(PART)
 
@@ -218,126 +407,50 @@ if {$part eq "export"} {
     puts "flat drop: $tile_name laid flat ($orient) with $cells powered cells"
   }
 
-  # Powers
-  # Every instance draws what sign-off gave it, so the solver reads no
-  # activity of its own. The power tables name instances without the
-  # database's escapes.
-  set total 0.0
-  set unknown 0
+  set_powers $powers
+  set_resistances
+  set_sources
+  analyze_drop
+
+} elseif {$part eq "tile"} {
+  read_design $::env(IN)
+  set block [ord::get_db_block]
+  set macro_mw [dict create {*}$::env(MACRO_MW)]
+  set powers [read_powers $::env(TILE_POWER)]
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set plain [string map {\\ {}} $name]
-    if {[dict exists $powers $plain]} {
-      set watts [dict get $powers $plain]
-    } else {
-      set watts 0.0
-      incr unknown
+    set master [[$inst getMaster] getName]
+    set plain [string map {\\ {}} [$inst getName]]
+    if {[dict exists $macro_mw $master] && [dict exists $powers $plain]} {
+      dict set powers $plain [expr {[dict get $powers $plain] + [dict get $macro_mw $master] * 1e-3}]
     }
-    set_pdnsim_inst_power -inst $name -power $watts
-    set total [expr {$total + $watts}]
   }
-  if {$unknown > 0} {
-    error "flat drop: $unknown instances of the top have no power in $::env(TOP_POWER)"
-  }
-  puts [format "flat drop: %.2f mW over %d instances" [expr {$total * 1e3}] [llength [$block getInsts]]]
+  set_powers $powers
+  set_resistances
+  set_sources
+  analyze_drop
 
-  # Layer resistance
-  # Sheet resistance of each metal from the platform's per-micron figure at
-  # its minimum width, and each cut's from its via's. The platform gives none
-  # for M8, M9 and V9, which take M7's and V8's.
-  set text [read [set stream [open $::env(PLATFORM_DIR)/setRC.tcl]]]
-  close $stream
-  set ohms [dict create]
-  foreach {-> kind layer kilohms} [regexp -all -inline -line {^set_layer_rc -(layer|via) (\S+) -resistance (\S+)} $text] {
-    set tech_layer [$tech findLayer $layer]
-    if {$tech_layer eq "NULL"} {
-      error "flat drop: setRC.tcl names an unknown layer $layer"
-    }
-    if {$kind eq "layer"} {
-      dict set ohms $layer [expr {$kilohms * 1e3 * [$tech_layer getWidth] / double($dbu)}]
-    } else {
-      dict set ohms $layer [expr {$kilohms * 1e3}]
+} elseif {$part eq "top"} {
+  read_design $::env(IN)
+  set block [ord::get_db_block]
+  set macro_mw [dict create {*}$::env(MACRO_MW)]
+  set tile_total 0.0
+  foreach {name watts} [read_powers $::env(TILE_POWER)] {
+    set tile_total [expr {$tile_total + $watts}]
+  }
+  foreach {master count} $::env(TILE_MACROS) {
+    set tile_total [expr {$tile_total + $count * [dict get $macro_mw $master] * 1e-3}]
+  }
+  puts [format "flat drop: each tile draws %.2f mW as one instance" [expr {$tile_total * 1e3}]]
+  set powers [read_powers $::env(TOP_POWER)]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(TILE_MASTER)} {
+      dict set powers [string map {\\ {}} [$inst getName]] $tile_total
     }
   }
-  foreach {layer from} {M8 M7 M9 M7 V9 V8} {
-    dict set ohms $layer [dict get $ohms $from]
-  }
-  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9} {
-    if {![dict exists $ohms $layer]} {
-      error "flat drop: no resistance for $layer"
-    }
-    [$tech findLayer $layer] setResistance [dict get $ohms $layer]
-  }
-  puts "flat drop: ohms $ohms"
-
-  # Sources
-  # The solver feeds a net at all of its pins, so the top's supply pins are
-  # taken off and the bumps alone feed the grid.
-  foreach net [list $vdd $vss] {
-    foreach port [$net getBTerms] {
-      foreach pin [$port getBPins] {
-        odb::dbBPin_destroy $pin
-      }
-    }
-  }
-
-  # Bumps of the top's sign-off
-  set text [read [set stream [open $::env(SOURCES)]]]
-  close $stream
-  foreach {net volts} [list VDD $supply_volts VSS 0.0] {
-    if {![regexp "\n$net = \\\[(\[^\n\]*)\\\]\n" $text -> points]} {
-      error "flat drop: no $net sources in $::env(SOURCES)"
-    }
-    set file [open $::env(OUT).$net.vsrc w]
-    set count 0
-    foreach {-> layer x y} [regexp -all -inline {\["(M\d)", ([0-9.]+), ([0-9.]+)\]} $points] {
-      if {$layer ne "M9"} {
-        error "flat drop: a $net source on $layer, M9 expected"
-      }
-      puts $file [format "%s, %s, %.1f, %.3f" $x $y $::env(SOURCE_SIZE) $volts]
-      incr count
-    }
-    close $file
-    if {$count == 0} {
-      error "flat drop: no $net source read from $::env(SOURCES)"
-    }
-    set_pdnsim_net_voltage -net $net -voltage $volts
-    puts "flat drop: $count $net sources"
-  }
-
-  # Drop per rail
-  set limit $::env(DROP_LIMIT_PCT)
-  set failed 0
-  foreach net {VDD VSS} {
-    analyze_power_grid -net $net -vsrc $::env(OUT).$net.vsrc -voltage_file $::env(OUT).$net.voltage.csv
-    set stream [open $::env(OUT).$net.voltage.csv]
-    gets $stream
-    set worst 0.0
-    set where ""
-    set lines 0
-    while {[gets $stream line] >= 0} {
-      lassign [split $line ,] name terminal layer x y volts
-      set drop [expr {$net eq "VDD" ? $supply_volts - $volts : $volts}]
-      if {$drop > $worst} {
-        set worst $drop
-        set where "$name ($x, $y)"
-      }
-      incr lines
-    }
-    close $stream
-    if {$lines == 0} {
-      error "flat drop: the solver wrote no voltage for $net"
-    }
-    set percent [expr {100.0 * $worst / $supply_volts}]
-    set verdict [expr {$percent <= $limit ? "pass" : "FAIL"}]
-    if {$verdict ne "pass"} {
-      set failed 1
-    }
-    puts [format "flat drop %s: %s %.3f%% (at most %s), %.2f mV at %s, %d pins" $net $verdict $percent $limit [expr {$worst * 1e3}] $where $lines]
-  }
-  if {$failed} {
-    error "flat drop: over $limit% on a rail"
-  }
+  set_powers $powers
+  set_resistances
+  set_sources
+  analyze_drop
 
 } else {
   error "flat drop: unknown part $part"

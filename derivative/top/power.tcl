@@ -66,5 +66,100 @@ add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch $via_pitch
 
 pdngen -failed_via_report $::env(OUT).failed_vias.rpt
 
+# Stacks at the tiles' edges
+# The channels' risers run up to a tile's edge, and where an M8 strap
+# crosses that edge the riser's stack to it ends within spacing of the
+# tile's obstructions (M7 spacing at tile 0's south edge with a 14-row
+# channel, 40 nm from the tile's M7 blockage, where a via's 90 nm pad wants
+# 72 nm, and M4 and M5 at tile 0's north edge with a 24-row channel). Such
+# stacks, whose metal up to M7 comes within tile_via_clearance of a tile's
+# blockage on the same layer, and the fill patches that went with them, are
+# taken out; the riser keeps its vias to the collectors and other straps.
+set clearance [expr {round($tile_via_clearance * $dbu)}]
+set blockages {}
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  set box [$inst getBBox]
+  lappend tile_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set transform [$inst getTransform]
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    set rect [odb::Rect]
+    $rect init [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]
+    $transform apply $rect
+    lappend blockages [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  }
+}
+proc near_tile {box} {
+  global blockages clearance tile_spine_layer tile_boxes
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    return 0
+  }
+  lassign [$box getViaXY] x y
+  foreach shape [$via getBoxes] {
+    set layer [$shape getTechLayer]
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $tile_spine_layer] getRoutingLevel]} continue
+    set name [$layer getName]
+    set over 0
+    foreach tile $tile_boxes {
+      lassign $tile left bottom right top
+      if {$x + [$shape xMax] > $left && $x + [$shape xMin] < $right && $y + [$shape yMax] > $bottom && $y + [$shape yMin] < $top} {
+        set over 1
+      }
+    }
+    if {$over} continue
+    set x0 [expr {$x + [$shape xMin] - $clearance}]
+    set y0 [expr {$y + [$shape yMin] - $clearance}]
+    set x1 [expr {$x + [$shape xMax] + $clearance}]
+    set y1 [expr {$y + [$shape yMax] + $clearance}]
+    foreach blockage $blockages {
+      lassign $blockage blocked left bottom right top
+      if {$blocked eq $name && $x1 > $left && $x0 < $right && $y1 > $bottom && $y0 < $top} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc below_m8 {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  return [expr {[[$via getBottomLayer] getRoutingLevel] < 8}]
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set stacks {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [below_m8 $box] && [near_tile $box]} {
+        lappend stacks [$box getViaXY]
+      }
+    }
+    foreach box [$swire getWires] {
+      set drop 0
+      if {[$box isVia]} {
+        set drop [expr {[below_m8 $box] && [lsearch -exact $stacks [$box getViaXY]] >= 0}]
+      } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+        foreach point $stacks {
+          lassign $point x y
+          if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+            set drop 1
+          }
+        }
+      }
+      if {$drop} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "power: $removed via and fill shapes taken out within $tile_via_clearance um of a tile"
+
 write_db $::env(OUT).odb
 write_def $::env(OUT).def

@@ -17,17 +17,28 @@ set scan_flop SDFHx1_ASAP7_75t_L
 # between tiles 1 and 2 takes the rest of the core's height. The north and
 # south channels hold the port registers of the buses, whose 527 bits turn
 # there from the edge pins to their M7 tracks; at 22 rows the south channel
-# overflowed its horizontal tracks. The hub channel keeps the rows that
-# the call stream's 136 east pins need.
-set north_rows 22
+# overflowed its horizontal tracks. The feedthrough's north registers and
+# input buffers were the top's worst cells for drop in 22 rows (1.37% in a
+# trial against the top's 1.3%), so the north channel takes the hub's spare
+# row and one of the lower channel's. The router left violations between
+# tiles with six of the south's rows or three from each channel between the
+# tiles instead. The hub channel keeps the rows that the call stream's 136
+# east pins need.
+set north_rows 24
 set upper_rows 15
-set lower_rows 15
+set lower_rows 14
 set south_rows 40
 set hub_least 34
 set tile_halo 0.54
 
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
+
+# Power grid
+# The chip's bumps over the top, on a checkerboard of this pitch, which the
+# M8 pitch must divide: at 30 um the top alone dropped 1.6% at the tiles.
+set bump_pitch 25.0
+set tile_via_clearance 0.075
 
 # Placement
 set slvt_cells {*_ASAP7_75t_SL}
