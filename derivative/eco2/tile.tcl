@@ -213,13 +213,13 @@ for {set slot 0} {$slot < 2} {incr slot} {
 
 # Spare gates
 # spare_out[slot] comes from a spare NAND2 with both inputs on its module's
-# tie-high. Its A input takes the stall's complement from a free spare
-# inverter, so the output is stall. The stall arrives late, about 280 ps after
-# the mean clock at the slow corner, and a lone INVx1 beside the engine took
-# 71 ps to drive the 47 um to the west strip. So a spare BUFx4 nearest the
-# stall's driver, within a small detour of the shortest way, drives the long
-# wire, and the inverter is the free one nearest the NAND2.
-set detour [expr {round(10.0 * $dbu)}]
+# tie-high. Its A input takes the stall's complement from the free spare
+# inverter nearest it, so the output is stall. Now that the port switches it
+# needs a buffer of its own, so the NAND2 drives the port through the free
+# spare BUFx4 nearest it. The stall net itself runs to the west strip: the
+# engine's paths through it keep about 150 ps of setup slack at the slow
+# corner with that wire, and a spare BUFx4 beside the engine to drive it cost
+# the new path 25 ps more.
 proc free_spares {kind} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -257,6 +257,12 @@ for {set slot 0} {$slot < 2} {incr slot} {
   }
   set nand2($slot) $nand
 
+  set port_buffer($slot) [nearest $buffers $nand]
+  if {$port_buffer($slot) eq ""} {
+    error "eco2: no free spare buffer for spare_out\[$slot\]"
+  }
+  set buffers [lsearch -all -inline -not -exact $buffers $port_buffer($slot)]
+
   set inverter($slot) [nearest $inverters $nand]
   if {$inverter($slot) eq ""} {
     error "eco2: no free spare inverter for slot $slot"
@@ -264,22 +270,9 @@ for {set slot 0} {$slot < 2} {incr slot} {
   set inverters [lsearch -all -inline -not -exact $inverters $inverter($slot)]
 
   set source [driver $stall_net($slot)]
-  set shortest [distance $source $inverter($slot)]
-  set near {}
-  foreach inst $buffers {
-    if {[distance $source $inst] + [distance $inst $inverter($slot)] <= $shortest + $detour} {
-      lappend near $inst
-    }
-  }
-  set buffer($slot) [nearest $near $source]
-  if {$buffer($slot) eq ""} {
-    error "eco2: no free spare buffer on the way of slot $slot"
-  }
-  set buffers [lsearch -all -inline -not -exact $buffers $buffer($slot)]
-
-  puts "eco2: slot $slot [$buffer($slot) getName] [microns [distance $source $buffer($slot)]] um from the stall's driver,\
-    [$inverter($slot) getName] [microns [distance $buffer($slot) $inverter($slot)]] um further and\
-    [microns [distance $inverter($slot) $nand]] um from [$nand getName]"
+  puts "eco2: slot $slot [$inverter($slot) getName] [microns [distance $source $inverter($slot)]] um from the stall's driver,\
+    [microns [distance $inverter($slot) $nand]] um from [$nand getName], [$port_buffer($slot) getName]\
+    [microns [distance $nand $port_buffer($slot)]] um from that"
 }
 
 # Edit
@@ -336,13 +329,15 @@ proc new_net {name} {
 }
 
 for {set slot 0} {$slot < 2} {incr slot} {
-  set repeated [new_net eco2_stall_$slot]
   set stall_n [new_net eco2_stall_n_$slot]
-  hook $buffer($slot) A $stall_net($slot)
-  hook $buffer($slot) Y $repeated
-  hook $inverter($slot) A $repeated
+  hook $inverter($slot) A $stall_net($slot)
   hook $inverter($slot) Y $stall_n
   hook $nand2($slot) A $stall_n
+  set port_net [[$block findBTerm "spare_out\[$slot\]"] getNet]
+  set output [new_net eco2_spare_out_$slot]
+  hook $nand2($slot) Y $output
+  hook $port_buffer($slot) A $output
+  hook $port_buffer($slot) Y $port_net
 }
 foreach object [lsort -unique $kept_dont_touch] {
   $object setDoNotTouch 1
@@ -536,8 +531,10 @@ foreach net $touched {
   puts "eco2: wire [$net getName] [microns [[$net getWire] getLength]] um on [layers_of $net]"
 }
 for {set slot 0} {$slot < 2} {incr slot} {
-  puts "eco2: slot $slot uses [$buffer($slot) getName], [$inverter($slot) getName] and [$nand2($slot) getName] with\
-    [join [lmap name [list eco2_stall_$slot eco2_stall_n_$slot] {microns [[[$block findNet $name] getWire] getLength]}] " and "] um of new wire"
+  set port_net [[$block findBTerm "spare_out\[$slot\]"] getNet]
+  puts "eco2: slot $slot uses [$inverter($slot) getName], [$nand2($slot) getName] and [$port_buffer($slot) getName];\
+    wire [join [lmap net [list $stall_net($slot) [$block findNet eco2_stall_n_$slot] [$block findNet eco2_spare_out_$slot] $port_net]\
+    {string cat [$net getName] " " [microns [[$net getWire] getLength]]}] ", "] um"
 }
 
 write_db $::env(OUT).odb
