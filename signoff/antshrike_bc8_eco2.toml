@@ -3,10 +3,11 @@ include = ["signoff/antshrike_bc8.limits.toml"]
 design = "design_bc8_eco2.json"
 patience = 4
 
-# The start of the change and the tile's views, which a trial may point
-# elsewhere with -D
+# The start of the change, the change's outputs and the tile's views, which
+# a trial may point elsewhere with -D
 [vars]
 start = "build/bc8/top/eco.def"
+eco2 = "build/eco2/top"
 tile_views = "build/eco2/tile/views"
 
 [[macro]]
@@ -30,8 +31,8 @@ lib = { slow = "$tile_views/bc_lane_pair_slow.lib", fast = "$tile_views/bc_lane_
 
 [files]
 synth = "build/eco2/top/1_synth.v"
-def = "build/eco2/top/eco2.def"
-gds = "build/eco2/top/eco2.gds"
+def = "$eco2/eco2.def"
+gds = "$eco2/eco2.gds"
 
 # Only spare cells, their tie nets and the wiring of the touched nets may
 # change, on M1 to M6 and V1 to V5, as in the tile. M1 stays out of the

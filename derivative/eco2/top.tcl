@@ -157,6 +157,76 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set core_running($lane) [lindex $running 0]
 }
 
+# The branches are buffered copies of one signal. Each new NAND2 takes the
+# copy nearest to it among those with no wire above M6: the router redrew a
+# patch of M7 on a copy that had wire there.
+proc buffer_root {net} {
+  set inst [driver $net]
+  while {$inst ne "NULL" && [string match BUF* [master_of $inst]]} {
+    set net [net_at $inst A]
+    set inst [driver $net]
+  }
+  return $net
+}
+
+proc buffer_tree {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [master_of $inst]]} {
+      lappend nets {*}[buffer_tree [net_at $inst Y]]
+    }
+  }
+  return $nets
+}
+
+set frozen_metals {M7 M8 M9}
+set reset_root [buffer_root $core_running(0)]
+set reset_copies {}
+foreach net [buffer_tree $reset_root] {
+  if {![llength [layer_shapes [list $net] $frozen_metals]]} {
+    lappend reset_copies $net
+  }
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  if {[buffer_root $core_running($lane)] ne $reset_root} {
+    error "eco2: the core reset branches of lanes 0 and $lane have different roots"
+  }
+}
+if {![llength $reset_copies]} {
+  error "eco2: every copy of the core reset branch has wire above M6"
+}
+
+proc nearest_net {nets inst} {
+  lassign [[$inst getBBox] xMin] x
+  lassign [[$inst getBBox] yMin] y
+  set best ""
+  foreach net $nets {
+    set source [driver $net]
+    set distance [expr {hypot([[$source getBBox] xMin] - $x, [[$source getBBox] yMin] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  return [lindex $best 0]
+}
+
+# Input pins of the gates that a net reaches through buffers, such as the
+# hold buffers of the release
+proc gate_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isSequential]} continue
+    if {[string match BUF* [master_of $inst]]} {
+      lappend found {*}[gate_loads [net_at $inst Y]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
 # STATUS is read into the response when the state is EXECUTE and cfg_index
 # selects it. Of the nets that the busy bits' read gates share, the
 # complement of that select is the one with cfg_index[0] in its fan-in; the
@@ -165,11 +235,9 @@ set shared {}
 for {set bit 0} {$bit < $lanes} {incr bit} {
   set status [cell "u_control_hub.u_core_registers.status\[$bit\]\$_DFF_P_"]
   set inputs {}
-  foreach iterm [[net_at $status QN] getITerms] {
-    set gate [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$gate getMaster] isSequential]} continue
-    foreach input [$gate getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne [net_at $status QN]} {
+  foreach iterm [gate_loads [net_at $status QN]] {
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && $input ne $iterm} {
         lappend inputs [[$input getNet] getName]
       }
     }
@@ -221,6 +289,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     $lane $stall_tile($lane) $stall_slot($lane) [expr {$pin_net eq "NULL" ? "none" : [$pin_net getName]}] \
     [$core_running($lane) getName] [$response_next($lane) getName] [master_of [driver $response_next($lane)]]]
 }
+puts "eco2:   core reset copies with no wire above M6: [lmap net $reset_copies {$net getName}]"
 puts "eco2:   status select complement [$status_unread getName] (driver [master_of [driver $status_unread]]), ID load [$id_load getName]"
 
 # Worst rising and falling slew at the slow corner over a net's pins, in ps
@@ -378,7 +447,7 @@ foreach {lane repeaters flop nand status_inverter next_inverter oai} $status_cel
   }
   set bit [expr {16 + $lane}]
   hook $nand A $net
-  hook $nand B $core_running($lane)
+  hook $nand B [nearest_net $reset_copies [cell $nand]]
   set status_d_n [new_net eco2_status_${bit}_d_n]
   hook $nand Y $status_d_n
   hook $status_inverter A $status_d_n
@@ -420,7 +489,6 @@ foreach net $touched {
   puts "eco2:   [$net getName]: [pins_of $net]"
 }
 
-set frozen_metals {M7 M8 M9}
 set frozen_before [layer_shapes $touched $frozen_metals]
 
 # Routing
