@@ -498,15 +498,18 @@ has the function of release 1.2.1, so it reads ``0x4243_0208`` and is told
 apart from release 1.2.1 by its lane count alone. Release 2.1.1 reads
 ``0x4243_0308``.
 
-``STATUS`` bits ``i``, ``8+i`` and ``16+i`` are registered in the same
-``core_clk`` cycle, from the lane's busy flag, from its window intake's
-complete-set flag and from its stall, the condition that ``STALLS[i]``
+``STATUS`` bits ``i`` and ``8+i`` are registered in the same ``core_clk``
+cycle, from the lane's busy flag and from its window intake's complete-set
+flag. One read therefore gives one cycle's view of each lane. It never shows
+a lane that has just started as both idle and without a set: in the cycle
+where lane ``i`` starts, bit ``8+i`` falls and bit ``i`` rises together.
+
+Bit ``16+i`` comes from lane ``i``'s stall, the condition that ``STALLS[i]``
 counts (the decode waits because the call FIFO cannot take the next beat).
-One read therefore gives one cycle's view of each lane. It never shows a
-lane that has just started as both idle and without a set: in the cycle
-where lane ``i`` starts, bit ``8+i`` falls and bit ``i`` rises together. A
-lane whose bits ``i`` and ``16+i`` both read 1 has a set in progress that
-the call stream is holding back.
+The stall is registered in the lane's tile before it is sent to the hub, so
+bit ``16+i`` shows the stall of the core cycle before the one that bits
+``i`` and ``8+i`` show. A lane whose bit ``16+i`` reads 1 was decoding a set
+that the call stream held back in that earlier cycle.
 
 Bits of lanes that the build does not have, and every other bit, read 0. Up
 to release 1.2, bits 31:8 read 0, and up to revision 0x02 (releases 1.2.1 to
