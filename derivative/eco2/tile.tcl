@@ -1,5 +1,6 @@
 # ECO 2 of the tile bc_lane_pair (release 2.1.1), made in metal on release
-# 2.1's routed database: each lane's stall leaves on its slot's spare output
+# 2.1's routed database: each lane's stall is registered in a spare flop,
+# which drives its slot's spare output
 
 source derivative/flow/settings.tcl
 source flow/libraries.tcl
@@ -211,28 +212,45 @@ for {set slot 0} {$slot < 2} {incr slot} {
     [llength $matches] nets equal to it in the counter's fan-in"
 }
 
-# Spare gates
-# spare_out[slot] comes from a spare NAND2 with both inputs on its module's
-# tie-high. Its A input takes the stall's complement from the free spare
-# inverter nearest it, so the output is stall. Now that the port switches it
-# needs a buffer of its own, so the NAND2 drives the port through the free
-# spare BUFx4 nearest it. The stall net itself runs to the west strip: the
-# engine's paths through it keep about 150 ps of setup slack at the slow
-# corner with that wire, and a spare BUFx4 beside the engine to drive it cost
-# the new path 25 ps more.
-proc free_spares {kind} {
+# Spare cells
+# Each slot's stall is registered in a spare scan flop near its engine. The
+# flop's D is NOR2(rst, !stall), from a spare inverter and NOR2 of the same
+# module, which clears it as the RTL register is cleared. A spare BUFx4 of
+# that module takes the flop's QN, whose scan wire stays, to the port's NAND2
+# in the west strip, and the NAND2 drives the port through the free spare
+# BUFx4 nearest it, since sign-off asks a buffer at every switching port. The
+# NAND2's other input stays on its tie-high, so the port shows the register.
+proc module_of {inst} {
+  return [regsub {_[a-z0-9]+_[0-9]+$} [$inst getName] {}]
+}
+
+proc on_ties {inst} {
+  set module [module_of $inst]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ni [list ${module}_zero ${module}_one]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set spare_cells [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? $inst : [continue]}}]
+proc free_spares {kind {module spare_*}} {
   set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match spare_*_${kind}_* [$inst getName]] || [[$inst findITerm Y] getNet] ne "NULL"} continue
-    set input [[$inst findITerm A] getNet]
-    if {$input ne "NULL" && [string match spare_*_zero [$input getName]]} {
+  foreach inst $::spare_cells {
+    if {![string match ${module}_${kind}_* [$inst getName]]} continue
+    if {$kind eq "flop"} {
+      if {[[net_at $inst D] getName] eq "[module_of $inst]_zero"} {
+        lappend found $inst
+      }
+    } elseif {[[$inst findITerm Y] getNet] eq "NULL" && [on_ties $inst]} {
       lappend found $inst
     }
   }
-  return $found
+  return [lsort $found]
 }
-set buffers [free_spares buf]
-set inverters [free_spares inv]
 
 proc nearest {insts target} {
   set best ""
@@ -244,6 +262,8 @@ proc nearest {insts target} {
   return $best
 }
 
+# Port NAND2 and buffer
+set buffers [free_spares buf]
 for {set slot 0} {$slot < 2} {incr slot} {
   set port [$block findBTerm "spare_out\[$slot\]"]
   set nand [driver [$port getNet]]
@@ -256,23 +276,79 @@ for {set slot 0} {$slot < 2} {incr slot} {
     }
   }
   set nand2($slot) $nand
-
   set port_buffer($slot) [nearest $buffers $nand]
   if {$port_buffer($slot) eq ""} {
     error "eco2: no free spare buffer for spare_out\[$slot\]"
   }
   set buffers [lsearch -all -inline -not -exact $buffers $port_buffer($slot)]
+}
 
-  set inverter($slot) [nearest $inverters $nand]
-  if {$inverter($slot) eq ""} {
-    error "eco2: no free spare inverter for slot $slot"
-  }
-  set inverters [lsearch -all -inline -not -exact $inverters $inverter($slot)]
-
+# Module of each slot's register
+# Of the modules within the flow's spare reach of the stall's driver, the
+# one that leaves the least wire from that driver to the port's NAND2.
+set reach [expr {round($spare_reach * $dbu)}]
+set taken {}
+for {set slot 0} {$slot < 2} {incr slot} {
   set source [driver $stall_net($slot)]
-  puts "eco2: slot $slot [$inverter($slot) getName] [microns [distance $source $inverter($slot)]] um from the stall's driver,\
-    [microns [distance $inverter($slot) $nand]] um from [$nand getName], [$port_buffer($slot) getName]\
-    [microns [distance $nand $port_buffer($slot)]] um from that"
+  set best ""
+  foreach candidate [free_spares flop] {
+    set module [module_of $candidate]
+    if {$module in $taken || [distance $source $candidate] > $reach} continue
+    set cells [list $candidate]
+    foreach kind {inv nor2 buf} {
+      set free [lsearch -all -inline -not -exact [free_spares $kind $module] $port_buffer(0)]
+      set free [lsearch -all -inline -not -exact $free $port_buffer(1)]
+      lappend cells [nearest $free $candidate]
+    }
+    if {"" in $cells} continue
+    set cost [expr {[distance $source $candidate] + [distance $candidate $nand2($slot)]}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $cells
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "eco2: no spare module with a free flop, inverter, NOR2 and buffer within $spare_reach um of [$source getName]"
+  }
+  lassign $best flop($slot) inverter($slot) nor2($slot) flop_buffer($slot)
+  lappend taken [module_of $flop($slot)]
+  puts "eco2: slot $slot [module_of $flop($slot)]: [$flop($slot) getName] [microns [distance $source $flop($slot)]] um from the stall's driver,\
+    [microns [distance $flop($slot) $nand2($slot)]] um from [$nand2($slot) getName], [$port_buffer($slot) getName]\
+    [microns [distance $nand2($slot) $port_buffer($slot)]] um from that"
+}
+
+# Reset copy of each register
+# The copies of rst behind buffers, and pairs of inverters, on the tile's
+# reset tree. The NOR2 takes the nearest true copy that a cell drives.
+set reset_nets {}
+set queue [list [list [[$block findBTerm rst] getNet] 1]]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue entry]
+  lassign $entry net sense
+  if {$sense && [driver $net] ne "NULL"} {
+    lappend reset_nets $net
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [master_of $inst]
+    if {[regexp {^BUF} $master]} {
+      lappend queue [list [net_at $inst Y] $sense]
+    } elseif {[regexp {^INV} $master]} {
+      lappend queue [list [net_at $inst Y] [expr {!$sense}]]
+    }
+  }
+}
+for {set slot 0} {$slot < 2} {incr slot} {
+  set best ""
+  foreach net $reset_nets {
+    if {$best eq "" || [distance [driver $net] $nor2($slot)] < [distance [driver $best] $nor2($slot)]} {
+      set best $net
+    }
+  }
+  set reset_net($slot) $best
+  puts "eco2: slot $slot reset from [$best getName], driven by [[driver $best] getName] ([master_of [driver $best]]),\
+    [microns [distance [driver $best] $nor2($slot)]] um from [$nor2($slot) getName], of [llength $reset_nets] true copies of rst"
 }
 
 # Edit
@@ -329,15 +405,42 @@ proc new_net {name} {
 }
 
 for {set slot 0} {$slot < 2} {incr slot} {
+  set scan_net($slot) [net_at $flop($slot) QN]
+  set scan_loads($slot) [pins_of $scan_net($slot)]
+
   set stall_n [new_net eco2_stall_n_$slot]
   hook $inverter($slot) A $stall_net($slot)
   hook $inverter($slot) Y $stall_n
-  hook $nand2($slot) A $stall_n
+  set next_state [new_net eco2_stall_d_$slot]
+  hook $nor2($slot) A $reset_net($slot)
+  hook $nor2($slot) B $stall_n
+  hook $nor2($slot) Y $next_state
+  hook $flop($slot) D $next_state
+
+  set register_n [new_net eco2_stall_q_n_$slot]
+  hook $flop_buffer($slot) A $scan_net($slot)
+  hook $flop_buffer($slot) Y $register_n
+  hook $nand2($slot) A $register_n
+
   set port_net [[$block findBTerm "spare_out\[$slot\]"] getNet]
   set output [new_net eco2_spare_out_$slot]
   hook $nand2($slot) Y $output
   hook $port_buffer($slot) A $output
   hook $port_buffer($slot) Y $port_net
+}
+
+# The scan chains keep their length: each flop's QN still reaches the scan
+# input that it reached before, and its SI, SE and CLK are not touched.
+for {set slot 0} {$slot < 2} {incr slot} {
+  set expected [lsort [concat $scan_loads($slot) [list [$flop_buffer($slot) getName]/A]]]
+  if {[pins_of $scan_net($slot)] ne $expected} {
+    error "eco2: [$scan_net($slot) getName] has [pins_of $scan_net($slot)], not $expected"
+  }
+  foreach pin {SI SE CLK} {
+    if {[net_at $flop($slot) $pin] in $touched} {
+      error "eco2: [$flop($slot) getName]/$pin was touched"
+    }
+  }
 }
 foreach object [lsort -unique $kept_dont_touch] {
   $object setDoNotTouch 1
@@ -532,10 +635,18 @@ foreach net $touched {
 }
 for {set slot 0} {$slot < 2} {incr slot} {
   set port_net [[$block findBTerm "spare_out\[$slot\]"] getNet]
-  puts "eco2: slot $slot uses [$inverter($slot) getName], [$nand2($slot) getName] and [$port_buffer($slot) getName];\
-    wire [join [lmap net [list $stall_net($slot) [$block findNet eco2_stall_n_$slot] [$block findNet eco2_spare_out_$slot] $port_net]\
-    {string cat [$net getName] " " [microns [[$net getWire] getLength]]}] ", "] um"
+  set nets [list $stall_net($slot) [$block findNet eco2_stall_n_$slot] $reset_net($slot) [$block findNet eco2_stall_d_$slot] \
+    $scan_net($slot) [$block findNet eco2_stall_q_n_$slot] [$block findNet eco2_spare_out_$slot] $port_net]
+  puts "eco2: slot $slot uses [join [lmap inst [list $inverter($slot) $nor2($slot) $flop($slot) $flop_buffer($slot) $nand2($slot) $port_buffer($slot)] {$inst getName}] ", "];\
+    wire [join [lmap net $nets {string cat [$net getName] " " [microns [[$net getWire] getLength]]}] ", "] um"
 }
+
+# Map of the spare flops to the registers that they hold
+set registers_file [open $::env(OUT).registers w]
+for {set slot 0} {$slot < 2} {incr slot} {
+  puts $registers_file "[$flop($slot) getName] stall\[$slot\]\$_SDFF_PP0_"
+}
+close $registers_file
 
 write_db $::env(OUT).odb
 write_def $::env(OUT).def
