@@ -73,8 +73,7 @@ pdngen -failed_via_report $::env(OUT).failed_vias.rpt
 # channel, 40 nm from the tile's M7 blockage, where a via's 90 nm pad wants
 # 72 nm, and M4 and M5 at tile 0's north edge with a 24-row channel). Such
 # stacks, whose metal up to M7 comes within tile_via_clearance of a tile's
-# blockage on the same layer, and the fill patches that went with them, are
-# taken out; the riser keeps its vias to the collectors and other straps.
+# blockage on the same layer, lose the cuts that stand too close.
 set clearance [expr {round($tile_via_clearance * $dbu)}]
 set blockages {}
 set tile_boxes {}
@@ -131,7 +130,85 @@ proc below_m8 {box} {
   }
   return [expr {[[$via getBottomLayer] getRoutingLevel] < 8}]
 }
+# A stack above or below a tile keeps the cuts that stand far enough from
+# the tile's edge, with its pads cut back to enclose them as before; a stack
+# beside a tile, or one left without a cut on some level, is taken out.
+proc edge_of {x y} {
+  global tile_boxes
+  foreach tile $tile_boxes {
+    lassign $tile left bottom right top
+    if {$x <= $left || $x >= $right} continue
+    if {$y > $top && $y - $top < 2000} {
+      return [list above $top]
+    }
+    if {$y < $bottom && $bottom - $y < 2000} {
+      return [list below $bottom]
+    }
+  }
+  return {}
+}
+proc trimmed_via {via x y side limit {reach {}}} {
+  global block trimmed_vias
+  set cuts {}
+  set metals {}
+  foreach shape [$via getBoxes] {
+    if {[[$shape getTechLayer] getType] eq "CUT"} {
+      lappend cuts $shape
+    } else {
+      lappend metals $shape
+    }
+  }
+  set cut_low [tcl::mathfunc::min {*}[lmap cut $cuts {$cut yMin}]]
+  set cut_high [tcl::mathfunc::max {*}[lmap cut $cuts {$cut yMax}]]
+  set margin 0
+  foreach metal $metals {
+    set margin [expr {max($margin, $side eq "above" ? $cut_low - [$metal yMin] : [$metal yMax] - $cut_high)}]
+  }
+  set kept {}
+  foreach cut $cuts {
+    if {($side eq "above" && $y + [$cut yMin] - $margin >= $limit) || ($side eq "below" && $y + [$cut yMax] + $margin <= $limit)} {
+      lappend kept $cut
+    }
+  }
+  if {[llength $kept] == 0} {
+    return NULL
+  }
+  if {[llength $kept] == [llength $cuts]} {
+    return $via
+  }
+  set key "[$via getName]/$side/[llength $kept]/$reach"
+  if {[dict exists $trimmed_vias $key]} {
+    return [dict get $trimmed_vias $key]
+  }
+  set low [tcl::mathfunc::min {*}[lmap cut $kept {$cut yMin}]]
+  set high [tcl::mathfunc::max {*}[lmap cut $kept {$cut yMax}]]
+  set new [odb::dbVia_create $block "[$via getName]_[string index $side 0][llength $kept]_[dict size $trimmed_vias]"]
+  if {$new eq "NULL"} {
+    error "power: could not create a cut-back copy of via [$via getName]"
+  }
+  foreach metal $metals {
+    set layer [$metal getTechLayer]
+    set bottom [expr {$side eq "above" ? $low - ($cut_low - [$metal yMin]) : [$metal yMin]}]
+    set top [expr {$side eq "below" ? $high + ([$metal yMax] - $cut_high) : [$metal yMax]}]
+    if {[dict exists $reach [$layer getName]]} {
+      set edge [expr {[dict get $reach [$layer getName]] - $y}]
+      if {$side eq "above"} {
+        set bottom [expr {min($bottom, max($edge, [$metal yMin]))}]
+      } else {
+        set top [expr {max($top, min($edge, [$metal yMax]))}]
+      }
+    }
+    odb::dbBox_create $new $layer [$metal xMin] $bottom [$metal xMax] $top
+  }
+  foreach cut $kept {
+    odb::dbBox_create $new [$cut getTechLayer] [$cut xMin] [$cut yMin] [$cut xMax] [$cut yMax]
+  }
+  dict set trimmed_vias $key $new
+  return $new
+}
+set trimmed_vias [dict create]
 set removed 0
+set trimmed 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     set stacks {}
@@ -140,25 +217,98 @@ foreach net_name {VDD VSS} {
         lappend stacks [$box getViaXY]
       }
     }
-    foreach box [$swire getWires] {
-      set drop 0
-      if {[$box isVia]} {
-        set drop [expr {[below_m8 $box] && [lsearch -exact $stacks [$box getViaXY]] >= 0}]
-      } elseif {[$box getWireShapeType] eq "DRCFILL"} {
-        foreach point $stacks {
-          lassign $point x y
-          if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
-            set drop 1
+    set stacks [lsort -unique $stacks]
+
+    # New vias of each stack, or none
+    set plan [dict create]
+    foreach point $stacks {
+      lassign $point x y
+      set edge [edge_of $x $y]
+      set vias {}
+      foreach box [$swire getWires] {
+        if {![$box isVia] || ![below_m8 $box] || [$box getViaXY] ne $point} continue
+        if {$edge eq ""} {
+          set vias {}
+          break
+        }
+        lassign $edge side tile_edge
+        set limit [expr {$side eq "above" ? $tile_edge + $clearance : $tile_edge - $clearance}]
+        set new [trimmed_via [$box getBlockVia] $x $y $side $limit]
+        if {$new eq "NULL"} {
+          set vias {}
+          break
+        }
+        lappend vias $box $new
+      }
+      # The pads of one layer in a stack must merge into a rectangle, so a
+      # cut-back pad reaches as far as the kept pads of the via beside it.
+      if {[llength $vias] > 0} {
+        set reach [dict create]
+        foreach {box new} $vias {
+          if {$new ne [$box getBlockVia]} continue
+          foreach shape [$new getBoxes] {
+            set layer [$shape getTechLayer]
+            if {[$layer getType] eq "CUT"} continue
+            set pad_edge [expr {$side eq "above" ? $y + [$shape yMin] : $y + [$shape yMax]}]
+            set name [$layer getName]
+            if {![dict exists $reach $name] || ($side eq "above" && $pad_edge < [dict get $reach $name]) || ($side eq "below" && $pad_edge > [dict get $reach $name])} {
+              dict set reach $name $pad_edge
+            }
           }
         }
+        set adjusted {}
+        foreach {box new} $vias {
+          if {$new ne [$box getBlockVia]} {
+            set new [trimmed_via [$box getBlockVia] $x $y $side $limit [lsort -stride 2 -index 0 $reach]]
+          }
+          lappend adjusted $box $new
+        }
+        set vias $adjusted
       }
-      if {$drop} {
+      dict set plan $point [list $edge $vias]
+    }
+
+    foreach point $stacks {
+      lassign [dict get $plan $point] edge vias
+      lassign $point x y
+      if {[llength $vias] == 0} {
+        foreach box [$swire getWires] {
+          if {([$box isVia] && [below_m8 $box] && [$box getViaXY] eq $point) || \
+              (![$box isVia] && [$box getWireShapeType] eq "DRCFILL" && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax])} {
+            odb::dbSBox_destroy $box
+            incr removed
+          }
+        }
+        continue
+      }
+      lassign $edge side tile_edge
+      set limit [expr {$side eq "above" ? $tile_edge + $clearance : $tile_edge - $clearance}]
+      foreach {box new} $vias {
+        if {$new eq [$box getBlockVia]} continue
+        set type [$box getWireShapeType]
         odb::dbSBox_destroy $box
-        incr removed
+        odb::dbSBox_create $swire $new $x $y $type
+        incr trimmed
+      }
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getWireShapeType] ne "DRCFILL"} continue
+        if {[$box xMin] > $x || $x > [$box xMax] || [$box yMin] > $y + 2000 || [$box yMax] < $y - 2000} continue
+        set layer [$box getTechLayer]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {$side eq "above" && $y0 < $limit} {
+          odb::dbSBox_destroy $box
+          odb::dbSBox_create $swire $layer $x0 $limit $x1 [expr {max($y1, $limit + ($y1 - $y0))}] DRCFILL
+          incr trimmed
+        } elseif {$side eq "below" && $y1 > $limit} {
+          odb::dbSBox_destroy $box
+          odb::dbSBox_create $swire $layer $x0 [expr {min($y0, $limit - ($y1 - $y0))}] $x1 $limit DRCFILL
+          incr trimmed
+        }
       }
     }
   }
 }
+puts "power: $trimmed via and fill shapes cut back from a tile's edge"
 puts "power: $removed via and fill shapes taken out within $tile_via_clearance um of a tile"
 
 write_db $::env(OUT).odb

@@ -209,6 +209,7 @@ foreach inst [$block getInsts] {
 
 set level 0
 set buffers 0
+set tree_buffers {}
 while {[llength $sinks] > ($level ? $scan_tree_fanout : $scan_fanout)} {
   set fanout [expr {$level ? $scan_tree_fanout : $scan_fanout}]
   if {$level == 1} {
@@ -249,6 +250,7 @@ while {[llength $sinks] > ($level ? $scan_tree_fanout : $scan_fanout)} {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend tree_buffers $buffer
     lappend drivers [list [$buffer findITerm A] $x $y]
     incr buffers
   }
@@ -257,6 +259,12 @@ while {[llength $sinks] > ($level ? $scan_tree_fanout : $scan_fanout)} {
 }
 foreach sink $sinks {
   [lindex $sink 0] connect $root
+}
+# The tree's buffers keep their size: the clock tree stage's sizing took
+# them down to BUFx2, and with the spare flops among the sinks the second
+# level's wire to the south channel reached 494 ps of slew.
+foreach buffer $tree_buffers {
+  $buffer setDoNotTouch 1
 }
 puts "scan stitch: scan_en tree of $buffers buffers in $level levels"
 
