@@ -47,8 +47,8 @@ include derivative/bc8_mutants.mk
 include derivative/release.mk
 include derivative/eco2.mk
 include derivative/eco2_function.mk
-include derivative/eco2/top.mk
 include derivative/eco2/tile.mk
+include derivative/eco2/top.mk
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_5_spares.odb
