@@ -134,19 +134,42 @@ $(TOP)/final.gds: $(call top_stamp,$(TOP)/final.odb derivative/top/gds.py $(TILE
 # parasitics in one session, and each corner's timing model in a session of
 # its own from the SDC without port drivers
 TOP_VIEWS ?= $(TOP)/views
+TOP_VIEW_DB ?= $(TOP)/eco
 TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/antshrike_bc8,.lef .v _slow.spef _fast.spef _typical.spef _slow.lib _fast.lib _typical.lib)
-top_views = IN=$(TOP)/eco.odb OUT=$(TOP_VIEWS) PART=$(1) CORNER=$(2) SDC=$(3) TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) TILE_LIB_TYPICAL=$(TOP_TILE_LIB_TYPICAL) \
+
+# Tile's timing models for the views, renamed by corner
+# Another view database names its tile's views and a folder of its own for
+# the renamed models, so that the layout's copies in $(TOP)/tile_views stay
+# as they are.
+TOP_VIEW_TILE_VIEWS ?= $(TILE_VIEWS)
+TOP_VIEW_TILE_LIBS ?= $(TOP)/tile_views
+TOP_VIEW_TILE_FILES = $(TOP_VIEW_TILE_VIEWS)/bc_lane_pair.lef $(addprefix $(TOP_VIEW_TILE_LIBS)/bc_lane_pair_,SS.lib FF.lib TT.lib)
+
+ifneq ($(TOP_VIEW_TILE_LIBS),$(TOP)/tile_views)
+$(TOP_VIEW_TILE_LIBS)/bc_lane_pair_SS.lib: $(call top_stamp,$(TOP_VIEW_TILE_VIEWS)/bc_lane_pair_slow.lib)
+	$(call lib_renamed,$(TOP_VIEW_TILE_VIEWS)/bc_lane_pair_slow.lib,$@,bc_lane_pair_SS_slow)
+
+$(TOP_VIEW_TILE_LIBS)/bc_lane_pair_FF.lib: $(call top_stamp,$(TOP_VIEW_TILE_VIEWS)/bc_lane_pair_fast.lib)
+	$(call lib_renamed,$(TOP_VIEW_TILE_VIEWS)/bc_lane_pair_fast.lib,$@,bc_lane_pair_FF_fast)
+
+$(TOP_VIEW_TILE_LIBS)/bc_lane_pair_TT.lib: $(call top_stamp,$(TOP_VIEW_TILE_VIEWS)/bc_lane_pair_typical.lib)
+	$(call lib_renamed,$(TOP_VIEW_TILE_VIEWS)/bc_lane_pair_typical.lib,$@,bc_lane_pair_TT_typical)
+endif
+
+top_views = IN=$(TOP_VIEW_DB).odb OUT=$(TOP_VIEWS) PART=$(1) CORNER=$(2) SDC=$(3) \
+  TILE_LIB_SLOW=$(TOP_VIEW_TILE_LIBS)/bc_lane_pair_SS.lib TILE_LIB_FAST=$(TOP_VIEW_TILE_LIBS)/bc_lane_pair_FF.lib \
+  TILE_LIB_TYPICAL=$(TOP_VIEW_TILE_LIBS)/bc_lane_pair_TT.lib \
   $(call pin,$(FLOW_CPUS)) $(LAYOUT) derivative/top/views.tcl > $(TOP_VIEWS)/work/$(1)_$(2).log 2>&1 || { tail -20 $(TOP_VIEWS)/work/$(1)_$(2).log; exit 1; }
 
 .PHONY: top-views
 top-views: $(TOP_VIEW_FILES)
 	for file in $(TOP_VIEW_FILES); do test -s $$file || { echo "top views: $$file is missing or empty"; exit 1; }; done
 
-$(addprefix $(TOP_VIEWS)/antshrike_bc8,.lef .v _slow.spef _fast.spef _typical.spef) &: $(call top_stamp,$(TOP)/eco.odb derivative/top/views.tcl)
+$(addprefix $(TOP_VIEWS)/antshrike_bc8,.lef .v _slow.spef _fast.spef _typical.spef) &: $(call top_stamp,$(TOP_VIEW_DB).odb derivative/top/views.tcl)
 	mkdir -p $(TOP_VIEWS)/work
 	$(call top_views,abstract,both,)
 
-$(TOP_VIEWS)/antshrike_bc8_%.lib: $(TOP_VIEWS)/antshrike_bc8_%.spef $(TOP_VIEWS)/work/func.sdc $(TOP_TILE_VIEWS) $(TOP_TILE_LIB_TYPICAL)
+$(TOP_VIEWS)/antshrike_bc8_%.lib: $(TOP_VIEWS)/antshrike_bc8_%.spef $(TOP_VIEWS)/work/func.sdc $(TOP_VIEW_TILE_FILES)
 	$(call top_views,timing,$*,$(TOP_VIEWS)/work/func.sdc)
 
 # The functional constraints without port drivers, for the timing models
