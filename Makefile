@@ -410,15 +410,17 @@ layout-signoff-g125: $(BUILD)/eco.odb
 	$(GRADE_SIGNOFF) --only lock,$(CONSTRAINT_CHECKS) --out $(SIGNOFF_OUT)/layout_g125 -j $(LAYOUT_JOBS)
 
 # What CI runs: lock, design and bench of release 1.2's frozen RTL and of ECO
-# 1's patched RTL at 1.1 GHz, and of the derivative; the derivative's RTL
+# 1's patched RTL at 1.1 GHz, and of the derivative with ECO 2's patches,
+# whose bench stands in for the unpatched derivative's; the derivative's RTL
 # proved equal to release 1.2.1's; both levels of the derivative through
 # detailed routing to their ECO databases and views, with the early checks
 # of both levels, the floorplan and scan rules and the equivalence of each
-# level's final netlist. The frozen releases' flow, grades, mutants and
-# layout checks run in their sign-off targets. The layout has the flow's
-# cores, 0-7, and the benches and the proofs share 8-14.
+# level's final netlist, then ECO 2 at both levels with its equivalence.
+# The frozen releases' flow, grades, mutants and layout checks run in their
+# sign-off targets. The layout has the flow's cores, 0-7, and the benches
+# and the proofs share 8-14.
 CI_BENCH_CPUS = 8-14
-CI_TARGETS = function function-eco1 function-bc8 bc8-equivalence bc8-ci-layout
+CI_TARGETS = function function-eco1 function-eco2 bc8-equivalence bc8-ci-layout
 ci:
 	$(MAKE) --no-print-directory -j $(words $(CI_TARGETS)) PIN_CORES=1 BENCH_CPUS=$(CI_BENCH_CPUS) BENCH_JOBS=2 \
 	  ECO1_FUNCTION_CPUS=$(CI_BENCH_CPUS) ECO1_FUNCTION_CHECKS=$(BENCH_CHECKS) ECO1_FUNCTION_JOBS=2 \

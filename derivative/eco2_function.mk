@@ -30,3 +30,9 @@ eco2-mutants: $(ECO2_SRC)/patched $(ECO2_DESIGN)
 eco2-mutants-bad: $(ECO2_SRC)/patched $(ECO2_DESIGN)
 	! $(call eco2_mutants,$(ECO2_MUTANTS)/bad,bad)
 	grep -q "^unchanged .* survived$$" $(ECO2_MUTANTS)/bad/verdicts.txt
+
+# Lock, design and bench of the ECO 2 configuration, which CI runs in place
+# of the unpatched derivative's
+.PHONY: function-eco2
+function-eco2: $(ECO2_SRC)/patched $(ECO2_DESIGN)
+	$(call pin,$(BENCH_CPUS)) $(BC8_ECO2_SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/function_eco2 -j $(BC8_FUNCTION_JOBS)

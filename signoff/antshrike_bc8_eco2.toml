@@ -23,11 +23,14 @@ name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
 # The tile's views come from its own ECO 2; at this level it is simulated as its RTL.
+# Its sign-off run is named for the ECO configuration, beside release 2.1's
+# run of the tile, so the levels check is given the run's report.
 [[macro]]
 name = "bc_lane_pair"
 lef = "$tile_views/bc_lane_pair.lef"
 gds = "$tile_views/bc_lane_pair.gds"
 lib = { slow = "$tile_views/bc_lane_pair_slow.lib", fast = "$tile_views/bc_lane_pair_fast.lib", typical = "$tile_views/bc_lane_pair_typical.lib" }
+report = "build/signoff/bc_lane_pair_eco2/report.json"
 
 [files]
 synth = "build/eco2/top/1_synth.v"
