@@ -66,6 +66,34 @@ add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch $via_pitch
 
 pdngen -failed_via_report $::env(OUT).failed_vias.rpt
 
+# Wide risers in the north channel
+# The feedthrough's north registers and input buffers toggle with every
+# beat, and the channel holds one VSS strap, so their current climbs the
+# risers to it. With 90 nm risers the channel's VSS cells read 8.5 mV in
+# our analysis under sign-off's model, and still 7.9 mV with ideal bumps
+# over the channel; at 0.234 um, one of M3's allowed widths, 7.8 mV. The
+# vias under the risers stay as they are.
+set north_bottom [expr {[[[$block findInst "tiles\[0\].u_tile"] getBBox] yMax]}]
+set widened 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set risers {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M3" || [$box yMin] < $north_bottom} continue
+      lappend risers $box
+    }
+    foreach box $risers {
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set half [expr {round($north_riser_width * $dbu / 2)}]
+      lassign [list [$box getTechLayer] [$box yMin] [$box yMax] [$box getWireShapeType]] layer bottom top type
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer [expr {$centre - $half}] $bottom [expr {$centre + $half}] $top $type
+      incr widened
+    }
+  }
+}
+puts "power: $widened risers in the north channel drawn $north_riser_width um wide"
+
 # Stacks at the tiles' edges
 # The channels' risers run up to a tile's edge, and where an M8 strap
 # crosses that edge the riser's stack to it ends within spacing of the

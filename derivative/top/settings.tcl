@@ -39,6 +39,7 @@ set pin_ver_layers {M5 M7}
 # M8 pitch must divide: at 30 um the top alone dropped 1.6% at the tiles.
 set bump_pitch 25.0
 set tile_via_clearance 0.075
+set north_riser_width 0.234
 
 # Placement
 set slvt_cells {*_ASAP7_75t_SL}
