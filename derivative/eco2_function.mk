@@ -13,7 +13,7 @@ eco2_period = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1])
 eco2-bench-sim: $(ECO2_SRC)/patched $(ECO2_DESIGN)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o $(BC8_SRC)/patched bc8-bench-sim \
 	  BC8_DESIGN=$(ECO2_DESIGN) BC8_SIM_RUNS=$(ECO2_BENCH)/simulator BC8_BENCH_FILES="$(ECO2_BENCH_FILES)"
-	grep "^stall bit\|^last beat held" $(ECO2_BENCH)/simulator/test=stall.log
+	grep "^stall bit\|^last beat held" "$(ECO2_BENCH)/simulator/test=ahb,status,stall.log"
 
 # Mutants
 # Each patch in tests/eco2_mutants plants one fault in a copy of the patched
