@@ -769,8 +769,10 @@ on the tiles' M7 supply pins, and the top puts an M7 to M8 via wherever an
 M8 strap crosses a pin of its net.
 
 The tile's grid ends in two kinds of M7 supply pins. Beside the band stand
-VDD and VSS spines, 0.544 um wide, alternating every 5.4 um in two groups of
-nine (from x = 2.7 and 108.27 um of the tile). In the band stand 132
+VDD and VSS spines, 0.544 um wide, alternating every 4.8 um in two groups of
+ten (from x = 2.7 and 108.27 um of the tile), so that each rail has ten.
+Release 2.0.1 had groups of nine on a 5.4 um step, each starting and ending
+on VDD, which gave ten VDD spines against eight VSS. In the band stand 132
 minimum-width lines (0.032 um), one on every other trunk tap pin's track
 inside the core, VDD and VSS in turn from the first pin's track at x =
 51.024 um. A pin's track is free over the tile's body, because the top's
@@ -787,6 +789,14 @@ under the band. The M6 straps cannot be made wide enough to help, because
 the deck allows at most 0.64 um. The lines feed the collectors where the
 current is drawn.
 
+The tile's M3 risers stand every 2.7 um, VDD and VSS in turn, and a row
+beside a macro starts at the macro's keep-out, which can leave its first
+cells up to 4.6 um of M1 and M2 rail from the nearest riser of their net.
+Release 2.0.1's worst ``VSS`` cell in the tile was a clock buffer at such a
+row end (1.05%). The grid therefore puts a VSS and a VDD riser just outside
+each keep-out edge, unless a riser of the regular pattern is already that
+close (19 of them in the tile).
+
 The tile's macro grid reaches each SRAM's M4 supply pins from M5 stripes.
 The grid generator draws each via's M4 pad as tall as the pin, 96 nm, which
 is four times M4's 24 nm width, and the deck forbids an even multiple
@@ -799,25 +809,35 @@ these vias with a 72 nm pad on the 24 nm grid, still enclosing the cuts by
 The top's M3 risers stand on a pitch of twelve call chain pins (4.032 um),
 each halfway between two pins, so VDD and VSS risers alternate every
 2.016 um. On the flat block's 5.4 um pitch their via stacks broke spacing
-at tile 0's call pins. On sixteen pins (5.376 um) the feedthrough's input
-registers in the north channel, 257 flops that toggle with every beat,
-dropped 2.0% of ``VSS`` with both levels flat. On eight pins the drop fell
-to 1.3%, but a scan flop no longer fits between two risers' via stacks and
-the feedthrough's registers found no place in the channel.
+at tile 0's call pins. On eight pins a scan flop no longer fits between two
+risers' via stacks, and the feedthrough's registers found no place in the
+channel. The north channel, where the feedthrough's 257 north registers and
+their input buffers toggle with every beat, is 24 rows tall (22 in release
+2.0.1). A riser's stack to an M8 strap that crosses a tile's
+edge can end within spacing of the tile's blockage (M4 to M7 at 72 nm for
+a wide pad), so such a stack keeps only the cuts far enough from the edge,
+with its pads cut back to enclose them.
 
-The drop limit is the flat block's, 2% of 0.63 V at the slow corner, for
-each level and for both levels together. Sign-off judges each level alone
-and draws a tile's whole current at the middle row of its M7 pins, so its
-two figures added overstate what any cell sees. ``make bc8-flat-drop``
-measures the drop of both levels together instead: it lays each tile's
-supply shapes and powered cells into the top, gives every cell the power of
-its level's sign-off run and the SRAMs the statement of work's macro power,
-and feeds the grid from the top's sign-off bumps.
+The statement of work's 2% per rail is shared out between the levels,
+because their drops add: 0.7% inside the tile, fed where the top's M8
+straps land on its M7 pins, and 1.3% in the top's grid, from the bumps to
+its cells and to the tiles' pins. Sign-off judges each level against its
+share. Its solver draws a hardened tile's whole current (88.9 mA a rail) at
+the one node nearest the centroid of the tile's supply pin shapes, so the
+top's figure at a tile depends on how far that node is from the bumps of
+its rail. Pins drawn only in segments at the landing rows leave no node at
+the centroid, and the solver then loses the tile as unconnected, so the
+pins stay whole. ``make bc8-flat-drop`` measures the drop of both levels
+together: it lays each tile's supply shapes and powered cells into the top,
+gives every cell the power of its level's sign-off run and the SRAMs the
+statement of work's macro power, and feeds the grid from the top's sign-off
+bumps. ``make bc8-drop-engine`` first compares its solver with sign-off on
+each level alone and scales the combined figure if ours reads lower.
 
-The chip's bumps over the derivative stand on a 30 um pitch, in the flat
-block's checkerboard of 16 um pads. On the flat block's 40 um pitch the top
-dropped 2.02% on ``VDD`` and 2.32% on ``VSS`` at the tiles in sign-off
-(record "Release 2.0: the derivative's drop, sign-off and release build").
+The chip's bumps over the derivative stand on a 25 um pitch, in the flat
+block's checkerboard of 16 um pads. On 30 um the top dropped 1.60% and
+1.62% in release 2.0.1's sign-off, and on the flat block's 40 um 2.02% and
+2.32% in release 2.0's.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
