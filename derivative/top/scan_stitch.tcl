@@ -185,6 +185,10 @@ puts "scan stitch: $count top flops in $scan_chains segments, $latches lockup la
 # A tile's scan_en pin counts as a sink at its pin.
 set scan_tree_buffer BUFx12f_ASAP7_75t_L
 set scan_tree_fanout 8
+# With groups of eight taken in order along the bands, a second-level
+# buffer drove level-one buffers 250 um apart and the far one's input
+# slewed 330 ps at SS, over the 320 ps limit.
+set scan_tree_span [expr {round(60.0 * $dbu)}]
 set buffer_master [$db findMaster $scan_buffer]
 set root [$block findNet scan_en]
 set sinks {}
@@ -224,9 +228,31 @@ while {[llength $sinks] > ($level ? $scan_tree_fanout : $scan_fanout)} {
     set dx [expr {[lindex $a 1] - [lindex $b 1]}]
     return [expr {$dx == 0 ? 0 : ($dx * $sign < 0 ? -1 : 1)}]
   }}} $sinks]
+  # A group ends at the fanout or where the next sink lies farther than
+  # scan_tree_span from its first, so that no buffer drives a long net,
+  # unless that leaves more than half as many groups as sinks.
+  set groups {}
+  set group {}
+  foreach sink $sinks {
+    if {[llength $group] > 0} {
+      lassign [lindex $group 0] -> first_x first_y
+      lassign $sink -> x y
+      if {[llength $group] >= $fanout || abs($x - $first_x) + abs($y - $first_y) > $scan_tree_span} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  if {[llength $groups] * 2 > [llength $sinks]} {
+    set groups {}
+    for {set first 0} {$first < [llength $sinks]} {incr first $fanout} {
+      lappend groups [lrange $sinks $first [expr {$first + $fanout - 1}]]
+    }
+  }
   set drivers {}
-  for {set first 0} {$first < [llength $sinks]} {incr first $fanout} {
-    set group [lrange $sinks $first [expr {$first + $fanout - 1}]]
+  foreach group $groups {
     set name "scan_en_buffer_${level}_[llength $drivers]"
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set net [odb::dbNet_create $block "${name}_out"]
