@@ -18,10 +18,15 @@ bc8-release-checks:
 	$(MAKE) --no-print-directory $(BC8_RELEASE_LAYOUT)
 	$(MAKE) --no-print-directory -k $(BC8_RELEASE_CHECKS)
 
-signoff-2.1: bc8-release-checks
-	$(BC8_TILE_SIGNOFF) --out $(SIGNOFF_OUT)/bc_lane_pair -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-	$(BC8_SIGNOFF) --out $(SIGNOFF_OUT)/antshrike_bc8 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-	$(MAKE) --no-print-directory -k bc8-drop-engine bc8-drop-engine-bad bc8-flat-drop bc8-flat-drop-bad
+# The sign-offs run even when one of the project's own checks has failed,
+# so that one build gives every verdict; the target fails if any did.
+signoff-2.1:
+	$(MAKE) --no-print-directory bc8-release-checks; checks=$$?; \
+	$(BC8_TILE_SIGNOFF) --out $(SIGNOFF_OUT)/bc_lane_pair -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); tile=$$?; \
+	$(BC8_SIGNOFF) --out $(SIGNOFF_OUT)/antshrike_bc8 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); top=$$?; \
+	$(MAKE) --no-print-directory -k bc8-drop-engine bc8-drop-engine-bad bc8-flat-drop bc8-flat-drop-bad; drop=$$?; \
+	echo "signoff-2.1: own checks $$checks, tile $$tile, top $$top, drop $$drop"; \
+	test $$checks -eq 0 && test $$tile -eq 0 && test $$top -eq 0 && test $$drop -eq 0
 
 # CI of the derivative
 # Both levels through detailed routing to their ECO databases and views,

@@ -41,7 +41,13 @@ source derivative/top/balance.tcl
 set tile_insertion $::env(TILE_INSERTION)
 set tile_mean [expr {[mean [dict values [tile_arrivals]]] + $tile_insertion}]
 set core_mean [top_mean core_clk]
-set trims [expr {max(0, int(round(($tile_mean - $core_mean) / $clock_trim_step)))}]
+# The trim rounds down, so that the top's registers never end up later than
+# the tiles': the chip's port budgets count from the mean arrival over both
+# levels, which the tiles' registers set, and rounded to the nearest step
+# the top's registers stood 24 ps after the tiles' at SS and the window
+# trunk's port paths missed hold by 7.4 ps at FF in flat timing, where
+# nothing in this round sees them.
+set trims [expr {max(0, int(floor(($tile_mean - $core_mean) / $clock_trim_step)))}]
 puts [format "eco: top registers at %.1f ps, tile registers at %.1f ps, %d trim buffers" $core_mean $tile_mean $trims]
 
 # Early top leaves
