@@ -75,8 +75,7 @@ signoff-2.1.1: bc8-eco2-release-checks
 
 # Start of the change
 # derivative/eco2/start.sha256 holds the checksums of both ECO DEFs from
-# release 2.1's own build. It comes with the release's figures, and until
-# then the check fails.
+# release 2.1's own build (s22, commit 3fc8eb0).
 ECO2_START_SUMS = derivative/eco2/start.sha256
 ECO2_START_DEFS = $(TILE)/eco.def $(TOP)/eco.def
 
