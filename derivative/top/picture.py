@@ -1,5 +1,5 @@
-# Picture of the top's DEF: the tiles, the bus repeaters, the port registers
-# and the other standard cells
+# Picture of the top's DEF: the tiles, the bus repeaters, the port registers,
+# the spare modules and the other standard cells
 #
 # klayout -zz -r derivative/top/picture.py -rd def_file=DEF -rd png=PNG
 
@@ -18,7 +18,7 @@ die = [int(n) for n in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)",
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("TOP")
-kinds = {"die": "#808080", "tile": "#d8d8d8", "cell": "#505050", "register": "#1f5fd0", "repeater": "#e0561b"}
+kinds = {"die": "#808080", "tile": "#d8d8d8", "cell": "#505050", "register": "#1f5fd0", "repeater": "#e0561b", "spare": "#d01f2f"}
 layers = {kind: layout.layer(index + 1, 0) for index, kind in enumerate(kinds)}
 top.shapes(layers["die"]).insert(pya.Box(*die))
 
@@ -35,6 +35,8 @@ for match in re.finditer(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) 
         continue
     if name.startswith("bus_"):
         kind, width = "repeater", 600
+    elif name.startswith("spare_"):
+        kind, width = "spare", 800
     elif re.match(r"u_(feedthrough|window_trunk)\\?\.", name) and master.startswith("SDF"):
         kind, width = "register", 1400
     else:
@@ -55,7 +57,7 @@ while not iterator.at_end():
             colour = int(kinds[kind][1:], 16)
             properties.fill_color = colour
             properties.frame_color = colour
-            properties.dither_pattern = 0 if kind in ("tile", "register", "repeater", "cell") else 1
+            properties.dither_pattern = 0 if kind in ("tile", "register", "repeater", "cell", "spare") else 1
     view.set_layer_properties(iterator, properties)
     iterator.next()
 view.set_config("background-color", "#ffffff")
