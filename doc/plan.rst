@@ -839,6 +839,29 @@ block's checkerboard of 16 um pads. On 30 um the top dropped 1.60% and
 1.62% in release 2.0.1's sign-off, and on the flat block's 40 um 2.02% and
 2.32% in release 2.0's.
 
+Spare cells and ECO 2
+~~~~~~~~~~~~~~~~~~~~~
+
+Each tile carries 16 spare modules of the flat block's kind in four rows,
+with ``spare_in`` and ``spare_out`` on gates of the west column. From
+release 2.1 the top carries 22 more, placed and fixed before placement so
+that every top register has one within about 30 um: six with ``core_clk``
+flops and two with ``hclk`` flops beside the control hub, one beside each
+tile's spare ports, three more along the west strip, and one or two by the
+port registers of each channel and by the call merge. Their flops are on
+the ungated clocks and in the 16 chains. The outline is sized from the
+netlists without them.
+
+ECO 2 (release 2.1.1) is the first change that crosses a tile's edge. Each
+lane's stall is registered in a spare flop of its tile beside the lane's
+engine and leaves on ``spare_out[s]``; the hub's spare flops take the four
+tiles' ``spare_out[1:0]`` each cycle and spare OAI22 gates, on a spare
+buffer of the ``STATUS`` read select, put them on ``STATUS`` bits 16 to 23.
+The stall is registered because, combinational, it settled about 490 ps
+after the clock at SS and missed the tile's output budget for
+``spare_out``, which is ``busy``'s (560 ps for the top). The change keeps
+every cell and touches V1 to V5 and M2 to M6 at both levels.
+
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
