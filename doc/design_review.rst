@@ -273,14 +273,14 @@ findings below, in the same form.
      - Sign-off's top run of release 2.0.1 (s17) is worst at tiles 1 and 0 (1.60% and 1.62%), because it draws each tile's 88.9 mA at one point of the tile's supply pins, and the channel's risers changed from s16 to s17 without moving that figure. Scaling the one measured bump step (40 to 30 um) gives about 1.3% to 1.4% at 25 um.
      - high
      - The tile's M7 supply pins at several heights were tried first: under sign-off's solver version the top then loses every tile as unconnected, because the solver takes a block's current at the node nearest the centroid of its pin shapes, and there is no pin there. The pins stay whole. The top's bumps move to a 25 um checkerboard, the tile's spines are balanced between the rails, which moves that centroid, and each level's drop is judged against its share.
-     - The solver comparison (``make bc8-drop-engine``, record "Releases 2.1 and 2.1.1"): under sign-off's solver version our analysis gives sign-off's top figures to 0.002 mV. Trials of the 2.1 grid under that model read 1.19% and 1.27% on the top, and sign-off's ``ir`` reads the tile at 0.57% and 0.52%. The top's sign-off in release 2.1's build judges it at 1.3%.
+     - The solver comparison (``make bc8-drop-engine``, record "Releases 2.1 and 2.1.1"): under sign-off's solver version our analysis gives sign-off's top figures to 0.002 mV. Segmented pins: the solver stops with PSM-0069 (run t8). Sign-off's ``ir`` of the tile on the 2.1 grid reads 0.57% and 0.52% (s18, and the tile of release 2.1's build). Release 2.1's top sign-off judges the top at 1.3% (s22: 1.19% (7.52 mV at tile 2's node) and 1.28% (8.04 mV at ``hold3183``, north channel)).
    * - H2
      - The feedthrough's north registers are the top's worst cells with both levels flat (1.69% and 1.65% in s17). Risers on eight call pins gave 1.29% but left 1.15 um between keep-outs against the 1.35 um of an SDFHx1, and the plan adds spare modules to the same channel.
      - medium
-     - The north channel takes 24 rows (22 before), one from the hub and one from the lower channel. Six rows from the south channel, or three from each channel between the tiles, left the router with violations there. Riser stacks that came within spacing of a tile's blockage keep only the cuts far enough from the edge.
-     - A sign-off ``ir`` trial with 24 rows and those stacks taken out read 1.43% at the north registers; cut back, our analysis under sign-off's model reads the channel's cells at 5.8 mV on ``VDD`` and 8.5 mV on ``VSS`` with the trial's powers. The top's spare stage places a module in the north channel (floorplan and spare rules of release 2.1).
+     - The north channel takes 24 rows (22 before), one from the hub and one from the lower channel, and its M3 risers are 0.234 um wide. Six rows from the south channel, or three from each channel between the tiles, left the router with violations there (t8). Riser stacks that came within spacing of a tile's blockage keep only the cuts far enough from the edge, with their pads cut back.
+     - Sign-off's ``ir`` trial with 24 rows and those stacks taken out read 1.43% at the north registers (s19, drawn without the tiles' current); with the stacks cut back and the wide risers, our analysis under sign-off's model reads the channel's ``VSS`` cells at 6.0 mV (1.0%). The top's spare stage places a module in the channel, and release 2.1's floorplan check and 40 um spare rule pass (s22).
    * - H3
      - In ECO 1 six gates on the complement of the ``STATUS`` read select took its slew from 95 to 284 ps at SS. ECO 2 adds eight response gates and about 50 um of wire on a select that already drives the eight-lane derivative's sixteen read gates.
      - medium
      - The eight new OAI22 gates hang on a spare BUFx4 driven by the select's complement, and the hub has six ``core_clk`` spare modules (twelve flops) beside the core registers.
-     - ECO 2's top stage on release 2.1's candidate: the select's complement goes from 80.6 to 84.1 ps rising at SS in sign-off's extraction, and the buffer's net is at 58.7 ps (sign-off trial of ``antshrike_bc8_eco2``, electrical). The whole sign-off of ECO 2's configuration judges it.
+     - ECO 2's top stage on a 2.1 candidate: the select's complement goes from 80.6 to 84.1 ps rising at SS in sign-off's extraction, and the buffer's net is at 58.7 ps (sign-off trial of ``antshrike_bc8_eco2``, electrical). On release 2.1's top, ECO 2's stage gives the select's complement 88.8 ps rising at SS and the buffer's net 62.6 ps, and sign-off's electrical checks of the ECO configuration pass (s24).

@@ -16,8 +16,8 @@ s11, the whole sign-off of both grades' ECO configurations on
 ir check of each ECO configuration on the same DEF, and the views and their
 read-back from v1. Sections that give figures of the earlier databases r18
 (release 1.1) or r19 (release 1.2, s10) say so. Each figure names its run.
-The eight-lane derivative of releases 2.0 and 2.0.1 has a section of its
-own at the end.
+The eight-lane derivative, whose newest release is 2.1, has a section of
+its own at the end; it is the block at the statement of work's size.
 
 Speed grades
 ------------
@@ -653,10 +653,10 @@ given in the interface document under "Window stream" and "Credits":
 * At the end of a run it completes each lane's partly filled set with empty
   headers, or the last windows wait until the next run.
 
-Eight-lane derivative (release 2.0.1)
--------------------------------------
+Eight-lane derivative (release 2.1)
+-----------------------------------
 
-``antshrike_bc8`` is the eight-lane block of release 2.0.1. It has release
+``antshrike_bc8`` is the eight-lane block of release 2.1. It has release
 1.2.1's function and interface at ``LANES = 8``, so ``ID`` reads
 ``0x4243_0208`` and ``win_credit`` has eight bits, and every other port,
 register and latency is as the interface document gives it. It is built in
@@ -664,15 +664,15 @@ two levels: a hardened two-lane tile, ``bc_lane_pair``, placed four times,
 and the top, which adds the window trunk, the feedthrough, the call merge,
 the control hub and the core reset synchronizer. There is one grade, 1.1 GHz.
 
-Release 2.0.1 is the derivative as signed off: its release build (s17)
-gave SIGNOFF PASS at both levels (Sign-off of release 2.0.1, below). It
-differs from release 2.0 only in the tile's supply vias on the SRAM pins
-and in the top's M3 risers (design plan, section "Eight-lane derivative",
-Power). The outline, pins, budgets and clock figures here come from run t6
-(the top's layout, ending in its ECO database), from bc8_pre (a partial
-sign-off run on t6 with the layout and timing checks), from the flat timing
-of both levels on t6 and from the tile's own ECO run; s17's timing is in
-the sign-off section. Power, drop and the currents per bump come from s17.
+Release 2.1 differs from release 2.0.1 in its power grids, which meet the
+drop limit shared out between the levels, in the top's north channel, and
+in the top's 22 spare modules (design plan, section "Eight-lane
+derivative", Power). Its outline and ports are 2.0.1's, and its tiles and
+channels moved by less than a row. The pin spans, budgets and clock figures
+below come from run t6 of release 2.0; release 2.1's own abstract is in its
+hand-off package. Power, drop, the currents per bump, the spare table and
+the timing of the sign-off section come from 2.1's release build
+(s22).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1021,21 +1021,25 @@ place this bump array, or a denser one, over the block:
    * - Item
      - Value
    * - pitch
-     - 30 um in both directions
+     - 25 um in both directions
    * - pad
      - 16 um square
    * - columns
-     - six, 10.1, 40.1, 70.1, 100.1, 130.1 and 160.1 um from the west edge
+     - seven, 10.1 um from the west edge and every 25 um to 160.1 um
    * - rows
-     - seventeen, 15.3 um from the south edge and every 30 um to 495.3 um
+     - twenty, 17.8 um from the south edge and every 25 um to 492.8 um
    * - arrangement
      - checkerboard, ``VDD`` where the row and column numbers (from 0 at the south-west corner) add up to an even number
    * - bumps
-     - 51 of each rail (102 ``VDD`` and 153 ``VSS`` source points on the M9 straps under the pads)
+     - 70 of each rail (180 ``VDD`` and 190 ``VSS`` source points on the M9 straps under the pads)
 
-With the flat block's 40 um array the top dropped 2.02% on ``VDD`` and
-2.32% on ``VSS`` at the tiles. Release 2.0.1's sign-off (s17) gives 233.6 mW
-for the block, 55.93 mW of it in each tile, and these drops:
+The statement of work's 2% per rail is shared out between the levels,
+because their drops add: 0.7% inside the tile, fed where the top's M8
+straps land on its pins, and 1.3% in the top, from the bumps to its cells
+and to the tiles' pins. The chip must keep its own grid, package and bumps
+within a budget of its own as well. Release 2.1's build gives
+233.9 mW for the block, 55.99 mW of it in each tile, and these
+drops:
 
 .. list-table::
    :header-rows: 1
@@ -1043,30 +1047,25 @@ for the block, 55.93 mW of it in each tile, and these drops:
    * - Level
      - ``VDD``
      - ``VSS``
-   * - top alone, 30 um bumps, each tile's current at its pins' middle row (sign-off, s17)
-     - 1.60% (10.1 mV at tile 1)
-     - 1.62% (10.2 mV at tile 0)
-   * - tile alone, fed where the top's M8 straps land (sign-off, s17)
-     - 0.58%
-     - 1.05%
-   * - both levels, tiles laid flat into the top (``make bc8-flat-drop``, s17)
-     - 1.69% (10.6 mV at the clock leaf buffer ``clkbuf_leaf_25_core_clk``, north channel)
-     - 1.65% (10.4 mV at ``_09619_``, north channel)
+   * - tile alone, fed where the top's M8 straps land (sign-off, s22; share 0.7%)
+     - 0.57% (3.59 mV)
+     - 0.52% (3.26 mV)
+   * - top alone, 25 um bumps, each tile's current at the node nearest the centroid of its pins (sign-off, s22; share 1.3%)
+     - 1.19% (7.52 mV at tile 2's node)
+     - 1.28% (8.04 mV at ``hold3183``, north channel)
+   * - both levels, tiles laid flat into the top (``make bc8-flat-drop``, s22; limit 2%)
+     - 1.25% (7.85 mV at tile 3's unary SRAM)
+     - 1.51% (9.51 mV at ``clkbuf_4_7_0_core_clk``, north channel)
 
-The two levels' drops add. Sign-off judges each level alone and draws each
-tile's current at the middle row of the tile's M7 pins, so its two figures
-added, 2.67% on ``VSS``, overstate what any cell sees. The flat analysis
-gives every cell of both levels its own current on one network of both
-grids, and its worst cells are the top's feedthrough registers and clock
-buffers in the north channel, within the statement of work's 2%. Release
-2.0 missed it (2.01% on ``VSS`` in the same analysis of s16's databases),
-and the top's risers now stand closer. The chip must keep its own grid,
-package and bumps within a separate budget as well.
+On the flat block's 40 um array, our analysis under sign-off's model put
+the top alone at 2.12% and 2.03% on release 2.1's candidate layout, and
+release 2.0.1's top dropped 1.60% and 1.62% on 30 um.
 
 The current of each bump was summed by ``checks/bump_currents.py`` from the
-current files of s17's ir check: the currents of the grid resistors that
-leave each bump's source points. Each rail's bumps carry 371.0 mA in all,
-the power over the supply voltage.
+current files of s22's top ir check: the currents of the grid resistors
+that leave each bump's source points. Each rail's 70 bumps carry 371.3 mA
+in all, the block's power over the supply voltage, from 0.4 to 29.9 mA a
+bump.
 
 .. list-table::
    :header-rows: 1
@@ -1077,46 +1076,252 @@ the power over the supply voltage.
      - ``VSS`` bumps
      - ``VSS`` per bump
    * - 10.1 um
-     - 9
-     - 1.3 to 9.1 mA
-     - 8
-     - 2.1 to 4.5 mA
-   * - 40.1 um
-     - 8
-     - 3.3 to 8.9 mA
-     - 9
-     - 1.5 to 23.3 mA
-   * - 70.1 um
-     - 9
-     - 2.5 to 36.4 mA
-     - 8
-     - 3.7 to 9.0 mA
-   * - 100.1 um
-     - 8
-     - 3.6 to 10.5 mA
-     - 9
-     - 2.2 to 23.2 mA
-   * - 130.1 um
-     - 9
-     - 2.0 to 24.5 mA
-     - 8
-     - 3.4 to 9.0 mA
+     - 10
+     - 0.5 to 6.1 mA
+     - 10
+     - 0.5 to 5.1 mA
+   * - 35.1 um
+     - 10
+     - 0.8 to 21.5 mA
+     - 10
+     - 0.9 to 20.5 mA
+   * - 60.1 um
+     - 10
+     - 0.8 to 20.5 mA
+     - 10
+     - 0.9 to 16.3 mA
+   * - 85.1 um
+     - 10
+     - 1.1 to 20.8 mA
+     - 10
+     - 1.2 to 15.1 mA
+   * - 110.1 um
+     - 10
+     - 1.2 to 24.5 mA
+     - 10
+     - 1.1 to 29.9 mA
+   * - 135.1 um
+     - 10
+     - 0.9 to 18.6 mA
+     - 10
+     - 0.9 to 20.1 mA
    * - 160.1 um
-     - 8
-     - 2.6 to 7.2 mA
-     - 9
-     - 1.3 to 16.5 mA
+     - 10
+     - 0.5 to 11.8 mA
+     - 10
+     - 0.4 to 25.1 mA
 
-The bumps over the tiles' band carry the most, because sign-off draws the
-tiles' current there; with the tiles' current where their cells draw it,
-as in the flat analysis, it would spread over more bumps. The flat analysis
-does not write currents per bump. These are static averages of the workload; peak and
-dynamic currents and electromigration were not analysed.
+Sign-off draws each tile's current at one node, so the bumps nearest those
+nodes carry more than they would with the tiles' current spread over
+their cells. These are static averages of the workload; peak and dynamic
+currents and electromigration were not analysed.
 
-Sign-off of release 2.0.1
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Spare cells
+~~~~~~~~~~~
 
-``make signoff-2.0`` in a clean clone of ``e769a99`` (s17) gave SIGNOFF
+The top carries 22 spare modules of the flat block's kind (section Spare
+cells above: 21 cells each, two ``SDFHx1`` flops), placed and fixed by the
+top's spare stage before placement, named ``spare_*``, with their flops on
+the ungated ``core_clk`` or ``hclk`` net and in the 16 scan chains. Each
+tile carries its own 16 modules (``spare_rRR_cC``, four rows of four, column
+0 in the west strip beside the spare ports) and the ``spare_in`` and
+``spare_out`` ports. Every top register but one has a module within 30 um
+of it, the worst being ``u_window_trunk.win_credit[0]`` at 30.6 um (the
+stage's own figure; at most 40 um is enforced). The table gives each
+top module of s22, its lower left corner in the top's coordinates, and
+the registers to which it is the nearest module:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Lower left (um)
+     - Region
+     - Registers nearest
+     - Farthest of them (um)
+   * - ``spare_hub_core0``
+     - ``core_clk``
+     - 7.290, 223.020
+     - strip
+     - 188
+     - 21.0
+   * - ``spare_hub_core1``
+     - ``core_clk``
+     - 7.290, 229.230
+     - strip
+     - 42
+     - 3.7
+   * - ``spare_hub_core2``
+     - ``core_clk``
+     - 7.560, 235.710
+     - strip
+     - 60
+     - 7.4
+   * - ``spare_hub_core3``
+     - ``core_clk``
+     - 7.290, 241.920
+     - strip
+     - 54
+     - 7.4
+   * - ``spare_hub_core4``
+     - ``core_clk``
+     - 7.560, 248.130
+     - strip
+     - 47
+     - 4.3
+   * - ``spare_hub_core5``
+     - ``core_clk``
+     - 9.288, 254.610
+     - strip
+     - 87
+     - 9.9
+   * - ``spare_hub_fabric0``
+     - ``hclk``
+     - 2.322, 229.770
+     - strip
+     - 53
+     - 6.5
+   * - ``spare_hub_fabric1``
+     - ``hclk``
+     - 2.484, 247.050
+     - strip
+     - 71
+     - 8.5
+   * - ``spare_merge0``
+     - ``core_clk``
+     - 140.400, 257.040
+     - hub
+     - 269
+     - 26.5
+   * - ``spare_north0``
+     - ``core_clk``
+     - 87.966, 506.250
+     - north
+     - 257
+     - 26.1
+   * - ``spare_upper0``
+     - ``core_clk``
+     - 11.610, 381.240
+     - upper
+     - 68
+     - 29.9
+   * - ``spare_lower0``
+     - ``core_clk``
+     - 43.632, 132.570
+     - lower
+     - 1
+     - 4.6
+   * - ``spare_lower1``
+     - ``core_clk``
+     - 104.220, 133.920
+     - lower
+     - 2
+     - 30.6
+   * - ``spare_south0``
+     - ``core_clk``
+     - 57.726, 4.590
+     - south
+     - 134
+     - 21.6
+   * - ``spare_south1``
+     - ``core_clk``
+     - 94.014, 8.640
+     - south
+     - 386
+     - 19.7
+   * - ``spare_tile3``
+     - ``core_clk``
+     - 5.616, 59.940
+     - strip
+     - 81
+     - 29.6
+   * - ``spare_strip0``
+     - ``core_clk``
+     - 5.616, 120.690
+     - strip
+     - 107
+     - 29.6
+   * - ``spare_tile2``
+     - ``core_clk``
+     - 5.616, 180.630
+     - strip
+     - 119
+     - 29.6
+   * - ``spare_strip1``
+     - ``core_clk``
+     - 5.616, 316.980
+     - strip
+     - 171
+     - 29.5
+   * - ``spare_tile1``
+     - ``core_clk``
+     - 5.616, 352.890
+     - strip
+     - 69
+     - 18.1
+   * - ``spare_strip2``
+     - ``core_clk``
+     - 5.616, 440.910
+     - strip
+     - 84
+     - 29.4
+   * - ``spare_tile0``
+     - ``core_clk``
+     - 5.616, 474.930
+     - strip
+     - 29
+     - 17.4
+
+The tile's 16 modules, in its own upright frame (tiles 2 and 3 stand
+mirrored about the x axis), from the tile's spare stage of the same build.
+Each ``spare_in[k]`` reaches ``spare_r03_c0_inv_k`` and each ``spare_out[k]``
+comes from ``spare_r01_c0_nand2_k``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile module
+     - Lower left in the tile (um)
+     - Module
+     - Lower left in the tile (um)
+   * - ``spare_r00_c0``
+     - 6.102, 102.060
+     - ``spare_r00_c1``
+     - 37.638, 102.060
+   * - ``spare_r00_c2``
+     - 83.538, 102.060
+     - ``spare_r00_c3``
+     - 132.138, 102.060
+   * - ``spare_r01_c0``
+     - 6.102, 73.170
+     - ``spare_r01_c1``
+     - 37.638, 73.170
+   * - ``spare_r01_c2``
+     - 83.538, 73.170
+     - ``spare_r01_c3``
+     - 132.138, 73.170
+   * - ``spare_r02_c0``
+     - 6.102, 44.280
+     - ``spare_r02_c1``
+     - 37.638, 44.280
+   * - ``spare_r02_c2``
+     - 83.538, 44.280
+     - ``spare_r02_c3``
+     - 132.138, 44.280
+   * - ``spare_r03_c0``
+     - 6.102, 15.390
+     - ``spare_r03_c1``
+     - 37.638, 15.390
+   * - ``spare_r03_c2``
+     - 83.538, 15.390
+     - ``spare_r03_c3``
+     - 132.138, 15.390
+
+Sign-off of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-2.1`` in a clean clone of ``3fc8eb0`` (s22) gave SIGNOFF
 PASS for the tile (27 checks) and then for the top (29 checks, ``levels``
 and ``goals`` among them), and the flat timing and flat drop of both levels
 passed:
@@ -1124,36 +1329,67 @@ passed:
 .. list-table::
    :header-rows: 1
 
-   * - s17
+   * - s22
      - Setup, SS (ps)
      - Hold, FF (ps)
      - Clock, SS
    * - tile's sign-off
-     - +29.7
-     - +4.7
-     - skew 33.6 ps over its 9,470 pins
+     - +21.3
+     - +6.0
+     - skew 27.4 ps over its 9,480 pins, insertion 200.2 ps at most
    * - top's sign-off, tiles by their models
-     - +69.5
-     - +8.1
-     - skew 24.1 ps over its own pins; port registers 20.8 ps from the mean (at most 45.5)
+     - +115.7
+     - +7.3
+     - skew 32.1 ps over its own pins; port registers 15.3 ps from the mean (at most 45.5)
    * - flat, both levels
-     - +48.1
+     - +71.7
      - +7.8
-     - 293.9 to 346.7 ps over 40,114 pins, skew 52.8 ps
+     - 294.0 to 331.5 ps over 40,155 pins, skew 37.5 ps
 
-Release 2.0 (s16, ``cddc83e``) left the top open on drc's M4.W.3 at the
-tiles' SRAM pins. The tile's macro grid drew each via's M4 pad as tall as
-the SRAM's 96 nm pin, and where the deck sees no SRAM metal, as at the top,
-such a pad breaks the rule. Release 2.0.1 draws these pads 72 nm tall.
+Release 2.0.1 (s17, ``e769a99``) was signed off against 2% of drop on each
+level, and under the shared-out rule its tile (0.58% and 1.05%) and top
+(1.60% and 1.62%) are over their shares.
+
+ECO 2 (release 2.1.1)
+~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 is a metal-only change on release 2.1's routed databases at both
+levels, not yet released. ``ID`` reads ``0x4243_0308`` and ``STATUS`` bit
+``16+i`` shows lane ``i``'s stall of the core cycle before the one that bits
+``i`` and ``8+i`` show (interface document). In each tile, each lane's stall
+net drives a spare inverter and NOR2 with the tile's reset into a spare
+flop beside the lane's engine, whose output leaves through the spare
+NAND2 and a spare BUFx4 on ``spare_out[s]``; ``spare_out[3:2]`` stay low.
+The four tiles change alike, and the tile's abstract is unchanged. The
+tile's ECO constraints give ``spare_out[1:0]`` the budget of ``busy``
+(560 ps for the top, 319 ps in the tile). At the top, each tile's
+``spare_out[1:0]`` reach eight spare flops of the hub's modules through
+strip modules' buffers and a NAND2 with the core reset, and the eight new
+response gates (OAI22) hang on a spare BUFx4 on the ``STATUS`` read
+select's complement. Both levels change the masks V1 to V5 and M2 to M6
+only; the top uses 54 spare cells and each tile 12.
+
+On 2.1's databases (record "Releases 2.1 and 2.1.1"), the tile's ECO
+configuration passed every check that its whole sign-off judged, ``frozen``
+and ``goals`` among them, and failed only ``record``, because that run was
+not a release build with ``--record`` (s23). Its drop is 0.57% and its
+slack +21.0 ps and +6.0 ps. The top's ECO configuration passed lock,
+frozen, routing, timing and electrical in a partial run (s24, setup
++114.7 ps, hold +7.3 ps). Flat timing of both ECO levels passes with
++71.7 ps and +7.8 ps, and both levels' ECO netlists are proved equal to the
+patched RTL. Release 2.1.1's own build has not run.
 
 Not yet run or read
 ~~~~~~~~~~~~~~~~~~~
 
-* ``make bc8-check-views`` reads both levels' abstracts against their
-  netlists and each corner's timing model against them, with the fast
-  model's clock to output under the slow one's (on s17's views: top 569.2,
-  432.9 and 355.6 ps at slow, typical and fast). It does not time the
-  top's model against the budgets, as release 1.2.1's read-back does, and
-  nothing has placed the abstract in a chip and routed to its pins.
-* The hand-off package was written by s17 and not read by anything after
+* ``make bc8-check-views`` in the release build reads both levels'
+  abstracts against their netlists and each corner's timing model against
+  them, with the fast model's clock to output under the slow one's (top
+  612.2, 463.1 and 380.0 ps at slow, typical and fast in s22). It does not
+  time the top's model against the budgets, as release 1.2.1's read-back
+  does, and nothing has placed the abstract in a chip and routed to its
+  pins.
+* The hand-off package was written by s22 and not read by anything after
   but that check.
+* Dynamic drop and electromigration were not analysed at either level.
+* Release 2.1.1's own build (``make signoff-2.1.1``) has not run.

@@ -568,3 +568,83 @@ The record of each run is the file named in the last column.
      - 0
      - tile 5,458, top 1,998
      - ``2026-12-24-bc8-release-2.0.1.rst``
+   * - t8, both levels: balanced tile spines and risers at the macros' edges; the top's 25 um bumps, channel rows, riser stacks at tile edges, north risers, spares
+     - 8
+     - ECO databases of each trial; top's router 0 to 538 violations by channel rows (record); final trial 24/15/34/14/40 rows with 0.234 um north risers: 0 violations, sign-off's electrical passes
+     - tile flow +15.0, top flow +106.7 (the trial of the final rows and trim)
+     - 0
+     - tile flow +7.8, top flow +8.2
+     - top 12 at global route (2.0.1's rows: 2)
+     - 0
+     - n/a
+     - ``2026-12-25-bc8-release-2.1.rst``
+   * - s18, tile ``bc_lane_pair``: ``--only ir`` on t8's tile
+     - 8
+     - drop 0.570% ``VDD`` and 0.517% ``VSS`` against 0.7%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-25-bc8-release-2.1.rst``
+   * - s19, top ``antshrike_bc8``: ``--only ir`` on a t8 candidate, the tiles drawing no current
+     - 8
+     - drop 1.43% ``VDD`` and 1.28% ``VSS`` at the north channel against 1.3%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-25-bc8-release-2.1.rst``
+   * - s20, release 2.1 first build, ``09b9719``
+     - 8
+     - tile SIGNOFF PASS (27 checks, drop 0.57% / 0.52%); top's electrical failed (scan_en slew 0.330 ns); stopped
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - ``2026-12-25-bc8-release-2.1.rst``
+   * - s21, release 2.1 second build, ``033f330``
+     - 8
+     - own checks: flat timing hold -7.4 ps at FF on the trunk's port registers; stopped before sign-off
+     - flat +71.7
+     - 0
+     - flat -7.4
+     - n/a
+     - 0
+     - n/a
+     - ``2026-12-25-bc8-release-2.1.rst``
+   * - s22, release 2.1: ``make signoff-2.1 RECORD=1`` from a clean clone of ``3fc8eb0``
+     - 8
+     - tile SIGNOFF PASS (27 checks, drop 0.57% / 0.52%), top SIGNOFF PASS (29 checks, drop 1.19% / 1.28%); flat drop 1.25% / 1.51%; 6,388 s
+     - tile +21.3, top +115.7, flat +71.7
+     - 0
+     - tile +6.0, top +7.3, flat +7.8
+     - n/a
+     - 0
+     - tile 5,457, top 2,004
+     - ``2026-12-25-bc8-release-2.1.rst``
+   * - s23, ECO 2 of the tile on s22's tile database: whole run of ``bc_lane_pair_eco2``, without ``--record``
+     - 8
+     - 29 checks pass (``frozen``, ``goals``: 0 cells changed, 20 nets rerouted), ``record`` fails for want of a row; drop 0.57%; 4,549 s
+     - +21.0
+     - 0
+     - +6.0
+     - n/a
+     - 0
+     - 5,457
+     - ``2026-12-25-bc8-release-2.1.rst``
+   * - s24, ECO 2 of the top on s22's top database: ``antshrike_bc8_eco2`` lock, frozen, routing, timing, electrical
+     - 8
+     - all pass (0 cells changed, 96 nets rerouted); goals left without the bench
+     - +114.7
+     - 0
+     - +7.3
+     - n/a
+     - 0
+     - n/a
+     - ``2026-12-25-bc8-release-2.1.rst``

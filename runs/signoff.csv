@@ -26,19 +26,19 @@ antshrike_bc8,bench_credit_latency_hdr,4
 antshrike_bc8,bench_ft_latency,2
 antshrike_bc8,bench_lanes,8
 antshrike_bc8,calls_per_lane_kcycle,296.25
-antshrike_bc8,cell_area_um2,1998.19
+antshrike_bc8,cell_area_um2,2003.85
 antshrike_bc8,core_area_um2,83980.8
 antshrike_bc8,die_area_um2,86903.1
-antshrike_bc8,excepted_endpoints,528
+antshrike_bc8,excepted_endpoints,532
 antshrike_bc8,exceptions,11
-antshrike_bc8,hold_slack_ns,0.008095
+antshrike_bc8,hold_slack_ns,0.007348
 antshrike_bc8,max_delays_ns,2.727
 antshrike_bc8,period_ns,0.909
-antshrike_bc8,power_mw,233.579
-antshrike_bc8,setup_slack_ns,0.06952
+antshrike_bc8,power_mw,233.919
+antshrike_bc8,setup_slack_ns,0.115658
 antshrike_bc8,synth_cells,5909
-antshrike_bc8,timed_endpoints,14465
-antshrike_bc8,wire_length_um,379566
+antshrike_bc8,timed_endpoints,14557
+antshrike_bc8,wire_length_um,380195
 antshrike_bc_eco1,bench_calls_per_kcycle,1813
 antshrike_bc_eco1,bench_calls_per_kcycle_burst,1061
 antshrike_bc_eco1,bench_credit_latency_data,7
@@ -103,15 +103,15 @@ antshrike_bc_g125_eco1,timed_endpoints,127533
 antshrike_bc_g125_eco1,wire_length_um,951787
 bc_lane_pair,bench_calls_per_kcycle,2370
 bc_lane_pair,bench_lanes,8
-bc_lane_pair,cell_area_um2,5457.51
+bc_lane_pair,cell_area_um2,5457.32
 bc_lane_pair,core_area_um2,17607.3
 bc_lane_pair,die_area_um2,18190.5
 bc_lane_pair,excepted_endpoints,0
 bc_lane_pair,exceptions,2
-bc_lane_pair,hold_slack_ns,0.004698
+bc_lane_pair,hold_slack_ns,0.006001
 bc_lane_pair,period_ns,0.909
-bc_lane_pair,power_mw,55.9307
-bc_lane_pair,setup_slack_ns,0.029698
+bc_lane_pair,power_mw,55.9877
+bc_lane_pair,setup_slack_ns,0.021277
 bc_lane_pair,synth_cells,25613
 bc_lane_pair,timed_endpoints,39810
-bc_lane_pair,wire_length_um,282945
+bc_lane_pair,wire_length_um,313706
