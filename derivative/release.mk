@@ -54,14 +54,13 @@ bc8-ci-layout: $(BC8_SRC)/patched eco2-sources
 # levels and flat timing over them. Then the tile's whole sign-off and, once
 # it has passed, the top's, whose levels check reads the tile's run. The
 # checks run on with -k, so that one build lists every miss. The hand-off
-# package is not made here, because bc8-handoff takes the top's layout from
-# release 2.1's database.
+# package is ECO 2's, made from its top's layout and both levels' ECO views.
 BC8_ECO2_TILE_SIGNOFF = signoff run signoff/bc_lane_pair_eco2.toml
 BC8_ECO2_SIGNOFF = signoff run signoff/antshrike_bc8_eco2.toml
 BC8_ECO2_LAYOUT = tile-eco tile-views top-eco top-views
 BC8_ECO2_CHECKS = eco2-tile eco2-tile-views eco2-tile-abstract-check eco2-tile-equivalence eco2-tile-equivalence-bad \
   eco2-tile-masks eco2-top eco2-top-equivalence eco2-top-equivalence-bad eco2-top-masks eco2-masks-check eco2-masks-check-bad \
-  eco2-bench-sim eco2-mutants eco2-mutants-bad eco2-top-views eco2-flat-timing
+  eco2-bench-sim eco2-mutants eco2-mutants-bad eco2-top-views eco2-flat-timing eco2-handoff
 
 .PHONY: signoff-2.1.1 bc8-eco2-release-checks
 bc8-eco2-release-checks:
@@ -105,6 +104,16 @@ eco2-top-views: eco2-tile-views eco2-top
 eco2-flat-timing: eco2-tile-views eco2-top-views
 	$(MAKE) --no-print-directory flat-timing $(eco2_top_views) TILE_VIEWS=$(ECO2_TILE_VIEWS) FLAT_TIMING=$(ECO2_TOP)/flat_timing \
 	  $(addprefix -o ,$(ECO2_TILE_VIEW_FILES) $(patsubst $(TOP_VIEWS)/%,$(ECO2_TOP_VIEWS)/%,$(TOP_VIEW_FILES)))
+
+# Hand-off package of ECO 2: the top's ECO 2 layout, the views of both ECO
+# levels and the top's constraints, which ECO 2 leaves as they were
+ECO2_HANDOFF = $(ECO2)/handoff
+
+.PHONY: eco2-handoff
+eco2-handoff: eco2-tile-views eco2-top-views eco2-top
+	$(MAKE) --no-print-directory bc8-handoff BC8_HANDOFF=$(ECO2_HANDOFF) BC8_HANDOFF_GDS=$(ECO2_TOP)/eco2.gds \
+	  $(eco2_top_views) TILE_VIEWS=$(ECO2_TILE_VIEWS) \
+	  $(addprefix -o ,$(ECO2_TOP)/eco2.gds $(ECO2_TILE_VIEW_FILES) $(patsubst $(TOP_VIEWS)/%,$(ECO2_TOP_VIEWS)/%,$(TOP_VIEW_FILES)))
 
 # Changed masks of both levels
 # The top's comparison runs over its whole hierarchy, so its list holds the

@@ -316,13 +316,14 @@ top-picture: $(TOP)/eco.odb
 # parasitics at each corner, and constraints, with the tile's netlist and
 # parasitics for flat timing, under a manifest of checksums
 BC8_HANDOFF = $(BC8)/handoff
+BC8_HANDOFF_GDS = $(TOP)/eco.gds
 BC8_HANDOFF_SDC = $(BC8_SDC_FILES) $(SHIFT_SDC)
 
 .PHONY: bc8-handoff
-bc8-handoff: $(TOP)/eco.gds $(TOP_VIEW_FILES) $(TILE_VIEW_FILES)
+bc8-handoff: $(BC8_HANDOFF_GDS) $(TOP_VIEW_FILES) $(TILE_VIEW_FILES)
 	rm -rf $(BC8_HANDOFF)
 	mkdir -p $(BC8_HANDOFF)/constraints $(BC8_HANDOFF)/bc_lane_pair
-	cp $(TOP)/eco.gds $(BC8_HANDOFF)/antshrike_bc8.gds
+	cp $(BC8_HANDOFF_GDS) $(BC8_HANDOFF)/antshrike_bc8.gds
 	cp $(TOP_VIEW_FILES) $(BC8_HANDOFF)/
 	cp $(BC8_HANDOFF_SDC) $(BC8_HANDOFF)/constraints/
 	cp $(TILE_VIEWS)/bc_lane_pair.v $(TILE_VIEWS)/bc_lane_pair_*.spef $(BC8_HANDOFF)/bc_lane_pair/
