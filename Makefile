@@ -34,9 +34,26 @@ layout = IN=$(BUILD)/$(1) OUT=$(BUILD)/$(2) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) NE
 all: place
 .DEFAULT_GOAL := all
 
-# ECO 1, after the stamp macro that its rules read and after the default goal
-include eco/eco1.mk
-# The eight-lane derivative, after ECO 1, whose sources it patches
+# Sources of the flat block's bench
+# The bench in tb/ is release 1.2's and stays as it is. The flat block's
+# bench adds the STATUS tests of metal revision 0x02 and the tests of core
+# accesses at resets, as patches on a copy beside a copy of the RTL.
+FLAT_SRC = build/src
+BENCH_PATCHES = eco/tb.patch
+TB_FILES = $(sort $(wildcard tb/*.sv tb/model/*.sv))
+
+.PHONY: bench-sources
+bench-sources: $(FLAT_SRC)/patched
+
+$(FLAT_SRC)/patched: $(call stamp,$(BENCH_PATCHES) $(RTL) $(wildcard rtl/models/*.sv) $(TB_FILES))
+	rm -rf $(FLAT_SRC)
+	mkdir -p $(FLAT_SRC)
+	cp -r rtl tb $(FLAT_SRC)/
+	for patch in $(BENCH_PATCHES); do patch -p1 -s -d $(FLAT_SRC) < $$patch || exit 1; done
+	touch $@
+
+# The eight-lane derivative, after the stamp macro that its rules read and
+# after the default goal
 include derivative/bc8.mk
 include derivative/bc8_equivalence.mk
 include derivative/tile.mk
@@ -45,10 +62,6 @@ include derivative/bc8_function.mk
 include derivative/bc8_checks.mk
 include derivative/bc8_mutants.mk
 include derivative/release.mk
-include derivative/eco2.mk
-include derivative/eco2_function.mk
-include derivative/eco2/tile.mk
-include derivative/eco2/top.mk
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_5_spares.odb
@@ -283,8 +296,6 @@ clean:
 # database. ECO 1's two configurations judge the patched RTL and bench.
 SIGNOFF = signoff run signoff/antshrike_bc.toml
 GRADE_SIGNOFF = signoff run signoff/antshrike_bc_g125.toml
-ECO1_SIGNOFF = signoff run signoff/antshrike_bc_eco1.toml
-ECO1_GRADE_SIGNOFF = signoff run signoff/antshrike_bc_g125_eco1.toml
 SIGNOFF_OUT = build/signoff
 
 # Groups of the sign-off command
@@ -296,26 +307,21 @@ SIGNOFF_OUT = build/signoff
 DATABASE_CHECKS = placement,macros,grid,routing,parasitics
 CONSTRAINT_CHECKS = sdc,constrained,exceptions,corners,slack,clocks,electrical
 BENCH_CHECKS = lock,design,bench
-ECO1_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 
 # Cores of make ci
 # Every part has a CPU list within the machine's 15 cores (0 to 14). The flow
 # has 0-7 until the ECO database exists, and the checks of that database (the
 # flow check, the netlist, the Vt share and the equivalence) then take 0-3.
-# Mutants and coverage of the patched RTL, the longest part, have 4-11 with
-# eight jobs and share 4-7 with the flow for its first minutes. The four
-# benches compile one model each on one core, so the three bench runs share
+# The benches compile one model each on one core, so the bench runs share
 # 12-14 with the early checks and the four-state check. The equivalence's
 # second synthesis runs on 0-3 beside the flow's.
 FLOW_CPUS = 0-7
 CHECK_CPUS = 0-3
 FLOW_CHECK_CPUS = 0-3
-ECO1_FUNCTION_CPUS = 4-11
 BENCH_CPUS = 12-14
 EARLY_CPUS = 12-14
 XCHECK_CPUS = 12-14
 
-ECO1_FUNCTION_JOBS ?= 8
 BENCH_JOBS ?= 3
 EARLY_JOBS ?= 1
 FLOW_CHECK_THREADS ?= 4
@@ -323,24 +329,18 @@ DATABASE_JOBS ?= 4
 LAYOUT_JOBS ?= 7
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci function function-g125 function-eco1 function-eco1-g125 early early-g125 flow-check flow-check-bad
+.PHONY: ci function function-g125 early early-g125 flow-check flow-check-bad
 .PHONY: layout-database layout-signoff layout-signoff-g125 signoff
 
 # Function checks
 # The bench runs at each grade's own clock, on the frozen RTL and on ECO 1's
 # patched RTL. Mutants and coverage don't depend on the clock and run for the
 # patched RTL at 1.1 GHz only.
-function:
+function: $(FLAT_SRC)/patched
 	$(call pin,$(BENCH_CPUS)) $(SIGNOFF) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/function -j $(BENCH_JOBS)
 
-function-g125:
+function-g125: $(FLAT_SRC)/patched
 	$(call pin,$(BENCH_CPUS)) $(GRADE_SIGNOFF) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/function_g125 -j $(BENCH_JOBS)
-
-function-eco1: eco1-sources
-	$(call pin,$(ECO1_FUNCTION_CPUS)) $(ECO1_SIGNOFF) --only $(ECO1_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_eco1 -j $(ECO1_FUNCTION_JOBS)
-
-function-eco1-g125: eco1-sources
-	$(call pin,$(BENCH_CPUS)) $(ECO1_GRADE_SIGNOFF) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/function_eco1_g125 -j $(BENCH_JOBS)
 
 # Constraints and taps on the placed design
 early: $(BUILD)/3_3_place.odb
@@ -420,40 +420,25 @@ layout-signoff-g125: $(BUILD)/eco.odb
 # sign-off targets. The layout has the flow's cores, 0-7, and the benches
 # and the proofs share 8-14.
 CI_BENCH_CPUS = 8-14
-CI_TARGETS = function function-eco1 function-eco2 bc8-equivalence bc8-ci-layout
+CI_TARGETS = function function-bc8 bc8-equivalence bc8-ci-layout
 ci:
 	$(MAKE) --no-print-directory -j $(words $(CI_TARGETS)) PIN_CORES=1 BENCH_CPUS=$(CI_BENCH_CPUS) BENCH_JOBS=2 \
-	  ECO1_FUNCTION_CPUS=$(CI_BENCH_CPUS) ECO1_FUNCTION_CHECKS=$(BENCH_CHECKS) ECO1_FUNCTION_JOBS=2 \
 	  EARLY_CPUS=$(CI_BENCH_CPUS) CHECK_CPUS=$(CI_BENCH_CPUS) $(CI_TARGETS)
 
 # RECORD=1 renews runs/signoff.csv with the figures of the run.
 SIGNOFF_RECORD = $(if $(RECORD),--record)
 
-# Release 1.2: every level from a clean checkout to GDS and the project's
-# own checks, then the whole sign-off of each grade on the same ECO
-# database, one after the other; outside CI. Both must pass. The grade's
-# sign-off runs even when the first has failed, so that one build gives both
-# verdicts.
-RELEASE_CHECKS = eco views check-views check xcheck check-scan check-clock check-vt equivalence check-latency
+# Release 1.3: every stage from a clean checkout to GDS, the project's own
+# checks and the flow's findings with their twin, then the whole sign-off of
+# each grade on the same ECO database, one after the other; outside CI. Both
+# must pass. The grade's sign-off runs even when the first has failed, so
+# that one build gives both verdicts.
+RELEASE_CHECKS = eco views check-views check xcheck check-scan check-clock check-vt equivalence check-latency \
+  flow-check flow-check-bad
 
-signoff-1.2: $(RELEASE_CHECKS)
+.PHONY: signoff-1.3
+signoff-1.3: $(RELEASE_CHECKS)
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); first=$$?; \
 	$(GRADE_SIGNOFF) --out $(SIGNOFF_OUT)/full_g125 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); second=$$?; \
 	test $$first -eq 0 && test $$second -eq 0
 
-# Release 1.2.1: release 1.2's database from the frozen files, checked
-# against the checksum of its record, then the metal change of ECO 1 on it
-# with its proofs, scan shift, mutants and views, and the whole sign-off of
-# each grade's ECO configuration.
-.PHONY: signoff-1.2 eco1-start eco1-checks
-eco1-start: $(BUILD)/eco.odb
-	sha256sum -c eco/start.sha256
-
-eco1-checks: eco1-start eco1 eco1-synth-equivalence eco1-equivalence eco1-mutants
-	$(MAKE) --no-print-directory views check-views VIEW_DB=$(ECO1)/eco1 VIEWS=$(ECO1)/views
-	$(MAKE) --no-print-directory check-scan CHECKS=$(ECO1)/checks SCAN_NETLIST=$(ECO1)/eco1.v
-
-signoff: $(RELEASE_CHECKS) eco1-checks
-	$(ECO1_SIGNOFF) --out $(SIGNOFF_OUT)/eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); first=$$?; \
-	$(ECO1_GRADE_SIGNOFF) --out $(SIGNOFF_OUT)/eco1_g125 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); second=$$?; \
-	test $$first -eq 0 && test $$second -eq 0

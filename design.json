@@ -58,8 +58,8 @@
   "bench": {
     "top": "antshrike_bc_tb",
     "files": [
-      "tb/model/bc_model_pkg.sv",
-      "tb/antshrike_bc_tb.sv"
+      "build/src/tb/model/bc_model_pkg.sv",
+      "build/src/tb/antshrike_bc_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -77,11 +77,11 @@
       "+test=both_resets",
       "+test=workload",
       "+test=sender_order",
-      "+test=ahb"
+      "+test=ahb,status"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/model/bc_model_pkg.sv",
+  "model": "build/src/tb/model/bc_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",

@@ -1,26 +1,35 @@
-# Release 2.0: the eight-lane derivative, built as a hierarchy of the
-# hardened two-lane tile bc_lane_pair under the top antshrike_bc8. Its
-# sources are ECO 1's patched RTL and bench with the derivative's patches,
-# and its own modules; release 1.2.1's files are read as they stand.
+# The eight-lane derivative, built as a hierarchy of the hardened two-lane
+# tile bc_lane_pair under the top antshrike_bc8. Its base sources are the
+# flat block's RTL and patched bench with the derivative's patches and its
+# own modules. Its layout sources add the function of metal revision 0x03
+# (the stall bits of STATUS), which release 2.1.1 made in metal.
 
 BC8 ?= build/bc8
+BC8_BASE = $(BC8)/base
 BC8_SRC = $(BC8)/src
 BC8_RTL_FILES = $(sort $(wildcard derivative/rtl/*.sv))
-BC8_PATCHES = derivative/rtl.patch $(wildcard derivative/tb.patch)
+BC8_PATCHES = derivative/rtl.patch derivative/tb.patch
+BC8_REVISION_PATCHES = derivative/eco2/rtl.patch derivative/eco2/tb.patch
 
 .PHONY: bc8-sources
 bc8-sources: $(BC8_SRC)/patched
 
 # The flat top antshrike_bc is left out: its lane numbers are parameters,
 # which the patch turns into the input lane_id.
-$(BC8_SRC)/patched: $(ECO1_SRC)/patched $(call stamp,$(BC8_PATCHES) $(BC8_RTL_FILES))
+$(BC8_BASE)/patched: $(FLAT_SRC)/patched $(call stamp,$(BC8_PATCHES) $(BC8_RTL_FILES))
+	rm -rf $(BC8_BASE)
+	mkdir -p $(BC8_BASE)
+	cp -r $(FLAT_SRC)/rtl $(FLAT_SRC)/tb $(BC8_BASE)/
+	for patch in $(BC8_PATCHES); do patch -p1 -s -d $(BC8_BASE) < $$patch || exit 1; done
+	rm $(BC8_BASE)/rtl/antshrike_bc.sv
+	cp $(BC8_RTL_FILES) $(BC8_BASE)/rtl/
+	touch $@
+
+$(BC8_SRC)/patched: $(BC8_BASE)/patched $(call stamp,$(BC8_REVISION_PATCHES))
 	rm -rf $(BC8_SRC)
 	mkdir -p $(BC8_SRC)
-	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(BC8_SRC)/
-	patch -p1 -s -d $(BC8_SRC) < derivative/rtl.patch
-	$(if $(wildcard derivative/tb.patch),patch -p1 -s -d $(BC8_SRC) < derivative/tb.patch)
-	rm $(BC8_SRC)/rtl/antshrike_bc.sv
-	cp $(BC8_RTL_FILES) $(BC8_SRC)/rtl/
+	cp -r $(BC8_BASE)/rtl $(BC8_BASE)/tb $(BC8_SRC)/
+	for patch in $(BC8_REVISION_PATCHES); do patch -p1 -s -d $(BC8_SRC) < $$patch || exit 1; done
 	touch $@
 
 # RTL of each level: the tile's own modules, and the top's with the tile
@@ -29,6 +38,7 @@ BC8_ALL_RTL = $(patsubst rtl/%,$(BC8_SRC)/rtl/%,$(filter-out rtl/antshrike_bc.sv
 BC8_TILE_RTL = $(filter-out %/antshrike_bc8.sv %/ahb_slave.sv %/bit_sync.sv %/call_merge.sv %/config_bus.sv \
   %/control_hub.sv %/core_registers.sv %/feedthrough.sv %/reset_sync.sv %/window_trunk.sv,$(BC8_ALL_RTL))
 BC8_TOP_RTL = $(BC8_ALL_RTL)
+BC8_BASE_TOP_RTL = $(patsubst $(BC8_SRC)/%,$(BC8_BASE)/%,$(BC8_TOP_RTL))
 
 TILE_SDC = derivative/constraints/tile_func.sdc
 TILE_SHIFT_SDC = derivative/constraints/tile_shift.sdc

@@ -1,4 +1,5 @@
-# Equivalence of the eight-lane derivative with release 1.2.1's RTL
+# Equivalence of the eight-lane derivative's base sources with the flat
+# block's RTL
 
 BC8_EQUIVALENCE = $(BC8)/equivalence
 BC8_FLAT = $(BC8_EQUIVALENCE)/flat
@@ -14,13 +15,13 @@ bc8_flat_synthesis = rm -rf $(1)/stages && mkdir -p $(1) && \
   $(LEVEL_SYNTHESIS) $(1)/1_synth.v $(BC8_SDC) $(2) > $(1)/synth.log 2>&1 && \
   test -f $(1)/stages/ladder.txt
 
-$(BC8_EQUIVALENCE)/synthesis/1_synth.v: $(BC8_SRC)/patched $(BC8_SDC_FILES) tools/synth_level.tcl
-	$(call bc8_flat_synthesis,$(BC8_EQUIVALENCE)/synthesis,$(BC8_TOP_RTL))
+$(BC8_EQUIVALENCE)/synthesis/1_synth.v: $(BC8_BASE)/patched $(BC8_SDC_FILES) tools/synth_level.tcl
+	$(call bc8_flat_synthesis,$(BC8_EQUIVALENCE)/synthesis,$(BC8_BASE_TOP_RTL))
 
 # Flat lane names
 # Tile k holds lanes 2k and 2k+1, and tiles 2 and 3 are mirrored, so slot s
 # of tile k is lane 2k + (s ^ (k >= 2)). Each entry of the map is
-# tile.slot:lane. A copy of the netlist and its stages takes release 1.2.1's
+# tile.slot:lane. A copy of the netlist and its stages takes the flat block's
 # paths (lanes[L].u_lane and lanes[L].u_station), because the checker pairs
 # the macros by name. With the tile paths it gave no answer after 9.5
 # minutes.
@@ -42,37 +43,37 @@ $(BC8_FLAT)/1_synth.v: $(BC8_EQUIVALENCE)/synthesis/1_synth.v
 
 # Proofs
 # The flat netlist against the derivative's RTL, then its renamed copy
-# against release 1.2.1's top at LANES = 8. Both must pass.
+# against the flat block's top at LANES = 8. Both must pass.
 bc8_derivative_proof = $(bc8_equivalence_job) $(1)/1_synth.v $(1)/stages $(2) $(BC8_EQUIVALENCE)/jobs \
   antshrike_bc8 antshrike_bc8 $(3)
 bc8_release_proof = PARAMETERS=LANES=8 $(bc8_equivalence_job) $(1)/1_synth.v $(1)/stages $(2) $(BC8_EQUIVALENCE)/jobs \
-  antshrike_bc antshrike_bc8 $(ECO1_RTL)
+  antshrike_bc antshrike_bc8 $(RTL)
 
 .PHONY: bc8-equivalence bc8-equivalence-bad bc8-tile-equivalence bc8-tile-equivalence-bad
-bc8-equivalence: $(BC8_EQUIVALENCE)/synthesis/1_synth.v $(BC8_FLAT)/1_synth.v $(ECO1_SRC)/patched
-	$(call bc8_derivative_proof,$(BC8_EQUIVALENCE)/synthesis,derivative,$(BC8_TOP_RTL))
+bc8-equivalence: $(BC8_EQUIVALENCE)/synthesis/1_synth.v $(BC8_FLAT)/1_synth.v
+	$(call bc8_derivative_proof,$(BC8_EQUIVALENCE)/synthesis,derivative,$(BC8_BASE_TOP_RTL))
 	$(call bc8_release_proof,$(BC8_FLAT),release)
 
 # Three faults, each of which must be refuted with a difference shown; no
 # answer counts as a failure. Tile 2's lane credits are crossed in the
 # derivative's RTL, against which the good netlist is proved. Tile 2 is
 # strapped as tile 3, and that RTL is synthesized, renamed and proved against
-# release 1.2.1. The good netlist takes a map with lanes 4 and 5 exchanged.
+# the flat block. The good netlist takes a map with lanes 4 and 5 exchanged.
 BC8_CROSSED_CREDITS = s/\.credit *({lane_credit\[Lane1\], lane_credit\[Lane0\]})/.credit ({lane_credit[Lane1 ^ (k == 2 ? 1 : 0)], lane_credit[Lane0 ^ (k == 2 ? 1 : 0)]})/
 BC8_WRONG_STRAP = s/\.tile_id *(3'(k))/.tile_id (3'(k == 2 ? 3 : k))/
-bc8_bad_rtl = $(patsubst $(BC8_SRC)/rtl/%,$(BC8_BAD)/$(1)/rtl/%,$(2))
+bc8_bad_rtl = $(patsubst $(3)/rtl/%,$(BC8_BAD)/$(1)/rtl/%,$(2))
 
-bc8-equivalence-bad: $(BC8_FLAT)/1_synth.v $(ECO1_SRC)/patched
+bc8-equivalence-bad: $(BC8_FLAT)/1_synth.v
 	rm -rf $(BC8_BAD)/credits $(BC8_BAD)/strap $(BC8_BAD)/map
 	mkdir -p $(BC8_BAD)/credits $(BC8_BAD)/strap
-	cp -r $(BC8_SRC)/rtl $(BC8_BAD)/credits/
+	cp -r $(BC8_BASE)/rtl $(BC8_BAD)/credits/
 	sed -i "$(BC8_CROSSED_CREDITS)" $(BC8_BAD)/credits/rtl/antshrike_bc8.sv
-	! cmp -s $(BC8_SRC)/rtl/antshrike_bc8.sv $(BC8_BAD)/credits/rtl/antshrike_bc8.sv
-	EXPECT=difference $(call bc8_derivative_proof,$(BC8_EQUIVALENCE)/synthesis,crossed_credits,$(call bc8_bad_rtl,credits,$(BC8_TOP_RTL)))
-	cp -r $(BC8_SRC)/rtl $(BC8_BAD)/strap/
+	! cmp -s $(BC8_BASE)/rtl/antshrike_bc8.sv $(BC8_BAD)/credits/rtl/antshrike_bc8.sv
+	EXPECT=difference $(call bc8_derivative_proof,$(BC8_EQUIVALENCE)/synthesis,crossed_credits,$(call bc8_bad_rtl,credits,$(BC8_BASE_TOP_RTL),$(BC8_BASE)))
+	cp -r $(BC8_BASE)/rtl $(BC8_BAD)/strap/
 	sed -i "$(BC8_WRONG_STRAP)" $(BC8_BAD)/strap/rtl/antshrike_bc8.sv
-	! cmp -s $(BC8_SRC)/rtl/antshrike_bc8.sv $(BC8_BAD)/strap/rtl/antshrike_bc8.sv
-	$(call bc8_flat_synthesis,$(BC8_BAD)/strap/synthesis,$(call bc8_bad_rtl,strap,$(BC8_TOP_RTL)))
+	! cmp -s $(BC8_BASE)/rtl/antshrike_bc8.sv $(BC8_BAD)/strap/rtl/antshrike_bc8.sv
+	$(call bc8_flat_synthesis,$(BC8_BAD)/strap/synthesis,$(call bc8_bad_rtl,strap,$(BC8_BASE_TOP_RTL),$(BC8_BASE)))
 	$(call bc8_flat_names,$(BC8_BAD)/strap/synthesis,$(BC8_BAD)/strap/flat,$(BC8_LANE_MAP))
 	EXPECT=difference $(call bc8_release_proof,$(BC8_BAD)/strap/flat,wrong_strap)
 	$(call bc8_flat_names,$(BC8_EQUIVALENCE)/synthesis,$(BC8_BAD)/map,$(subst 2.0:5 2.1:4,2.0:4 2.1:5,$(BC8_LANE_MAP)))
@@ -106,4 +107,4 @@ bc8-tile-equivalence-bad: $(BC8_TILE_EQUIVALENCE)/1_synth.v
 	cp -r $(BC8_SRC)/rtl $(BC8_BAD)/tile/
 	sed -i "$(BC8_TILE_MIRROR)" $(BC8_BAD)/tile/rtl/bc_lane_pair.sv
 	! cmp -s $(BC8_SRC)/rtl/bc_lane_pair.sv $(BC8_BAD)/tile/rtl/bc_lane_pair.sv
-	EXPECT=difference $(call bc8_tile_proof,tile_mirror,$(call bc8_bad_rtl,tile,$(BC8_TILE_RTL)))
+	EXPECT=difference $(call bc8_tile_proof,tile_mirror,$(call bc8_bad_rtl,tile,$(BC8_TILE_RTL),$(BC8_SRC)))

@@ -70,3 +70,21 @@ bc8-latency-rtl-bad: $(BC8_SRC)/patched
 	mkdir -p $(BC8_LATENCY)
 	! $(call bc8_latency,+write_bound=2,$(BC8_LATENCY)/rtl_bad.log)
 	grep "over the bound of 2" $(BC8_LATENCY)/rtl_bad.log
+
+# Mutants of the STATUS stall bits and the metal revision
+# Each patch in tests/eco2_mutants plants one fault in a copy of the
+# derivative's sources and names the run that must kill it, which is the
+# only run it gets.
+BC8_STALL_MUTANTS = $(BC8)/stall_mutants
+bc8_period = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(BC8_DESIGN))
+bc8_stall_mutants = SIMULATOR="$(BENCH_SIMULATOR) --top antshrike_bc_tb" PERIOD_NS=$(bc8_period) \
+  $(call pin,$(BENCH_CPUS)) tests/eco2_mutants/run.sh $(BC8_SRC) $(1) $(2)
+
+.PHONY: bc8-stall-mutants bc8-stall-mutants-bad
+bc8-stall-mutants: $(BC8_SRC)/patched $(BC8_DESIGN)
+	$(call bc8_stall_mutants,$(BC8_STALL_MUTANTS)/check)
+
+# The unmutated sources entered as a mutant survive, so the run must fail.
+bc8-stall-mutants-bad: $(BC8_SRC)/patched $(BC8_DESIGN)
+	! $(call bc8_stall_mutants,$(BC8_STALL_MUTANTS)/bad,bad)
+	grep -q "^unchanged .* survived$$" $(BC8_STALL_MUTANTS)/bad/verdicts.txt

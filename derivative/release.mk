@@ -1,4 +1,4 @@
-# Release 2.1: the eight-lane derivative from a clean checkout
+# Release 2.2: the eight-lane derivative from a clean checkout
 #
 # Both levels to their ECO databases and views, the hand-off package, the
 # project's own checks and flat timing, the read-back of both levels' views,
@@ -11,127 +11,34 @@
 BC8_TILE_SIGNOFF = signoff run signoff/bc_lane_pair.toml
 BC8_RELEASE_LAYOUT = tile-eco tile-views top-eco top-views bc8-handoff
 BC8_RELEASE_CHECKS = bc8-tile-sources-check bc8-bump-sources-check tile-frame-bad top-spares-bad bc8-checks flat-timing \
-  bc8-equivalence bc8-check-views bc8-check-views-bad
+  bc8-equivalence bc8-check-views bc8-check-views-bad bc8-bench-sim bc8-stall-mutants bc8-stall-mutants-bad
 
-.PHONY: signoff-2.1 bc8-release-checks
+.PHONY: signoff-2.2 bc8-release-checks
 bc8-release-checks:
 	$(MAKE) --no-print-directory $(BC8_RELEASE_LAYOUT)
 	$(MAKE) --no-print-directory -k $(BC8_RELEASE_CHECKS)
 
 # The sign-offs run even when one of the project's own checks has failed,
 # so that one build gives every verdict; the target fails if any did.
-signoff-2.1:
+signoff-2.2:
 	$(MAKE) --no-print-directory bc8-release-checks; checks=$$?; \
 	$(BC8_TILE_SIGNOFF) --out $(SIGNOFF_OUT)/bc_lane_pair -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); tile=$$?; \
 	$(BC8_SIGNOFF) --out $(SIGNOFF_OUT)/antshrike_bc8 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); top=$$?; \
 	$(MAKE) --no-print-directory -k bc8-drop-engine bc8-drop-engine-bad bc8-flat-drop bc8-flat-drop-bad; drop=$$?; \
-	echo "signoff-2.1: own checks $$checks, tile $$tile, top $$top, drop $$drop"; \
+	echo "signoff-2.2: own checks $$checks, tile $$tile, top $$top, drop $$drop"; \
 	test $$checks -eq 0 && test $$tile -eq 0 && test $$top -eq 0 && test $$drop -eq 0
 
 # CI of the derivative
 # Both levels through detailed routing to their ECO databases and views,
 # then the early checks of both levels on their placed designs, the floorplan
-# and scan rules and the equivalence of each level's final netlist, and ECO 2
-# at both levels with its equivalence. The sources of both, the derivative's
-# and ECO 2's, are made before the layout's own make starts, which would
+# and scan rules and the equivalence of each level's final netlist. The
+# sources are made before the layout's own make starts, which would
 # otherwise remake them beside CI's benches while these read them.
 .PHONY: bc8-ci-layout bc8-early
 bc8-early:
 	$(call pin,$(EARLY_CPUS)) $(BC8_TILE_SIGNOFF) --early $(TILE)/3_3_place.def --out $(SIGNOFF_OUT)/bc_lane_pair_early -j $(EARLY_JOBS)
 	$(call pin,$(EARLY_CPUS)) $(BC8_SIGNOFF) --early $(TOP)/3_3_place.def --out $(SIGNOFF_OUT)/antshrike_bc8_early -j $(EARLY_JOBS)
 
-BC8_CI_ECO2 = eco2-tile eco2-tile-equivalence eco2-top eco2-top-equivalence
-
-bc8-ci-layout: $(BC8_SRC)/patched eco2-sources
+bc8-ci-layout: $(BC8_SRC)/patched
 	$(MAKE) --no-print-directory tile-eco tile-views top-eco top-views
-	$(MAKE) --no-print-directory -k bc8-early bc8-check-floorplan bc8-check-scan bc8-final-equivalence $(BC8_CI_ECO2)
-
-# Release 2.1.1: ECO 2 in metal on release 2.1's routed databases
-#
-# Release 2.1's layouts of both levels, whose ECO DEFs must carry the
-# checksums of release 2.1's build, then ECO 2 at both levels with its
-# proofs and masks, the patched bench and its mutants, the views of both ECO
-# levels and flat timing over them. Then the tile's whole sign-off and, once
-# it has passed, the top's, whose levels check reads the tile's run. The
-# checks run on with -k, so that one build lists every miss. The hand-off
-# package is ECO 2's, made from its top's layout and both levels' ECO views.
-BC8_ECO2_TILE_SIGNOFF = signoff run signoff/bc_lane_pair_eco2.toml
-BC8_ECO2_SIGNOFF = signoff run signoff/antshrike_bc8_eco2.toml
-BC8_ECO2_LAYOUT = tile-eco tile-views top-eco top-views
-BC8_ECO2_CHECKS = eco2-tile eco2-tile-views eco2-tile-abstract-check eco2-tile-equivalence eco2-tile-equivalence-bad \
-  eco2-tile-masks eco2-top eco2-top-equivalence eco2-top-equivalence-bad eco2-top-masks eco2-masks-check eco2-masks-check-bad \
-  eco2-bench-sim eco2-mutants eco2-mutants-bad eco2-top-views eco2-flat-timing eco2-handoff
-
-.PHONY: signoff-2.1.1 bc8-eco2-release-checks
-bc8-eco2-release-checks:
-	$(MAKE) --no-print-directory $(BC8_ECO2_LAYOUT)
-	$(MAKE) --no-print-directory eco2-start
-	$(MAKE) --no-print-directory -k $(BC8_ECO2_CHECKS)
-
-signoff-2.1.1: bc8-eco2-release-checks
-	$(BC8_ECO2_TILE_SIGNOFF) --out $(SIGNOFF_OUT)/bc_lane_pair_eco2 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-	$(BC8_ECO2_SIGNOFF) --out $(SIGNOFF_OUT)/antshrike_bc8_eco2 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-
-# Start of the change
-# derivative/eco2/start.sha256 holds the checksums of both ECO DEFs from
-# release 2.1's own build (s22, commit 3fc8eb0).
-ECO2_START_SUMS = derivative/eco2/start.sha256
-ECO2_START_DEFS = $(TILE)/eco.def $(TOP)/eco.def
-
-.PHONY: eco2-start
-eco2-start: $(TILE)/eco.odb $(TOP)/eco.odb
-	@test -f $(ECO2_START_SUMS) || { echo "eco2 start: $(ECO2_START_SUMS) is missing, so the ECO DEFs can't be held against release 2.1's"; exit 1; }
-	@for def in $(ECO2_START_DEFS); do \
-	  grep -q " $$def$$" $(ECO2_START_SUMS) || { echo "eco2 start: $(ECO2_START_SUMS) has no checksum of $$def"; exit 1; }; \
-	done
-	sha256sum -c $(ECO2_START_SUMS)
-
-# Views of the top's ECO 2 database
-# The top's view rules run on the ECO database, with the ECO tile's models
-# renamed in the views' work folder.
-ECO2_TOP_VIEWS = $(ECO2)/top/views
-eco2_top_views = TOP_VIEWS=$(ECO2_TOP_VIEWS) TOP_VIEW_DB=$(ECO2_TOP)/eco2 TOP_VIEW_TILE_VIEWS=$(ECO2_TILE_VIEWS) \
-  TOP_VIEW_TILE_LIBS=$(ECO2_TOP_VIEWS)/work
-
-.PHONY: eco2-top-views eco2-flat-timing
-eco2-top-views: eco2-tile-views eco2-top
-	$(MAKE) --no-print-directory top-views $(eco2_top_views)
-
-# Flat timing over both ECO levels
-# With TILE_VIEWS on ECO 2's, the tile's view rules also claim the ECO views,
-# and make warns of the recipes that override them. The views are kept as
-# the two targets above left them.
-eco2-flat-timing: eco2-tile-views eco2-top-views
-	$(MAKE) --no-print-directory flat-timing $(eco2_top_views) TILE_VIEWS=$(ECO2_TILE_VIEWS) FLAT_TIMING=$(ECO2_TOP)/flat_timing \
-	  $(addprefix -o ,$(ECO2_TILE_VIEW_FILES) $(patsubst $(TOP_VIEWS)/%,$(ECO2_TOP_VIEWS)/%,$(TOP_VIEW_FILES)))
-
-# Hand-off package of ECO 2: the top's ECO 2 layout, the views of both ECO
-# levels and the top's constraints, which ECO 2 leaves as they were
-ECO2_HANDOFF = $(ECO2)/handoff
-
-.PHONY: eco2-handoff
-eco2-handoff: eco2-tile-views eco2-top-views eco2-top
-	$(MAKE) --no-print-directory bc8-handoff BC8_HANDOFF=$(ECO2_HANDOFF) BC8_HANDOFF_GDS=$(ECO2_TOP)/eco2.gds \
-	  $(eco2_top_views) TILE_VIEWS=$(ECO2_TILE_VIEWS) \
-	  $(addprefix -o ,$(ECO2_TOP)/eco2.gds $(ECO2_TILE_VIEW_FILES) $(patsubst $(TOP_VIEWS)/%,$(ECO2_TOP_VIEWS)/%,$(TOP_VIEW_FILES)))
-
-# Changed masks of both levels
-# The top's comparison runs over its whole hierarchy, so its list holds the
-# tile's changed layers beside its own. Equal lists mean that the top's own
-# wiring changes no mask that the tile's leaves alone, and that the top's
-# layout holds the ECO tile. The twin adds M7 to the top's list.
-eco2_changed_masks = sed -n 's/^masks: changed //p' $(1)
-eco2_same_masks = ( tile=$$($(call eco2_changed_masks,$(1))); top=$$($(call eco2_changed_masks,$(2))); \
-  test -n "$$tile" && test -n "$$top" || { echo "eco2 masks: no list of changed layers in $(1) or $(2)"; exit 1; }; \
-  test "$$tile" = "$$top" || { echo "eco2 masks: the tile changes $$tile and the top $$top"; exit 1; }; \
-  echo "eco2 masks: both levels change $$top" )
-
-.PHONY: eco2-masks-check eco2-masks-check-bad
-eco2-masks-check: eco2-tile-masks eco2-top-masks
-	$(call eco2_same_masks,$(ECO2_TILE)/logs/eco2_masks.log,$(ECO2_TOP)/logs/eco2_masks.log)
-
-eco2-masks-check-bad: eco2-tile-masks eco2-top-masks
-	sed 's/^\(masks: changed .*\)$$/\1 M7/' $(ECO2_TOP)/logs/eco2_masks.log > $(ECO2_TOP)/logs/eco2_masks_bad.log
-	! $(call eco2_same_masks,$(ECO2_TILE)/logs/eco2_masks.log,$(ECO2_TOP)/logs/eco2_masks_bad.log) > $(ECO2_TOP)/logs/eco2_masks_check_bad.log
-	cat $(ECO2_TOP)/logs/eco2_masks_check_bad.log
-	grep -q "^eco2 masks: the tile changes .* and the top .* M7$$" $(ECO2_TOP)/logs/eco2_masks_check_bad.log
+	$(MAKE) --no-print-directory -k bc8-early bc8-check-floorplan bc8-check-scan bc8-final-equivalence

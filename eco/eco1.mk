@@ -1,6 +1,8 @@
 # ECO 1 (release 1.2.1): the patched RTL and bench, and the metal-only change
 # on release 1.2's routed database. The frozen RTL, bench and flow scripts
-# are read as they stand; the patches are applied to a copy.
+# are read as they stand; the patches are applied to a copy. This file runs
+# at release 1.2.1's commit, whose Makefile includes it; later RTL carries
+# the patches.
 
 ECO1 ?= build/eco1
 ECO1_SRC = $(ECO1)/src
@@ -117,3 +119,20 @@ eco1-masks-bad: $(ECO1)/eco1.gds
 .PHONY: eco1-picture
 eco1-picture: $(ECO1)/eco1.def $(BUILD)/eco.odb
 	$(GDS_MERGE) eco/eco1_picture.py -rd start_def=$(BUILD)/eco.def -rd eco_def=$(ECO1)/eco1.def -rd png=runs/eco1_nets.png
+
+# Release 1.2.1: release 1.2's database from the frozen files, checked
+# against the checksum of its record, then the metal change of ECO 1 on it
+# with its proofs, scan shift, mutants and views, and the whole sign-off of
+# each grade's ECO configuration.
+.PHONY: eco1-start eco1-checks
+eco1-start: $(BUILD)/eco.odb
+	sha256sum -c eco/start.sha256
+
+eco1-checks: eco1-start eco1 eco1-synth-equivalence eco1-equivalence eco1-mutants
+	$(MAKE) --no-print-directory views check-views VIEW_DB=$(ECO1)/eco1 VIEWS=$(ECO1)/views
+	$(MAKE) --no-print-directory check-scan CHECKS=$(ECO1)/checks SCAN_NETLIST=$(ECO1)/eco1.v
+
+signoff: $(RELEASE_CHECKS) eco1-checks
+	$(ECO1_SIGNOFF) --out $(SIGNOFF_OUT)/eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); first=$$?; \
+	$(ECO1_GRADE_SIGNOFF) --out $(SIGNOFF_OUT)/eco1_g125 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); second=$$?; \
+	test $$first -eq 0 && test $$second -eq 0

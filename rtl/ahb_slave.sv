@@ -43,7 +43,8 @@ module ahb_slave #(
   input  logic        response_error
 );
 
-  localparam logic [31:0] Identity = 32'h4243_0100 + 32'(LANES);
+  localparam logic [7:0]  Revision = 8'h02;
+  localparam logic [31:0] Identity = {16'h4243, Revision, 8'(LANES)};
 
   typedef enum logic [1:0] {
     READY,

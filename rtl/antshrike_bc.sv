@@ -69,6 +69,7 @@ module antshrike_bc #(
   logic [LANES-1:0]       lane_rsp_error;
   logic [LANES-1:0][31:0] lane_rsp_data;
   logic [LANES-1:0]       lane_busy;
+  logic [LANES-1:0]       lane_set_ready;
   logic [LANES-1:0]       lane_call_valid;
   logic [LANES-1:0]       lane_call_ready;
   logic [LANES-1:0]       lane_call_hdr;
@@ -150,6 +151,7 @@ module antshrike_bc #(
       .rsp_error  (lane_rsp_error[i]),
       .rsp_data   (lane_rsp_data[i]),
       .busy       (lane_busy[i]),
+      .set_ready  (lane_set_ready[i]),
       .call_valid (lane_call_valid[i]),
       .call_ready (lane_call_ready[i]),
       .call_hdr   (lane_call_hdr[i]),
@@ -237,7 +239,8 @@ module antshrike_bc #(
     .lane_rsp_valid (lane_rsp_valid),
     .lane_rsp_error (lane_rsp_error),
     .lane_rsp_data  (lane_rsp_data),
-    .lane_busy      (lane_busy)
+    .lane_busy      (lane_busy),
+    .lane_set_ready (lane_set_ready)
   );
 
 endmodule

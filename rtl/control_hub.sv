@@ -33,7 +33,8 @@ module control_hub #(
   input  logic [LANES-1:0]       lane_rsp_valid,
   input  logic [LANES-1:0]       lane_rsp_error,
   input  logic [LANES-1:0][31:0] lane_rsp_data,
-  input  logic [LANES-1:0]       lane_busy
+  input  logic [LANES-1:0]       lane_busy,
+  input  logic [LANES-1:0]       lane_set_ready
 );
 
   logic              fabric_reset;
@@ -167,6 +168,7 @@ module control_hub #(
     .response_error    (response_error),
     .enable            (enable),
     .busy              (lane_busy),
+    .set_ready         (lane_set_ready),
     .cfg_valid         (cfg_valid),
     .cfg_op            (cfg_op),
     .cfg_lane          (cfg_lane),

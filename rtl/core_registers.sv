@@ -29,6 +29,7 @@ module core_registers #(
   // lanes
   output logic [LANES-1:0] enable,
   input  logic [LANES-1:0] busy,
+  input  logic [LANES-1:0] set_ready,
 
   // configuration bus
   output logic             cfg_valid,
@@ -53,7 +54,7 @@ module core_registers #(
   logic              command_local;
   logic              command_write;
   logic [LANES-1:0]  command_enable;
-  logic [LANES-1:0]  status;
+  logic [2*LANES-1:0] status;
   logic [31:0]       refused;
   logic [31:0]       local_data;
 
@@ -142,7 +143,7 @@ module core_registers #(
     if (rst)
       status <= '0;
     else
-      status <= busy;
+      status <= {set_ready, busy};
   end
 
   always_ff @(posedge clk) begin
@@ -155,7 +156,7 @@ module core_registers #(
   always_comb begin
     local_data = '0;
     if (cfg_index[0])
-      local_data = 32'(status);
+      local_data = 32'(status[LANES-1:0]) | (32'(status[2*LANES-1:LANES]) << 8);
     if (cfg_index[1])
       local_data = 32'(enable);
     if (cfg_index[2])

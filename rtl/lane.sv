@@ -22,6 +22,7 @@ module lane #(
   output logic         rsp_error,
   output logic [31:0]  rsp_data,
   output logic         busy,
+  output logic         set_ready,
   output logic         call_valid,
   input  logic         call_ready,
   output logic         call_hdr,
@@ -29,7 +30,6 @@ module lane #(
 );
 
   logic         start;
-  logic         set_ready;
   logic         fill_half;
   logic         fill_write;
   logic [7:0]   fill_address;

@@ -85,8 +85,15 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 650 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
-# Spare ports, tied or open at the top
+# Spare ports
+# spare_out[1:0] carry the lanes' stalls to the control hub's core
+# registers, the way that busy takes, so they have busy's budget:
+# 560 ps for the top, which leaves the tile 319 ps. The other spare ports are
+# tied or open at the top.
+set stall_outputs [get_ports {spare_out[0] spare_out[1]}]
+set_output_delay {*}$core_outside -max 560 $stall_outputs
+set_output_delay {*}$core_outside -min 0 $stall_outputs
 set_input_delay {*}$core_outside -max 200 [get_ports spare_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports spare_in*]
-set_output_delay {*}$core_outside -max 200 [get_ports spare_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports spare_out*]
+set_output_delay {*}$core_outside -max 200 [get_ports {spare_out[2] spare_out[3]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {spare_out[2] spare_out[3]}]

@@ -322,11 +322,12 @@ foreach module $modules {
 
 # Spare ports
 # Each spare port goes to the nearest module of the west column: spare_in[i]
-# takes the input of one of its inverters, off the tie, and spare_out[i] is
-# driven by one of its NAND2s, whose inputs on TIEHI give the low level of
-# the RTL. The synthesized driver of spare_out[i], a buffer behind a tie
-# cell, goes, and so does the same buffer in front of each scan_out[i], which
-# the stitch would leave without a load.
+# takes the input of one of its inverters, off the tie, and a tied
+# spare_out[i] is driven by one of its NAND2s, whose inputs on TIEHI give the
+# low level of the RTL. The synthesized driver of a tied spare_out[i], a
+# buffer behind a tie cell, goes, and so does the same buffer in front of
+# each scan_out[i], which the stitch would leave without a load. A spare
+# output that the RTL drives from logic keeps its driver.
 proc port_driver {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -430,6 +431,10 @@ for {set index 0} {$index < $spare_port_count} {incr index} {
   }
   rewire [$inverter findITerm A] $net
 
+  if {![tie_buffer [port_driver $port_out]]} {
+    puts "spares: spare_in\[$index\] on [$inverter getName]/A, spare_out\[$index\] driven by the RTL"
+    continue
+  }
   drop_tie_buffer $port_out
   incr dropped
   set module [nearest_module $port_out $west]
