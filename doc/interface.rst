@@ -47,7 +47,7 @@ All ports except ``hclk``, ``hresetn`` and the AHB-Lite ports belong to
      - in
      - 1
      - west
-     - fabric clock, 500 MHz, asynchronous to ``core_clk``
+     - fabric clock, 500 MHz or slower, and never faster than ``core_clk``, asynchronous to ``core_clk``
    * - ``hresetn``
      - in
      - 1
@@ -287,7 +287,9 @@ taken. ``call_ready`` may be 0 for any length of time; the lanes then stall.
 For each set a lane sends eight header beats (slots 0 to 7 in order),
 followed by 32 call beats for pulses 47, 46, down to 16. Every header beat of
 a set comes before the set's first call beat, and the sets of one lane leave
-in order. Beats of different lanes interleave in an order that is left free.
+in order. Beats of different lanes interleave in an order that is left free,
+but each merge point of the gather alternates between its two inputs when
+both hold a beat, so no lane is starved.
 
 Call header beat (``call_hdr = 1``):
 
@@ -369,8 +371,10 @@ an ERROR response. An ERROR is the usual two cycles: ``hreadyout = 0``,
 
 Registers of the fabric domain answer with no wait state. Registers and
 tables of the core domain are reached through a request and acknowledge
-handshake into ``core_clk``, and answer after about 6 ``hclk`` cycles of wait
-states.
+handshake into ``core_clk``. They answer after 5 ``hclk`` cycles of wait
+states (``CTRL``, ``STATUS``, ``REFUSED``) or up to 10 (lane counters and
+tables), up to 2 more right behind another core access, and never more than
+12 at the rated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +429,7 @@ states.
      - R
      - core
      - 0
-     - window headers accepted by lane ``L``
+     - header beats accepted by lane ``L``, empty ones included
    * - 0x0104 + 16L
      - ``SETS[L]``
      - R
@@ -459,7 +463,10 @@ states.
 
 ``L`` runs from 0 to ``LANES - 1`` and ``i`` from 0 to 255. Lane registers and
 tables of a lane that does not exist are unmapped. The counters are 32 bits,
-wrap, and are cleared only by the core reset.
+wrap, and are cleared only by the core reset. ``SETS[L]`` steps when the
+set's last call beat enters the lane's call FIFO, as the lane stops decoding.
+``CALLS[L]`` steps when a call beat leaves the lane for the gather, which may
+be many cycles before it leaves the port.
 
 Table entries. A unary entry holds the potentials of the three labels,
 ``phi[j]`` in bits ``8j+7:8j`` for label ``j`` (0 call, 1 split, 2 spurious).
@@ -506,6 +513,7 @@ where lane ``i`` starts, bit ``8+i`` falls and bit ``i`` rises together.
 
 Bit ``16+i`` comes from lane ``i``'s stall, the condition that ``STALLS[i]``
 counts (the decode waits because the call FIFO cannot take the next beat).
+A read with bit ``16+i`` set also shows bit ``i`` set.
 The stall is registered in the lane's tile before it is sent to the hub, so
 bit ``16+i`` shows the stall of the core cycle before the one that bits
 ``i`` and ``8+i`` show. A lane whose bit ``16+i`` reads 1 was decoding a set
@@ -567,7 +575,8 @@ the text below, the core reset is asserted when the core logic enters reset.
 
 A core reset alone leaves the AHB slave running. While the core is in reset,
 and for a short time after, an access to a core register or table gets an
-ERROR and ``CORE_DOWN`` counts it. An access that starts while
+ERROR and ``CORE_DOWN`` counts it. An illegal access gets its ERROR and is
+not counted, also during a core reset. An access that starts while
 the core reset is asserted, or within 2 ``core_clk`` plus 2 ``hclk`` cycles
 after ``core_rst_n`` rises, gets ERROR; one that starts 3 ``core_clk`` plus 4 ``hclk`` cycles
 or more after it rises is served; in between, either outcome may occur. A
@@ -576,13 +585,14 @@ fifth ``hclk`` edge after the assertion. It ends with ERROR, counted in
 ``CORE_DOWN``, unless the core had already done it, in which case it ends
 with OKAY (a write has taken effect, and read data is from before the reset).
 An access that started less than 2 ``hclk`` cycles before the assertion
-always ends with ERROR. Fabric registers are served throughout.
+always ends with ERROR. Fabric registers are served throughout. These rules
+hold whether or not a fabric reset overlaps the core reset.
 
 A fabric reset alone does not disturb the core. A core access that is in
 progress when ``hresetn`` is asserted is abandoned: a write may or may not
 take effect, and a read has no effect. The first access after ``hresetn``
-rises is taken in its first cycle; if it is a core access it may wait a few
-more cycles while the handshake returns to idle.
+rises is taken in its first cycle; if it is a core access it is answered
+within the same bound.
 
 No port accepts a transfer while the logic behind it is in reset: the window
 sender holds no credits, a lane grants credits only after it leaves reset,
@@ -608,7 +618,7 @@ Where two requests meet
    * - Two data beats for one lane back to back
      - the second waits in the beat buffer; the sender's credits bound the buffer
    * - Call beats of several lanes at the gather
-     - order between lanes is free; each lane's beats keep their order
+     - order between lanes is free, but each merge point of the gather alternates between its two inputs when both hold a beat, so no lane is starved; each lane's beats keep their order
    * - A counter read while its counter steps
      - the read returns the value before or after the step
    * - ``PAIR_HIGH`` write and a pairwise table write
