@@ -8,6 +8,7 @@
 include tools/tools.mk
 
 BUILD ?= build/flow
+FLAT_SRC = build/src
 STAMPS = $(BUILD)/stamps
 
 include tools/checks.mk
@@ -38,7 +39,6 @@ all: place
 # The bench in tb/ is release 1.2's and stays as it is. The flat block's
 # bench adds the STATUS tests of metal revision 0x02 and the tests of core
 # accesses at resets, as patches on a copy beside a copy of the RTL.
-FLAT_SRC = build/src
 BENCH_PATCHES = eco/tb.patch
 TB_FILES = $(sort $(wildcard tb/*.sv tb/model/*.sv))
 

@@ -277,7 +277,7 @@ module xcheck_tb;
       @(negedge hclk);
 
     ahb(0, 16'h0000, 32'h0, id);
-    if (id !== 32'h4243_0200 + LANES)
+    if (id !== 32'h4243_0300 + LANES)
       $fatal(1, "XCHECK FAIL ID %h, expected %0d lanes", id, LANES);
 
     // one set to the first and last lanes, which sit on opposite gather chains
