@@ -39,14 +39,14 @@ check-scan-bad: $(CHECKS)/scan/cells.v
 # instance names survive there.
 LATENCY = $(CHECKS)/latency
 LATENCY_NETLIST ?= $(CHECKS)/final.v
-LATENCY_BENCH = tb/model/bc_model_pkg.sv tb/antshrike_bc_tb.sv tb/latency_probe.sv
+LATENCY_BENCH = $(FLAT_SRC)/tb/model/bc_model_pkg.sv $(FLAT_SRC)/tb/antshrike_bc_tb.sv $(FLAT_SRC)/tb/latency_probe.sv
 LATENCY_RTL = tests/xcheck/cells.sv $(RTL) $(sort $(wildcard rtl/models/*.sv))
 LATENCY_SIMULATOR = poppy sim --top latency_probe --threads $(CHECK_THREADS) --seed 1 --timescale 1ns/1ps
 latency_rtl = $(LATENCY_SIMULATOR) $(LATENCY_RTL) $(LATENCY_BENCH) +test=directed $(1) > $(2) 2>&1
 latency_netlist = $(LATENCY_SIMULATOR) -nospecify -D NETLIST $(CHECKS)/scan/cells.v $(filter rtl/models/%,$(SCAN_MODELS)) $(LATENCY_NETLIST) $(LATENCY_BENCH) +test=directed $(1) > $(2) 2>&1
 
 .PHONY: check-latency check-latency-bad
-check-latency: $(CHECKS)/scan/cells.v $(LATENCY_NETLIST)
+check-latency: $(FLAT_SRC)/patched $(CHECKS)/scan/cells.v $(LATENCY_NETLIST)
 	mkdir -p $(LATENCY)
 	$(call latency_rtl,,$(LATENCY)/rtl.log) || { tail -20 $(LATENCY)/rtl.log; exit 1; }
 	$(call latency_netlist,,$(LATENCY)/netlist.log) || { tail -20 $(LATENCY)/netlist.log; exit 1; }
@@ -58,7 +58,7 @@ check-latency: $(CHECKS)/scan/cells.v $(LATENCY_NETLIST)
 	cat $(LATENCY)/rtl.figures
 
 # A write bound of 2 cycles, under the 3 that the lanes take. Both runs must fail on it.
-check-latency-bad: $(CHECKS)/scan/cells.v $(LATENCY_NETLIST)
+check-latency-bad: $(FLAT_SRC)/patched $(CHECKS)/scan/cells.v $(LATENCY_NETLIST)
 	mkdir -p $(LATENCY)
 	! $(call latency_rtl,+write_bound=2,$(LATENCY)/rtl_bad.log)
 	grep "over the bound of 2" $(LATENCY)/rtl_bad.log
