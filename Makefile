@@ -60,6 +60,7 @@ include derivative/tile.mk
 include derivative/top.mk
 include derivative/bc8_function.mk
 include derivative/bc8_checks.mk
+include derivative/flow_check.mk
 include derivative/bc8_mutants.mk
 include derivative/release.mk
 
