@@ -11,7 +11,8 @@
 BC8_TILE_SIGNOFF = signoff run signoff/bc_lane_pair.toml
 BC8_RELEASE_LAYOUT = tile-eco tile-views top-eco top-views bc8-handoff
 BC8_RELEASE_CHECKS = bc8-tile-sources-check bc8-bump-sources-check tile-frame-bad top-spares-bad bc8-checks flat-timing \
-  bc8-equivalence bc8-check-views bc8-check-views-bad bc8-bench-sim bc8-stall-mutants bc8-stall-mutants-bad
+  bc8-equivalence bc8-check-views bc8-check-views-bad bc8-bench-sim bc8-stall-mutants bc8-stall-mutants-bad \
+  bc8-flow-check bc8-flow-check-bad
 
 .PHONY: signoff-2.2 bc8-release-checks
 bc8-release-checks:
@@ -41,4 +42,4 @@ bc8-early:
 
 bc8-ci-layout: $(BC8_SRC)/patched
 	$(MAKE) --no-print-directory tile-eco tile-views top-eco top-views
-	$(MAKE) --no-print-directory -k bc8-early bc8-check-floorplan bc8-check-scan bc8-final-equivalence
+	$(MAKE) --no-print-directory -k bc8-early bc8-check-floorplan bc8-check-scan bc8-final-equivalence bc8-flow-check bc8-flow-check-bad
