@@ -83,15 +83,11 @@ module ahb_slave #(
   // that an access starting up to 2 core_clk plus 2 hclk cycles after the core
   // reset is released still gets ERROR. This relies on hclk being the slower
   // clock. Assertion is taken from the synchronizer alone to end a waiting
-  // access quickly.
+  // access quickly. Like the synchronizer, these flops have no reset, so
+  // the view of the core runs on through a fabric reset.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      core_reset_held <= 1'b0;
-      core_reset_late <= 1'b0;
-    end else begin
-      core_reset_held <= core_reset;
-      core_reset_late <= core_reset_held;
-    end
+    core_reset_held <= core_reset;
+    core_reset_late <= core_reset_held;
   end
 
   assign core_down = core_reset || core_reset_held || core_reset_late;

@@ -83,11 +83,13 @@ module control_hub #(
   assign fabric_reset = !fabric_reset_n;
 
   // synchronizers into hclk
+  // The core reset's synchronizer runs through a fabric reset, so the slave
+  // knows the core's state from the first cycle after hresetn rises.
   bit_sync #(
     .RESET_VALUE (1'b0)
   ) u_core_reset_sync (
     .clk      (hclk),
-    .rst      (fabric_reset),
+    .rst      (1'b0),
     .async_in (rst),
     .sync_out (core_reset_seen)
   );
