@@ -29,8 +29,10 @@ set_false_path -hold -from [get_ports core_rst_n]
 # edges after the synchronized request, so it is bounded to two core periods.
 # That also covers hresetn, which arrives late in the hclk cycle.
 set_max_delay 1818 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
-# Paths from core_clk end at hclk synchronizers or at words read two hclk
-# edges after their acknowledge, so one core period is a safe bound.
+# Paths from core_clk end at hclk synchronizers, at words read two hclk
+# edges after their acknowledge, or at the done flag and response word that
+# the slave reads on the synchronized core reset, more than one hclk period
+# after their last change, so one core period is a safe bound.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # Hold between asynchronous clocks is not defined, the bounds above stay.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]

@@ -33,8 +33,11 @@ set_false_path -hold -from [get_ports core_rst_n]
 # that arrives within two core periods of its launch is always settled.
 set_max_delay 1600 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # A response word is read two hclk edges after its acknowledge, so it has at
-# least one hclk period (2000 ps) over the acknowledge. One core period keeps
-# the synchronizers' inputs short and stays well inside that.
+# least one hclk period (2000 ps) over the acknowledge. The done flag and the
+# response word that the slave reads on the synchronized core reset have more
+# than one hclk period over their last change, one core edge after the reset
+# is asserted. One core period keeps the synchronizers' inputs short and
+# stays well inside that.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # Hold between asynchronous clocks is not defined, the bounds above stay.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]

@@ -3,7 +3,8 @@
 // addresses and directions with a two-cycle ERROR, and passes every other
 // access to the core as a four-phase request whose fields stay still while
 // request is high. A core access is refused, and counted, while the core is
-// seen in reset.
+// seen in reset. One that is waiting when the core reset is seen ends with
+// OKAY if the core had done it, and otherwise with ERROR, counted.
 module ahb_slave #(
   parameter int LANES = 8
 ) (
@@ -24,8 +25,10 @@ module ahb_slave #(
   output logic        hresp,
   output logic [31:0] hrdata,
 
-  // core reset as seen in hclk
+  // core reset as seen in hclk, and whether the core had done the waiting
+  // access, which is still once the reset is seen
   input  logic        core_reset,
+  input  logic        core_done,
 
   // request to the core
   output logic        request,
@@ -153,9 +156,14 @@ module ahb_slave #(
 
         WAITING: begin
           if (core_down) begin
-            state <= ERROR;
-            hresp <= 1'b1;
             request <= 1'b0;
+            if (core_done) begin
+              state <= READY;
+              hreadyout <= 1'b1;
+            end else begin
+              state <= ERROR;
+              hresp <= 1'b1;
+            end
           end else if (acknowledge) begin
             request <= 1'b0;
             if (response_error) begin
@@ -199,7 +207,7 @@ module ahb_slave #(
     if (!hresetn)
       down_step <= 1'b0;
     else
-      down_step <= (accept && refused_down) || ((state == PENDING || state == WAITING) && core_down);
+      down_step <= (accept && refused_down) || ((state == PENDING || (state == WAITING && !core_done)) && core_down);
   end
 
   always_ff @(posedge hclk) begin
@@ -226,7 +234,7 @@ module ahb_slave #(
       hrdata <= '0;
     else if (accept && served && !hwrite && !core_access)
       hrdata <= fabric_data;
-    else if (state == WAITING && !core_down && acknowledge)
+    else if (state == WAITING && (core_down ? core_done : acknowledge))
       hrdata <= response_data;
   end
 

@@ -20,6 +20,7 @@ module config_bus #(
   output logic                   rsp_valid,
   output logic                   rsp_error,
   output logic [31:0]            rsp_data,
+  output logic                   table_written,
 
   // lanes
   output logic [LANES-1:0]       lane_cfg_valid,
@@ -30,7 +31,8 @@ module config_bus #(
   output logic [LANES-1:0]       lane_enable,
   input  logic [LANES-1:0]       lane_rsp_valid,
   input  logic [LANES-1:0]       lane_rsp_error,
-  input  logic [LANES-1:0][31:0] lane_rsp_data
+  input  logic [LANES-1:0][31:0] lane_rsp_data,
+  input  logic [LANES-1:0]       lane_busy
 );
 
   localparam int North = LANES / 2;
@@ -38,6 +40,7 @@ module config_bus #(
   logic [LANES-1:0]       stage_rsp_valid;
   logic [LANES-1:0]       stage_rsp_error;
   logic [LANES-1:0][31:0] stage_rsp_data;
+  logic [LANES-1:0]       written;
 
   for (genvar i = 0; i < LANES; i++) begin : positions
     localparam bit Nearest = (i == North - 1) || (i == North);
@@ -95,6 +98,14 @@ module config_bus #(
 
     assign lane_enable[i] = enable_chain[Depth-1];
 
+    // table write, the lane's own condition
+    // The lane writes in the cycle the command reaches it, also at the edge
+    // where the core enters reset, so the hub takes the write from here
+    // rather than from the response.
+    assign written[i] = lane_cfg_valid[i] && (lane_cfg_lane[i] == 4'(i)) &&
+                        (lane_cfg_op[i] == 2'd1 || lane_cfg_op[i] == 2'd2) &&
+                        !(lane_enable[i] || lane_busy[i]);
+
     // response stage
     if (Farthest) begin : end_of_chain
       assign far_valid = 1'b0;
@@ -120,6 +131,8 @@ module config_bus #(
       stage_rsp_data[i] <= lane_rsp_data[i] | far_data;
     end
   end
+
+  assign table_written = |written;
 
   // hub response register
   always_ff @(posedge clk) begin

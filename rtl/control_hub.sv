@@ -52,6 +52,8 @@ module control_hub #(
   logic              acknowledge_seen;
   logic [31:0]       response_data;
   logic              response_error;
+  logic              core_done;
+  logic              table_written;
   logic              fabric_running;
   logic [LANES-1:0]  enable;
   logic              cfg_valid;
@@ -138,6 +140,7 @@ module control_hub #(
     .hresp             (hresp),
     .hrdata            (hrdata),
     .core_reset        (core_reset_seen),
+    .core_done         (core_done),
     .request           (request),
     .request_local     (request_local),
     .request_write     (request_write),
@@ -168,6 +171,7 @@ module control_hub #(
     .acknowledge       (acknowledge),
     .response_data     (response_data),
     .response_error    (response_error),
+    .done              (core_done),
     .enable            (enable),
     .busy              (lane_busy),
     .set_ready         (lane_set_ready),
@@ -178,7 +182,8 @@ module control_hub #(
     .cfg_data          (cfg_data),
     .rsp_valid         (rsp_valid),
     .rsp_error         (rsp_error),
-    .rsp_data          (rsp_data)
+    .rsp_data          (rsp_data),
+    .table_written     (table_written)
   );
 
   config_bus #(
@@ -203,7 +208,9 @@ module control_hub #(
     .lane_enable    (lane_enable),
     .lane_rsp_valid (lane_rsp_valid),
     .lane_rsp_error (lane_rsp_error),
-    .lane_rsp_data  (lane_rsp_data)
+    .lane_rsp_data  (lane_rsp_data),
+    .lane_busy      (lane_busy),
+    .table_written  (table_written)
   );
 
 endmodule

@@ -3,7 +3,8 @@
 // sends one command down the configuration bus and waits for its response,
 // and then holds the acknowledge until the request falls. While the fabric is
 // in reset it drops the acknowledge, and a command still in flight finishes
-// without one.
+// without one. Through a core reset it keeps a flag that tells the slave
+// whether the access in progress had been done.
 module core_registers #(
   parameter int LANES = 8
 ) (
@@ -25,6 +26,7 @@ module core_registers #(
   output logic             acknowledge,
   output logic [31:0]      response_data,
   output logic             response_error,
+  output logic             done,
 
   // lanes
   output logic [LANES-1:0] enable,
@@ -39,7 +41,8 @@ module core_registers #(
   output logic [62:0]      cfg_data,
   input  logic             rsp_valid,
   input  logic             rsp_error,
-  input  logic [31:0]      rsp_data
+  input  logic [31:0]      rsp_data,
+  input  logic             table_written
 );
 
   typedef enum logic [1:0] {
@@ -50,6 +53,8 @@ module core_registers #(
   } state_t;
 
   state_t            state;
+  logic              committed;
+  logic              finished;
   logic              abandoned;
   logic              command_local;
   logic              command_write;
@@ -118,6 +123,27 @@ module core_registers #(
           acknowledge <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // access done, read by the slave once it sees the core reset
+  // The flag holds from the second edge of a core reset until the release,
+  // while the state is IDLE, so the slave reads it as a still word. It falls
+  // with the acknowledge, so it never outlives its access, and it takes a
+  // table write that the lane makes at the edge where the core enters reset.
+  // Register accesses and reads count only outside reset, since that edge
+  // clears CTRL and the acknowledge.
+  assign committed = (state == WAIT && table_written) ||
+                     (!rst && state == EXECUTE && command_local) ||
+                     (!rst && state == WAIT && rsp_valid && !command_write);
+  assign finished = (state == IDLE) || (state == ACKNOWLEDGE && !request) || abandoned || !fabric_running;
+
+  always_ff @(posedge clk) begin
+    if (!rst || state != IDLE) begin
+      if (finished)
+        done <= 1'b0;
+      else if (committed)
+        done <= 1'b1;
     end
   end
 

@@ -107,7 +107,12 @@ reason = "request words are held in hclk while the request is high and captured 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control_hub.u_core_registers.response_data", "u_control_hub.u_core_registers.response_error"]
-reason = "response words are held in core_clk while the acknowledge is high and read in hclk on the synchronized acknowledge"
+reason = "response words are held in core_clk while the acknowledge is high and read in hclk on the synchronized acknowledge; response_data is also read on the synchronized core reset, and the core changes it at no edge after the first edge of the reset until the release"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_hub.u_core_registers.done"]
+reason = "the done flag changes at no core_clk edge after the first edge of a core reset until the release, and the slave reads it only on the synchronized core reset, more than one hclk period after its last change"
 
 # Resets
 [[crossing]]
