@@ -52,6 +52,8 @@ module control_hub #(
   logic              acknowledge_seen;
   logic [31:0]       response_data;
   logic              response_error;
+  logic              core_done;
+  logic              table_written;
   logic              fabric_running;
   logic [LANES-1:0]  enable;
   logic              cfg_valid;
@@ -83,11 +85,13 @@ module control_hub #(
   assign fabric_reset = !fabric_reset_n;
 
   // synchronizers into hclk
+  // The core reset's synchronizer runs through a fabric reset, so the slave
+  // knows the core's state from the first cycle after hresetn rises.
   bit_sync #(
     .RESET_VALUE (1'b0)
   ) u_core_reset_sync (
     .clk      (hclk),
-    .rst      (fabric_reset),
+    .rst      (1'b0),
     .async_in (rst),
     .sync_out (core_reset_seen)
   );
@@ -136,6 +140,7 @@ module control_hub #(
     .hresp             (hresp),
     .hrdata            (hrdata),
     .core_reset        (core_reset_seen),
+    .core_done         (core_done),
     .request           (request),
     .request_local     (request_local),
     .request_write     (request_write),
@@ -166,6 +171,7 @@ module control_hub #(
     .acknowledge       (acknowledge),
     .response_data     (response_data),
     .response_error    (response_error),
+    .done              (core_done),
     .enable            (enable),
     .busy              (lane_busy),
     .set_ready         (lane_set_ready),
@@ -176,7 +182,8 @@ module control_hub #(
     .cfg_data          (cfg_data),
     .rsp_valid         (rsp_valid),
     .rsp_error         (rsp_error),
-    .rsp_data          (rsp_data)
+    .rsp_data          (rsp_data),
+    .table_written     (table_written)
   );
 
   config_bus #(
@@ -201,7 +208,9 @@ module control_hub #(
     .lane_enable    (lane_enable),
     .lane_rsp_valid (lane_rsp_valid),
     .lane_rsp_error (lane_rsp_error),
-    .lane_rsp_data  (lane_rsp_data)
+    .lane_rsp_data  (lane_rsp_data),
+    .lane_busy      (lane_busy),
+    .table_written  (table_written)
   );
 
 endmodule
