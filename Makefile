@@ -39,7 +39,7 @@ all: place
 # bench adds the STATUS tests of metal revision 0x02 and the tests of core
 # accesses at resets, as patches on a copy beside a copy of the RTL.
 FLAT_SRC = build/src
-BENCH_PATCHES = eco/tb.patch
+BENCH_PATCHES = eco/tb.patch tests/core_access_resets/tb.patch
 TB_FILES = $(sort $(wildcard tb/*.sv tb/model/*.sv))
 
 .PHONY: bench-sources
@@ -62,6 +62,7 @@ include derivative/bc8_function.mk
 include derivative/bc8_checks.mk
 include derivative/bc8_mutants.mk
 include derivative/release.mk
+include tests/core_access_resets/tests.mk
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_5_spares.odb

@@ -72,9 +72,9 @@
       "+test=tables",
       "+test=core_reset +seed=1",
       "+test=core_reset +seed=2",
-      "+test=core_access_reset",
-      "+test=fabric_reset",
-      "+test=both_resets",
+      "+test=core_access_reset,table_write_at_core_reset",
+      "+test=fabric_reset,write_at_fabric_release",
+      "+test=both_resets,read_after_both_resets",
       "+test=workload",
       "+test=sender_order",
       "+test=ahb,status"
