@@ -72,7 +72,7 @@
       "+test=tables",
       "+test=core_reset +seed=1",
       "+test=core_reset +seed=2",
-      "+test=core_access_reset,table_write_at_core_reset",
+      "+test=core_access_reset,table_write_at_core_reset,read_at_core_reset",
       "+test=fabric_reset,write_at_fabric_release",
       "+test=both_resets,read_after_both_resets",
       "+test=workload",
