@@ -86,7 +86,7 @@ for name in "${names[@]}"; do
     run=$(run_of "${patches[0]}")
   else
     run=$(run_of "$MUTANTS/$name.patch")
-    if [ -z "$run" ] || ! patch -p1 -s -d "$copy" < "$MUTANTS/$name.patch"; then
+    if [ -z "$run" ] || ! patch -p1 -s -N -r - -d "$copy" < "$MUTANTS/$name.patch"; then
       verdict "$name" "-" "patch does not apply or names no run"
       missed=1
       continue
