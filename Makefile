@@ -39,7 +39,7 @@ all: place
 # The bench in tb/ is release 1.2's and stays as it is. The flat block's
 # bench adds the STATUS tests of metal revision 0x02 and the tests of core
 # accesses at resets, as patches on a copy beside a copy of the RTL.
-BENCH_PATCHES = eco/tb.patch
+BENCH_PATCHES = eco/tb.patch tests/core_access_resets/tb.patch
 TB_FILES = $(sort $(wildcard tb/*.sv tb/model/*.sv))
 
 .PHONY: bench-sources
@@ -63,6 +63,7 @@ include derivative/bc8_checks.mk
 include derivative/flow_check.mk
 include derivative/bc8_mutants.mk
 include derivative/release.mk
+include tests/core_access_resets/tests.mk
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_5_spares.odb
