@@ -411,18 +411,17 @@ layout-signoff: $(BUILD)/eco.odb
 layout-signoff-g125: $(BUILD)/eco.odb
 	$(GRADE_SIGNOFF) --only lock,$(CONSTRAINT_CHECKS) --out $(SIGNOFF_OUT)/layout_g125 -j $(LAYOUT_JOBS)
 
-# What CI runs: lock, design and bench of release 1.2's frozen RTL and of ECO
-# 1's patched RTL at 1.1 GHz, and of the derivative with ECO 2's patches,
-# whose bench stands in for the unpatched derivative's; the derivative's RTL
-# proved equal to release 1.2.1's; both levels of the derivative through
-# detailed routing to their ECO databases and views, with the early checks
-# of both levels, the floorplan and scan rules and the equivalence of each
-# level's final netlist, then ECO 2 at both levels with its equivalence.
-# The frozen releases' flow, grades, mutants and layout checks run in their
-# sign-off targets. The layout has the flow's cores, 0-7, and the benches
-# and the proofs share 8-14.
+# What CI runs: lock, design and bench of the flat block at 1.1 GHz and of
+# the derivative, the mutants of the core accesses at resets with their twin,
+# the derivative's base RTL proved equal to the flat RTL, and both levels of
+# the derivative through detailed routing to their ECO databases and views,
+# with the early checks of both levels, the floorplan and scan rules, the
+# equivalence of each level's final netlist and the flow check of both
+# levels with its twin. The flat block's flow, grade and layout checks run
+# in its release target. The layout has the flow's cores, 0-7, and the
+# benches and the proofs share 8-14.
 CI_BENCH_CPUS = 8-14
-CI_TARGETS = function function-bc8 bc8-equivalence bc8-ci-layout
+CI_TARGETS = function function-bc8 reset-mutants reset-mutants-bad bc8-equivalence bc8-ci-layout
 ci:
 	$(MAKE) --no-print-directory -j $(words $(CI_TARGETS)) PIN_CORES=1 BENCH_CPUS=$(CI_BENCH_CPUS) BENCH_JOBS=2 \
 	  EARLY_CPUS=$(CI_BENCH_CPUS) CHECK_CPUS=$(CI_BENCH_CPUS) $(CI_TARGETS)
@@ -436,10 +435,10 @@ SIGNOFF_RECORD = $(if $(RECORD),--record)
 # must pass. The grade's sign-off runs even when the first has failed, so
 # that one build gives both verdicts.
 RELEASE_CHECKS = eco views check-views check xcheck check-scan check-clock check-vt equivalence check-latency \
-  flow-check flow-check-bad
+  flow-check flow-check-bad reset-mutants reset-mutants-bad
 
 .PHONY: signoff-1.3
-signoff-1.3: $(RELEASE_CHECKS)
+signoff-1.3: $(FLAT_SRC)/patched $(RELEASE_CHECKS)
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); first=$$?; \
 	$(GRADE_SIGNOFF) --out $(SIGNOFF_OUT)/full_g125 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); second=$$?; \
 	test $$first -eq 0 && test $$second -eq 0

@@ -11,7 +11,7 @@
 BC8_TILE_SIGNOFF = signoff run signoff/bc_lane_pair.toml
 BC8_RELEASE_LAYOUT = tile-eco tile-views top-eco top-views bc8-handoff
 BC8_RELEASE_CHECKS = bc8-tile-sources-check bc8-bump-sources-check tile-frame-bad top-spares-bad bc8-checks flat-timing \
-  bc8-equivalence bc8-check-views bc8-check-views-bad bc8-bench-sim bc8-stall-mutants bc8-stall-mutants-bad \
+  bc8-equivalence bc8-check-views bc8-check-views-bad bc8-bench-sim bc8-stall-mutants bc8-stall-mutants-bad reset-mutants reset-mutants-bad \
   bc8-flow-check bc8-flow-check-bad
 
 .PHONY: signoff-2.2 bc8-release-checks
