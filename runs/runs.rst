@@ -648,3 +648,13 @@ The record of each run is the file named in the last column.
      - 0
      - n/a
      - ``2026-12-25-bc8-release-2.1.rst``
+   * - s25, release 2.1.1: ``make signoff-2.1.1 RECORD=1`` from a clean clone of ``cc91cf4``
+     - 8
+     - tile ECO SIGNOFF PASS (29 checks, drop 0.57% / 0.52%), top ECO SIGNOFF PASS (30 checks, drop 1.19% / 1.28%), 0 cells changed at either level; 9,233 s
+     - tile +21.0, top +114.7, flat +71.7
+     - 0
+     - tile +6.0, top +7.3, flat +7.8
+     - n/a
+     - 0
+     - tile 5,457, top 2,004
+     - ``2026-12-25-bc8-release-2.1.1.rst``

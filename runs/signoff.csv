@@ -39,6 +39,26 @@ antshrike_bc8,setup_slack_ns,0.115658
 antshrike_bc8,synth_cells,5909
 antshrike_bc8,timed_endpoints,14557
 antshrike_bc8,wire_length_um,380195
+antshrike_bc8_eco2,bench_calls_per_kcycle,2370
+antshrike_bc8_eco2,bench_calls_per_kcycle_burst,1062
+antshrike_bc8_eco2,bench_credit_latency_data,7
+antshrike_bc8_eco2,bench_credit_latency_hdr,4
+antshrike_bc8_eco2,bench_ft_latency,2
+antshrike_bc8_eco2,bench_lanes,8
+antshrike_bc8_eco2,calls_per_lane_kcycle,296.25
+antshrike_bc8_eco2,cell_area_um2,2003.85
+antshrike_bc8_eco2,core_area_um2,83980.8
+antshrike_bc8_eco2,die_area_um2,86903.1
+antshrike_bc8_eco2,excepted_endpoints,548
+antshrike_bc8_eco2,exceptions,11
+antshrike_bc8_eco2,hold_slack_ns,0.007348
+antshrike_bc8_eco2,max_delays_ns,2.727
+antshrike_bc8_eco2,period_ns,0.909
+antshrike_bc8_eco2,power_mw,233.922
+antshrike_bc8_eco2,setup_slack_ns,0.114694
+antshrike_bc8_eco2,synth_cells,5933
+antshrike_bc8_eco2,timed_endpoints,14573
+antshrike_bc8_eco2,wire_length_um,381886
 antshrike_bc_eco1,bench_calls_per_kcycle,1813
 antshrike_bc_eco1,bench_calls_per_kcycle_burst,1061
 antshrike_bc_eco1,bench_credit_latency_data,7
@@ -115,3 +135,17 @@ bc_lane_pair,setup_slack_ns,0.021277
 bc_lane_pair,synth_cells,25613
 bc_lane_pair,timed_endpoints,39810
 bc_lane_pair,wire_length_um,313706
+bc_lane_pair_eco2,bench_calls_per_kcycle,2370
+bc_lane_pair_eco2,bench_lanes,8
+bc_lane_pair_eco2,cell_area_um2,5457.32
+bc_lane_pair_eco2,core_area_um2,17607.3
+bc_lane_pair_eco2,die_area_um2,18190.5
+bc_lane_pair_eco2,excepted_endpoints,0
+bc_lane_pair_eco2,exceptions,2
+bc_lane_pair_eco2,hold_slack_ns,0.006001
+bc_lane_pair_eco2,period_ns,0.909
+bc_lane_pair_eco2,power_mw,55.9879
+bc_lane_pair_eco2,setup_slack_ns,0.021044
+bc_lane_pair_eco2,synth_cells,25815
+bc_lane_pair_eco2,timed_endpoints,39818
+bc_lane_pair_eco2,wire_length_um,313848
