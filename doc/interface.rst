@@ -17,7 +17,9 @@ Release 2.0 is an eight-lane derivative, ``antshrike_bc8``, built from
 hardened two-lane tiles. It has ``LANES = 8`` and the ports, registers and
 timing of this document, with the function of release 1.2.1. Release 2.1.1
 changes the derivative in metal: ``STATUS`` gains a stall bit for each lane,
-and the metal revision in ``ID`` becomes 0x03.
+and the metal revision in ``ID`` becomes 0x03. Release 2.2 lays the
+derivative out again with the function of release 2.1.1, and release 1.3
+lays the six-lane block out again with the function of release 1.2.1.
 
 Ports
 -----
@@ -491,18 +493,18 @@ metal-only release.
      - 0x4243
    * - 15:8
      - metal revision
-     - 0x01 up to release 1.2, 0x02 in releases 1.2.1 to 2.1, 0x03 from release 2.1.1
+     - 0x01 up to release 1.2, 0x02 in releases 1.2.1 to 2.1 and 1.3, 0x03 in releases 2.1.1 and 2.2
    * - 7:0
      - ``LANES``
-     - 6 in releases 1.0 to 1.2.1, 8 from release 2.0
+     - 6 in releases 1.0 to 1.3, 8 in releases 2.0 to 2.2
 
-So release 1.2 reads ``0x4243_0106`` and release 1.2.1 reads ``0x4243_0206``.
+So release 1.2 reads ``0x4243_0106`` and releases 1.2.1 and 1.3 read ``0x4243_0206``.
 
 The revision field tells software which register function it has, not
 which layout: 0x01 is the function of releases 1.0 to 1.2, 0x02 adds
 ``STATUS`` bits ``8+i``, and 0x03 adds ``STATUS`` bits ``16+i``. Release 2.0
 has the function of release 1.2.1, so it reads ``0x4243_0208`` and is told
-apart from release 1.2.1 by its lane count alone. Release 2.1.1 reads
+apart from release 1.2.1 by its lane count alone. Releases 2.1.1 and 2.2 read
 ``0x4243_0308``.
 
 ``STATUS`` bits ``i`` and ``8+i`` are registered in the same ``core_clk``
@@ -585,7 +587,10 @@ fifth ``hclk`` edge after the assertion. It ends with ERROR, counted in
 ``CORE_DOWN``, unless the core had already done it, in which case it ends
 with OKAY (a write has taken effect, and read data is from before the reset).
 An access that started less than 2 ``hclk`` cycles before the assertion
-always ends with ERROR. Fabric registers are served throughout. These rules
+ends with ERROR while ``hclk`` runs at 500 MHz. With ``hclk`` slower than
+about three ``core_clk`` periods the core can finish such an access before
+the assertion, and it then ends with OKAY. Fabric registers are served
+throughout. These rules
 hold whether or not a fabric reset overlaps the core reset.
 
 A fabric reset alone does not disturb the core. A core access that is in

@@ -307,6 +307,30 @@ acknowledge during a fabric reset. The minimum lengths of the interface
 document cover the synchronizers (two or three cycles for each edge), the
 feedthrough's two stages and the handshake's return to idle.
 
+The AHB side's view of the core reset (its synchronizer and the two flops
+that hold it for two more ``hclk`` cycles) has no reset of its own, so a
+fabric reset never clears it: after ``hresetn`` rises the slave sees a core
+that is still in reset, or that left it a moment ago, from its first cycle,
+and refuses a core access there instead of passing it to a core that takes
+it once it leaves reset.
+
+A core access that is waiting when the core reset arrives must end with OKAY
+if the core has done it and with ERROR if not. The core side keeps a
+``done`` flag for the access in progress. A register access sets it in its
+execute cycle, a counter read when its response arrives, and a table write
+in the cycle in which the lane writes its SRAM, which the configuration bus
+forms from the lane's own write condition at each lane position (command
+addressed to that lane, lane stopped, lane not busy). The lane writes in the
+cycle the command reaches it, also at the edge where the core enters reset,
+so that edge's write still counts. The flag falls when the handshake returns
+to idle or a command is abandoned, and it holds from the second edge of a
+core reset until the release, because the core side is idle then. The slave
+reads the flag and the response word on its synchronized view of the core
+reset, more than one ``hclk`` period after their last change, in the cycle
+in which it used to end the access with ERROR, so the fifth-edge bound of
+the interface document still holds. Note that the configuration bus repeats
+``config_decode``'s write condition, so a change there must be made in both.
+
 The window sender shares ``core_rst_n`` but has its own synchronizer, so it
 can leave reset some cycles after the lanes. The lanes therefore hold back
 their two initial credits until the 18th ``core_clk`` edge after
@@ -382,6 +406,11 @@ credit timing that the testbench found one cycle late against the interface
 text (commit ``9cbca56``). Synthesis now gives 82,599 cells; the outline is
 unchanged.
 
+Release 1.3 takes ECO 1's RTL change (below) into ``rtl/`` and mends the
+control hub's core accesses at resets (Resets). The bench in ``tb/`` stays
+release 1.2's, and the flat block's bench is that bench with ECO 1's patch
+and the tests of core accesses at resets applied to a copy.
+
 Spare cells
 -----------
 
@@ -430,15 +459,17 @@ needs repeaters. The response word takes the existing handshake to ``hclk``,
 so no new crossing arises. ``ID`` is served from a constant in the fabric
 domain, so its change is a few gates before the read data register.
 
-The frozen RTL, bench and flow scripts stay as they are, and ``make``
-still builds release 1.2's database from them. The RTL and bench changes are
-patches in ``eco/`` that ``make`` applies to a copy, and the metal change is
+At release 1.2.1 the frozen RTL, bench and flow scripts stayed as they
+were, and ``make`` built release 1.2's database from them. The RTL and bench
+changes are patches in ``eco/`` that ``make`` applied to a copy, and the
+metal change is
 a script on release 1.2's routed database. It reconnects spare inputs from
 their ties to the nets of the change, moves every input that the change frees
 onto a spare tie, and routes the touched nets again. No cell is added,
 removed, moved or resized. Each grade has an ECO sign-off configuration with
 the same limits and a frozen table that holds the cells, the clock tree, the
-pins, the outline and the upper metal layers to release 1.2.
+pins, the outline and the upper metal layers to release 1.2. Release 1.3's
+layout is new, so these files run at release 1.2.1's commit.
 
 Eight-lane derivative
 ---------------------
@@ -861,6 +892,14 @@ The stall is registered because, combinational, it settled about 490 ps
 after the clock at SS and missed the tile's output budget for
 ``spare_out``, which is ``busy``'s (560 ps for the top). The change keeps
 every cell and touches V1 to V5 and M2 to M6 at both levels.
+
+Release 2.2 lays both levels out again from RTL that carries ECO 2's
+function (``derivative/eco2/rtl.patch`` on top of the derivative's own
+patch) and the control hub's mend. The stall is still registered in the
+tile and leaves on ``spare_out[1:0]``, now from synthesized flops, with the
+same budget. The tile's spare stage leaves a spare output that the RTL
+drives, and ``spare_out[3:2]`` stay on spare gates. ECO 2's layout scripts
+run at release 2.1.1's commit.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
