@@ -92,7 +92,7 @@ $(BC8_FLOW_BAD)/$(1)_unrouted.log:
 
 $(BC8_FLOW_BAD)/$(1)_%.odb:
 	PART=mutant MUTATION=$$* DESIGN=$(FLOW_DESIGN_$(1)) IN=$(FLOW_LEVEL_DB_$(1)) OUT=$(BC8_FLOW_BAD)/$(1)_$$* CELL="$(FLOW_ECO_CELLS_$(1))" \
-	  $$(call pin,$(FLOW_CHECK_CPUS)) $(LAYOUT) derivative/checks/flow_checks.tcl > $(BC8_FLOW_BAD)/$(1)_$$*_copy.log 2>&1 \
+	  $$(call pin,$$(FLOW_CHECK_CPUS)) $(LAYOUT) derivative/checks/flow_checks.tcl > $(BC8_FLOW_BAD)/$(1)_$$*_copy.log 2>&1 \
 	  || { tail -5 $(BC8_FLOW_BAD)/$(1)_$$*_copy.log; exit 1; }
 	grep "^flow check: " $(BC8_FLOW_BAD)/$(1)_$$*_copy.log
 
