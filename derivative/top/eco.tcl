@@ -110,6 +110,59 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Long nets of the scan_en tree
+# The tree's last level joins buffers down the whole column, and in release
+# 2.2's first build one BUFx12f drove 705 um to eight buffers: sign-off read
+# 0.428 ns of slew at the far one at SS, over the limit of 0.32 ns, where
+# this session's extraction reads 0.309 ns. A tree net whose inputs slew
+# more than scan_en_slew_limit here gets a repeater for the loads on each
+# side of its driver, in the west strip at their mean height, where a side
+# has more than one load.
+set scan_en_slew_limit 200.0
+set scan_tree_repeater BUFx12f_ASAP7_75t_L
+set_mode shift
+set repeaters 0
+foreach net [$block getNets] {
+  if {![regexp {^scan_en_buffer_\d+_\d+_out$} [$net getName]]} continue
+  set worst 0.0
+  set sides {north {} south {}}
+  set driver [[$net getFirstOutput] getInst]
+  set driver_y [lindex [$driver getLocation] 1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [$iterm getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set side [expr {[lindex [[$iterm getInst] getLocation] 1] > $driver_y ? "north" : "south"}]
+    dict lappend sides $side $iterm
+  }
+  if {$worst <= $scan_en_slew_limit} continue
+  puts [format "eco: scan_en net %s slews %.1f ps" [$net getName] $worst]
+  foreach side {north south} {
+    set iterms [dict get $sides $side]
+    if {[llength $iterms] < 2} continue
+    set sum 0
+    set pins {}
+    foreach iterm $iterms {
+      incr sum [lindex [[$iterm getInst] getLocation] 1]
+      [$iterm getInst] setDoNotTouch 0
+      lappend pins [get_pins [$iterm getName]]
+    }
+    $net setDoNotTouch 0
+    set y [expr {$sum / [llength $iterms] / double([$block getDbUnitsPerMicron])}]
+    set x [expr {[lindex [$driver getLocation] 0] / double([$block getDbUnitsPerMicron])}]
+    set buffer [insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $scan_tree_repeater \
+      -location [list $x $y] -buffer_name scan_en_repeater_$repeaters -net_name scan_en_repeater_${repeaters}_out]
+    [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    foreach iterm $iterms {
+      [$iterm getInst] setDoNotTouch 1
+    }
+    puts "eco: scan_en repeater $repeaters for [llength $iterms] loads $side of [$driver getName]"
+    incr repeaters
+  }
+}
+set_mode func
+puts "eco: $repeaters scan_en repeaters"
+
 repair_timing -hold -hold_margin $eco_hold_margin
 set new_cells {}
 foreach inst [$block getInsts] {
