@@ -138,6 +138,46 @@ set leaf_delay_step 15
 set leaf_delay_cells {12 BUFx2_ASAP7_75t_L 24 BUFx4_ASAP7_75t_L 48 BUFx8_ASAP7_75t_L 0 BUFx12f_ASAP7_75t_L}
 global_route -start_incremental
 set clock_cells [delay_early_leaves $eco_skew_goal $leaf_delay_step $leaf_delay_cells 1 clock_late {}]
+
+# Delay buffers on long leaves
+# The size goes by the count of loads, and in release 1.3's first build a
+# BUFx2 for seven loads drove 68 um of leaf wire: sign-off read 72.9 ps of
+# clock slew at TT against the limit of 60 ps. Each delay buffer takes the
+# size for its loads plus one for every clock_leaf_wire_per_load um of the
+# loads' half perimeter.
+set clock_leaf_wire_per_load 5.0
+set resized 0
+foreach inst $clock_cells {
+  set net [[$inst findITerm Y] getNet]
+  set loads 0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {$loads == 0} continue
+  set span [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+  set weight [expr {$loads + $span / $clock_leaf_wire_per_load}]
+  set cell [lindex $leaf_delay_cells end]
+  foreach {most size} $leaf_delay_cells {
+    if {$weight <= $most} {
+      set cell $size
+      break
+    }
+  }
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $leaf_delay_cells $cell] > [lsearch -exact $leaf_delay_cells $master]} {
+    $inst swapMaster [$db findMaster $cell]
+    puts [format "eco: %s from %s to %s, %d loads over %.1f um" [$inst getName] $master $cell $loads $span]
+    incr resized
+  }
+}
+puts "eco: $resized clock delay buffers resized for their leaves"
 set register_latest [leaf_arrivals]
 set index 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"] {
