@@ -16,8 +16,11 @@ s11, the whole sign-off of both grades' ECO configurations on
 ir check of each ECO configuration on the same DEF, and the views and their
 read-back from v1. Sections that give figures of the earlier databases r18
 (release 1.1) or r19 (release 1.2, s10) say so. Each figure names its run.
-The eight-lane derivative, whose newest release is 2.1, has a section of
-its own at the end; it is the block at the statement of work's size.
+The eight-lane derivative, whose newest signed-off releases are 2.1 and
+2.1.1, has a section of its own at the end; it is the block at the
+statement of work's size. Releases 1.3 and 2.2, new layouts of both designs
+with the control hub's mend of core accesses at resets, are built but not
+signed off (README, Status); these notes do not cover them yet.
 
 Speed grades
 ------------
@@ -1354,7 +1357,7 @@ ECO 2 (release 2.1.1)
 ~~~~~~~~~~~~~~~~~~~~~
 
 ECO 2 is a metal-only change on release 2.1's routed databases at both
-levels, not yet released. ``ID`` reads ``0x4243_0308`` and ``STATUS`` bit
+levels, released as 2.1.1 (``cc91cf4``, s25). ``ID`` reads ``0x4243_0308`` and ``STATUS`` bit
 ``16+i`` shows lane ``i``'s stall of the core cycle before the one that bits
 ``i`` and ``8+i`` show (interface document). In each tile, each lane's stall
 net drives a spare inverter and NOR2 with the tile's reset into a spare
@@ -1369,15 +1372,16 @@ response gates (OAI22) hang on a spare BUFx4 on the ``STATUS`` read
 select's complement. Both levels change the masks V1 to V5 and M2 to M6
 only; the top uses 54 spare cells and each tile 12.
 
-On 2.1's databases (record "Releases 2.1 and 2.1.1"), the tile's ECO
-configuration passed every check that its whole sign-off judged, ``frozen``
-and ``goals`` among them, and failed only ``record``, because that run was
-not a release build with ``--record`` (s23). Its drop is 0.57% and its
-slack +21.0 ps and +6.0 ps. The top's ECO configuration passed lock,
-frozen, routing, timing and electrical in a partial run (s24, setup
-+114.7 ps, hold +7.3 ps). Flat timing of both ECO levels passes with
-+71.7 ps and +7.8 ps, and both levels' ECO netlists are proved equal to the
-patched RTL. Release 2.1.1's own build has not run.
+Release 2.1.1's build (s25, ``make signoff-2.1.1 RECORD=1`` from a clean
+clone of ``cc91cf4``) rebuilt 2.1's databases, held their DEFs to s22's
+checksums and gave ``SIGNOFF PASS bc_lane_pair_eco2`` (29 checks, drop
+0.57% and 0.52%, setup +21.0 ps, hold +6.0 ps) and ``SIGNOFF PASS
+antshrike_bc8_eco2`` (30 checks, drop 1.19% and 1.28%, setup +114.7 ps,
+hold +7.3 ps), with no cell changed at either level. Flat timing of both
+ECO levels passes with +71.7 ps and +7.8 ps, and both levels' ECO netlists
+are proved equal to the patched RTL. ECO 2's hand-off package is ``make
+eco2-handoff`` at ``cc91cf4`` (``build/eco2/handoff``), with the top's ECO
+GDS and both ECO levels' views.
 
 Not yet run or read
 ~~~~~~~~~~~~~~~~~~~
@@ -1392,4 +1396,5 @@ Not yet run or read
 * The hand-off package was written by s22 and not read by anything after
   but that check.
 * Dynamic drop and electromigration were not analysed at either level.
-* Release 2.1.1's own build (``make signoff-2.1.1``) has not run.
+* The flat drop of both ECO 2 levels together was not run in s25; ECO 2
+  changes no cell and no supply wire.

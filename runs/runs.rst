@@ -658,3 +658,33 @@ The record of each run is the file named in the last column.
      - 0
      - tile 5,457, top 2,004
      - ``2026-12-25-bc8-release-2.1.1.rst``
+   * - s26, release 1.3 first build: ``make signoff-1.3 RECORD=1`` from a clean clone of ``8165700``
+     - 6
+     - own checks pass; 1.1 GHz SIGNOFF FAIL on ``clocks`` alone (clock slew 72.85 ps at TT at 19 pins, limit 60); 1.25 GHz not ended when recorded
+     - sign-off +127.1 (1.1 GHz); flow +20.4 (1.25 GHz)
+     - 0
+     - sign-off +0.4
+     - n/a
+     - 0; sign-off drc passes
+     - 17,524 (sign-off figure)
+     - ``2026-12-25-releases-1.3-2.2.rst``
+   * - s27, release 2.2 first build: ``make signoff-2.2 RECORD=1`` from a clean clone of ``8165700``
+     - 8
+     - own checks pass; tile SIGNOFF PASS (27 checks, drop 0.57% / 0.52%); top ``electrical`` failed (scan_en slew 0.428 ns at SS); top's run not ended when recorded
+     - tile +28.5, flat +36.9
+     - 0
+     - tile +6.4, flat +8.0
+     - n/a
+     - 0
+     - tile 5,468
+     - ``2026-12-25-releases-1.3-2.2.rst``
+   * - t9, fixes on copies of s26's and s27's databases: clock delay buffers sized for their leaves (flat), scan_en repeaters (top)
+     - 6 and 8
+     - top: sign-off electrical, slack and clocks pass, flat timing and flow check pass; flat: flow check and clock check pass, sign-off slack passes at 1.25 GHz, sign-off clocks not ended when recorded
+     - top +77.3 (sign-off), flat block +22.0 (flow, 1.25 GHz)
+     - 0
+     - top +10.8 (sign-off), flat block +7.8 (flow)
+     - n/a
+     - 0
+     - n/a
+     - ``2026-12-25-releases-1.3-2.2.rst``
