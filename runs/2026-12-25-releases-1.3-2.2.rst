@@ -215,8 +215,9 @@ leaf wire. The stage now counts one load more for every 5 um of the loads'
 half perimeter. On a copy of s26's database it resized 74 of its delay
 buffers; the flow check passes at both grades (1.25 GHz setup +22.0 ps,
 hold +7.8 ps), the clock check gives 336.8 ps and 51.9 ps of skew, and
-sign-off's ``slack`` check passes at 1.25 GHz. Sign-off's ``clocks``
-check on that copy had not ended when this record was written.
+sign-off's ``slack`` (setup +18.5 ps, hold +0.5 ps at 1.25 GHz) and
+``clocks`` (16 of 16, worst clock slew 49.9 ps at TT against 60) checks
+pass.
 
 The top's ``scan_en`` slew: the scan enable tree's last level joins its
 buffers down the whole column, and one BUFx12f drove 705 um to eight

@@ -680,7 +680,7 @@ The record of each run is the file named in the last column.
      - ``2026-12-25-releases-1.3-2.2.rst``
    * - t9, fixes on copies of s26's and s27's databases: clock delay buffers sized for their leaves (flat), scan_en repeaters (top)
      - 6 and 8
-     - top: sign-off electrical, slack and clocks pass, flat timing and flow check pass; flat: flow check and clock check pass, sign-off slack passes at 1.25 GHz, sign-off clocks not ended when recorded
+     - top: sign-off electrical, slack and clocks pass, flat timing and flow check pass; flat: flow check and clock check pass, sign-off slack (+18.5 / +0.5 ps at 1.25 GHz) and clocks (clock slew 49.9 ps) pass
      - top +77.3 (sign-off), flat block +22.0 (flow, 1.25 GHz)
      - 0
      - top +10.8 (sign-off), flat block +7.8 (flow)
