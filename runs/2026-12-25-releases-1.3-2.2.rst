@@ -201,9 +201,15 @@ Sign-off::
 ``antshrike_bc`` passed the rest: setup +127.1 ps, hold +0.4 ps, drop
 1.50% and 1.04%, 176.3 mW, port registers 30.7 ps of 45.5 ps, 1,813 calls
 per 1000 cycles. ``bc_lane_pair`` gave setup +28.5 ps, hold +6.4 ps, drop
-0.57% and 0.52% against 0.7%, 55.91 mW. The whole runs of
-``antshrike_bc_g125`` and ``antshrike_bc8`` had not ended when this record
-was written.
+0.57% and 0.52% against 0.7%, 55.91 mW. ``antshrike_bc8`` ended with
+``SIGNOFF FAIL antshrike_bc8 (not signed off): 28 passed; failed:
+electrical``: setup +77.3 ps, hold +10.7 ps, drop 1.19% and 1.28% against
+1.3%, 233.6 mW, ``levels`` and ``goals`` passed. The drop of both levels
+together passed at 1.44% (``VDD``) and 1.52% (``VSS``) with the solver
+compared with sign-off (factor 1.000) and its twin failing. s27 ended with
+exit 2 after 17,011 s. The whole run of ``antshrike_bc_g125`` had not ended
+when this record was written. Neither build's record rows were taken into
+``runs/signoff.csv``, which keeps those of the signed-off releases.
 
 Causes and fixes
 ----------------

@@ -670,10 +670,10 @@ The record of each run is the file named in the last column.
      - ``2026-12-25-releases-1.3-2.2.rst``
    * - s27, release 2.2 first build: ``make signoff-2.2 RECORD=1`` from a clean clone of ``8165700``
      - 8
-     - own checks pass; tile SIGNOFF PASS (27 checks, drop 0.57% / 0.52%); top ``electrical`` failed (scan_en slew 0.428 ns at SS); top's run not ended when recorded
-     - tile +28.5, flat +36.9
+     - own checks pass; tile SIGNOFF PASS (27 checks, drop 0.57% / 0.52%); top SIGNOFF FAIL on ``electrical`` alone (scan_en slew 0.428 ns at SS; 28 checks pass, drop 1.19% / 1.28%); flat drop 1.44% / 1.52%; 17,011 s
+     - tile +28.5, top +77.3, flat +36.9
      - 0
-     - tile +6.4, flat +8.0
+     - tile +6.4, top +10.7, flat +8.0
      - n/a
      - 0
      - tile 5,468
