@@ -419,20 +419,12 @@ layout-signoff-g125: $(BUILD)/eco.odb
 # equivalence of each level's final netlist and the flow check of both
 # levels with its twin. The flat block's flow, grade and layout checks run
 # in its release target. The layout has the flow's cores, 0-7, and the
-# checks and the proofs share 8-14.
-#
-# The C++ compile of the two sign-off benches is CI's longest step (about
-# half an hour at two jobs each), while the layout leaves 0-7 idle after its
-# first quarter hour. The benches therefore compile with five jobs each on
-# 4-14, sharing 4-7 with the layout at the start.
-CI_CHECK_CPUS = 8-14
-CI_BENCH_CPUS = 4-14
-CI_BENCH_JOBS = 5
+# benches and the proofs share 8-14.
+CI_BENCH_CPUS = 8-14
 CI_TARGETS = function function-bc8 reset-mutants reset-mutants-bad bc8-equivalence bc8-ci-layout
 ci:
-	$(MAKE) --no-print-directory -j $(words $(CI_TARGETS)) PIN_CORES=1 BENCH_CPUS=$(CI_BENCH_CPUS) \
-	  BENCH_JOBS=$(CI_BENCH_JOBS) BC8_FUNCTION_JOBS=$(CI_BENCH_JOBS) \
-	  EARLY_CPUS=$(CI_CHECK_CPUS) CHECK_CPUS=$(CI_CHECK_CPUS) $(CI_TARGETS)
+	$(MAKE) --no-print-directory -j $(words $(CI_TARGETS)) PIN_CORES=1 BENCH_CPUS=$(CI_BENCH_CPUS) BENCH_JOBS=2 \
+	  EARLY_CPUS=$(CI_BENCH_CPUS) CHECK_CPUS=$(CI_BENCH_CPUS) $(CI_TARGETS)
 
 # RECORD=1 renews runs/signoff.csv with the figures of the run.
 SIGNOFF_RECORD = $(if $(RECORD),--record)
