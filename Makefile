@@ -42,6 +42,15 @@ all: place
 BENCH_PATCHES = eco/tb.patch tests/core_access_resets/tb.patch
 TB_FILES = $(sort $(wildcard tb/*.sv tb/model/*.sv))
 
+# Each test that a run names is started in a fork of its own. The simulator
+# that sign-off builds inlines every test into the one coroutine of the
+# bench's initial block, and that one C++ function (24 MB) took a core half
+# an hour to compile; with a fork per test the whole model compiles in about
+# a minute, and every run prints the same lines.
+split_tests = sed -i 's/^\( *"[a-z_]*": \)\(test_[a-z_]*();\)$$/\1fork \2 join/' $(1)/tb/antshrike_bc_tb.sv && \
+  ! grep -n '^ *"[a-z_]*": test_' $(1)/tb/antshrike_bc_tb.sv && \
+  grep -q '^ *"[a-z_]*": fork test_[a-z_]*(); join$$' $(1)/tb/antshrike_bc_tb.sv
+
 .PHONY: bench-sources
 bench-sources: $(FLAT_SRC)/patched
 
@@ -50,6 +59,7 @@ $(FLAT_SRC)/patched: $(call stamp,$(BENCH_PATCHES) $(RTL) $(wildcard rtl/models/
 	mkdir -p $(FLAT_SRC)
 	cp -r rtl tb $(FLAT_SRC)/
 	for patch in $(BENCH_PATCHES); do patch -p1 -s -d $(FLAT_SRC) < $$patch || exit 1; done
+	$(call split_tests,$(FLAT_SRC))
 	touch $@
 
 # The eight-lane derivative, after the stamp macro that its rules read and

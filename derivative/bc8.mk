@@ -30,6 +30,7 @@ $(BC8_SRC)/patched: $(BC8_BASE)/patched $(call stamp,$(BC8_REVISION_PATCHES))
 	mkdir -p $(BC8_SRC)
 	cp -r $(BC8_BASE)/rtl $(BC8_BASE)/tb $(BC8_SRC)/
 	for patch in $(BC8_REVISION_PATCHES); do patch -p1 -s -d $(BC8_SRC) < $$patch || exit 1; done
+	$(call split_tests,$(BC8_SRC))
 	touch $@
 
 # RTL of each level: the tile's own modules, and the top's with the tile
