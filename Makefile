@@ -318,7 +318,8 @@ SIGNOFF_OUT = build/signoff
 # layout-* targets below serve a run by hand.
 DATABASE_CHECKS = placement,macros,grid,routing,parasitics
 CONSTRAINT_CHECKS = sdc,constrained,exceptions,corners,slack,clocks,electrical
-BENCH_CHECKS = lock,design,bench
+BENCH_CHECKS = lock,design,bench,coverage,mutants
+GRADE_BENCH_CHECKS = lock,design,bench
 
 # Cores of make ci
 # Every part has a CPU list within the machine's 15 cores (0 to 14). The flow
@@ -345,14 +346,13 @@ SIGNOFF_JOBS ?= 8
 .PHONY: layout-database layout-signoff layout-signoff-g125 signoff
 
 # Function checks
-# The bench runs at each grade's own clock, on the frozen RTL and on ECO 1's
-# patched RTL. Mutants and coverage don't depend on the clock and run for the
-# patched RTL at 1.1 GHz only.
+# The bench runs at each grade's own clock. Mutants and coverage don't
+# depend on the clock and run at 1.1 GHz only.
 function: $(FLAT_SRC)/patched
 	$(call pin,$(BENCH_CPUS)) $(SIGNOFF) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/function -j $(BENCH_JOBS)
 
 function-g125: $(FLAT_SRC)/patched
-	$(call pin,$(BENCH_CPUS)) $(GRADE_SIGNOFF) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/function_g125 -j $(BENCH_JOBS)
+	$(call pin,$(BENCH_CPUS)) $(GRADE_SIGNOFF) --only $(GRADE_BENCH_CHECKS) --out $(SIGNOFF_OUT)/function_g125 -j $(BENCH_JOBS)
 
 # Constraints and taps on the placed design
 early: $(BUILD)/3_3_place.odb
@@ -421,8 +421,8 @@ layout-signoff: $(BUILD)/eco.odb
 layout-signoff-g125: $(BUILD)/eco.odb
 	$(GRADE_SIGNOFF) --only lock,$(CONSTRAINT_CHECKS) --out $(SIGNOFF_OUT)/layout_g125 -j $(LAYOUT_JOBS)
 
-# What CI runs: lock, design and bench of the flat block at 1.1 GHz and of
-# the derivative, the mutants of the core accesses at resets with their twin,
+# What CI runs: lock, design, bench, coverage and mutants of the flat block
+# at 1.1 GHz and of the derivative in sign-off, the hand-made mutants of the core accesses at resets with their twin,
 # the derivative's base RTL proved equal to the flat RTL, and both levels of
 # the derivative through detailed routing to their ECO databases and views,
 # with the early checks of both levels, the floorplan and scan rules, the
@@ -433,8 +433,8 @@ layout-signoff-g125: $(BUILD)/eco.odb
 CI_BENCH_CPUS = 8-14
 CI_TARGETS = function function-bc8 reset-mutants reset-mutants-bad bc8-equivalence bc8-ci-layout
 ci:
-	$(MAKE) --no-print-directory -j $(words $(CI_TARGETS)) PIN_CORES=1 BENCH_CPUS=$(CI_BENCH_CPUS) BENCH_JOBS=2 \
-	  EARLY_CPUS=$(CI_BENCH_CPUS) CHECK_CPUS=$(CI_BENCH_CPUS) $(CI_TARGETS)
+	$(MAKE) --no-print-directory -j $(words $(CI_TARGETS)) PIN_CORES=1 BENCH_CPUS=$(CI_BENCH_CPUS) \
+	  BENCH_JOBS=3 BC8_FUNCTION_JOBS=3 EARLY_CPUS=$(CI_BENCH_CPUS) CHECK_CPUS=$(CI_BENCH_CPUS) $(CI_TARGETS)
 
 # RECORD=1 renews runs/signoff.csv with the figures of the run.
 SIGNOFF_RECORD = $(if $(RECORD),--record)

@@ -1,5 +1,5 @@
 # Function of the eight-lane derivative on the sources of bc8-sources: lock,
-# design and bench of the top antshrike_bc8 in sign-off, the same bench runs
+# design, bench, coverage and mutants of the top antshrike_bc8 in sign-off, the same bench runs
 # in the simulator, and the latency probe on the RTL
 
 BC8_SIGNOFF = signoff run signoff/antshrike_bc8.toml
@@ -7,7 +7,7 @@ BC8_FUNCTION_JOBS ?= 2
 
 .PHONY: function-bc8
 function-bc8: $(BC8_SRC)/patched
-	$(call pin,$(BENCH_CPUS)) $(BC8_SIGNOFF) --only lock,design,bench --out build/signoff/function_bc8 -j $(BC8_FUNCTION_JOBS)
+	$(call pin,$(BENCH_CPUS)) $(BC8_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function_bc8 -j $(BC8_FUNCTION_JOBS)
 
 # Bench runs in the simulator
 # Every run of the design file, two at a time, each logged under the name
