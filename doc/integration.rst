@@ -16,11 +16,12 @@ s11, the whole sign-off of both grades' ECO configurations on
 ir check of each ECO configuration on the same DEF, and the views and their
 read-back from v1. Sections that give figures of the earlier databases r18
 (release 1.1) or r19 (release 1.2, s10) say so. Each figure names its run.
-The eight-lane derivative, whose newest signed-off releases are 2.1 and
-2.1.1, has a section of its own at the end; it is the block at the
-statement of work's size. Releases 1.3 and 2.2, new layouts of both designs
-with the control hub's mend of core accesses at resets, are built but not
-signed off (README, Status); these notes do not cover them yet.
+The eight-lane derivative has a section of its own after them; it is the
+block at the statement of work's size, and its sections describe release
+2.1 and its metal change 2.1.1. Releases 1.3 and 2.2 are new layouts of
+both designs with the control hub's mend of core accesses at resets. Both
+are signed off, and the last section gives what changes for integration
+with them.
 
 Speed grades
 ------------
@@ -1398,3 +1399,60 @@ Not yet run or read
 * Dynamic drop and electromigration were not analysed at either level.
 * The flat drop of both ECO 2 levels together was not run in s25; ECO 2
   changes no cell and no supply wire.
+
+Releases 1.3 and 2.2
+--------------------
+
+Releases 1.3 (flat block) and 2.2 (derivative) are new layouts of both
+designs at commit ``3b4f242``, built from a clean clone by ``make
+signoff-1.3`` (s29) and ``make signoff-2.2`` (s28). They carry the register
+function of ECO 1 and ECO 2 and the control hub's mend of core accesses at
+resets (interface document, Resets). For integration the outlines, edges,
+pin layers in use, supply grid, bump arrays, constraints and clock targets
+are those described above, and the following differ.
+
+* Pin positions. The top of 2.2 keeps every port on its edge, but 492 of
+  its 1,047 signal pins sit elsewhere along that edge than in 2.1 (up to
+  53.8 um away), and 217 of them on another layer (M4 or M6). The east call
+  pins, the west AHB, reset and test-mode pins and the south window pins moved;
+  the feedthrough pins did not. The flat block's pins were not compared
+  with 1.2.1's. Take each release's abstract.
+* Hand-off. ``make bc8-handoff`` writes release 2.2's package
+  (``build/bc8/handoff``) from s28's databases. Its timing models give a
+  clock to output of 558.4 ps (slow), 418.0 ps (typical) and 341.5 ps
+  (fast) at the top, and 575.5, 413.1 and 322.5 ps for the tile. The flat
+  block's views are ``build/flow/views`` (``make views``).
+* ``ID`` reads ``0x4243_0206`` on release 1.3 and ``0x4243_0308`` on 2.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3, 1.1 GHz (s29)
+     - 1.3, 1.25 GHz (s29)
+     - 2.2 (s28)
+   * - setup at SS / hold at FF, sign-off
+     - +127.5 ps / +0.5 ps
+     - +18.5 ps / +0.5 ps
+     - tile +28.5 / +6.4 ps, top +77.3 / +10.8 ps; flat timing of both levels +36.9 / +8.0 ps
+   * - static drop ``VDD`` / ``VSS``
+     - 1.50% / 1.04%
+     - 1.69% / 1.18%
+     - tile 0.57% / 0.52% (share 0.7%), top 1.19% / 1.28% (share 1.3%), both levels together 1.44% / 1.52%
+   * - power (workload activity)
+     - 176.4 mW
+     - 199.5 mW
+     - 233.6 mW, 55.91 mW a tile
+   * - port registers from the mean clock arrival
+     - 31.2 ps of 45.5 ps
+     - 31.2 ps of 40 ps
+     - 15.4 ps of 45.5 ps at the top
+   * - core clock arrivals at SS
+     - 276.4 to 337.6 ps in sign-off's extraction (61.1 ps apart); 336.8 ps of insertion and 51.9 ps of skew in the flow's clock check
+     - the same layout
+     - 270.1 to 329.2 ps over both levels in flat timing (59.1 ps)
+
+The flat block's skew of 61.1 ps in sign-off's extraction is over the
+statement of work's 60 ps, which sign-off does not judge. The project's
+clock check reads the flow's extraction (README, Known weaknesses).
+

@@ -688,3 +688,33 @@ The record of each run is the file named in the last column.
      - 0
      - n/a
      - ``2026-12-25-releases-1.3-2.2.rst``
+   * - release 2.2 build at ``908cc70``: ``make signoff-2.2 RECORD=1`` from a clean clone, stopped
+     - 8
+     - own checks pass; the tile's whole sign-off had no verdict after 78 min, its bench models compiling on one core
+     - flat +36.9
+     - 0
+     - flat +8.0
+     - n/a
+     - 0
+     - n/a
+     - ``2026-12-25-releases-1.3-2.2-signoff.rst``
+   * - s28, release 2.2: ``make signoff-2.2 RECORD=1`` from a clean clone of ``3b4f242``
+     - 8
+     - own checks pass; tile SIGNOFF PASS (27 checks, drop 0.57% / 0.52%); top SIGNOFF PASS (29 checks, drop 1.19% / 1.28%); flat drop 1.44% / 1.52%; 3,280 s
+     - tile +28.5, top +77.3, flat +36.9
+     - 0
+     - tile +6.4, top +10.8, flat +8.0
+     - n/a
+     - 0
+     - tile 5,468, top 2,005
+     - ``2026-12-25-releases-1.3-2.2-signoff.rst``
+   * - s29, release 1.3: ``make signoff-1.3 RECORD=1`` from a clean clone of ``3b4f242``
+     - 6
+     - own checks pass (``make`` of the release checks, 853 s); SIGNOFF PASS ``antshrike_bc`` (28 checks, drop 1.50% / 1.04%) and ``antshrike_bc_g125`` (28 checks, drop 1.69% / 1.18%); ``make signoff-1.3`` 4,943 s
+     - 1.1 GHz +127.5, 1.25 GHz +18.5
+     - 0
+     - 1.1 GHz +0.5, 1.25 GHz +0.5
+     - n/a
+     - 0
+     - 17,512
+     - ``2026-12-25-releases-1.3-2.2-signoff.rst``
