@@ -128,12 +128,16 @@ proc pins_centre {pins} {
 }
 
 # Round 1: late clocks for the early registers and macros
-# Leaves and macro clock pins that routing left more than 52 ps ahead of the
+# Leaves and macro clock pins that routing left more than 44 ps ahead of the
 # latest register get one more buffer, as in the tree stage. A macro's
 # buffer stands beside the driver of its clock net, so that it adds only its
 # own delay. The hold buffers of round 2 are then chosen on the extracted
 # result.
-set eco_skew_goal 52
+#
+# Sign-off's extraction puts the earliest leaves about 9 ps earlier than
+# ours, so a goal of 52 ps here read 61.1 ps of skew there, over the 60 ps
+# target; 44 ps reads 52.9 ps.
+set eco_skew_goal 44
 set leaf_delay_step 15
 set leaf_delay_cells {12 BUFx2_ASAP7_75t_L 24 BUFx4_ASAP7_75t_L 48 BUFx8_ASAP7_75t_L 0 BUFx12f_ASAP7_75t_L}
 global_route -start_incremental
