@@ -162,6 +162,48 @@ passes, but it is over the statement of work's 60 ps, which the project's
 clock check judges on the flow's extraction (51.9 ps). s26 read 61.4 ps.
 Not run: a fix. It is listed in the README's weaknesses.
 
+Trial of a tighter skew goal (t10)
+----------------------------------
+
+The flat ECO stage gives a clock leaf a delay buffer when routing left it
+more than a goal ahead of the latest register, judged on the flow's
+extraction. Sign-off's extraction puts the earliest leaves about 9 ps
+earlier (276.4 against 284.9 ps at SS) and the latest about the same, so
+the goal of 52 ps read 61.1 ps there. On a copy of s29's routed database
+the stage ran again with a goal of 44 ps (685 early leaves, 240 delay
+buffers resized for their span, 27 macro clock buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s29 (goal 52 ps)
+     - t10 (goal 44 ps)
+   * - skew, flow's clock check
+     - 51.9 ps
+     - 48.3 ps
+   * - ``core_clk`` sinks at SS, sign-off's extraction
+     - 276.4 to 337.6 ps (61.1 ps)
+     - 285.1 to 337.6 ps (52.5 ps); 52.9 ps at TT, 52.5 ps at FF
+   * - setup at SS, 1.1 GHz / 1.25 GHz, sign-off
+     - +127.5 / +18.5 ps
+     - +120.0 / +11.0 ps
+   * - hold at FF, sign-off
+     - +0.5 ps
+     - +0.4 ps
+   * - setup at 1.25 GHz, the flow's ECO timing
+     - +22.0 ps
+     - +4.0 ps
+   * - sign-off ``slack``, ``electrical``, ``parasitics``
+     - pass
+     - pass at both grades
+   * - sign-off ``clocks``
+     - pass
+     - pass at both grades (16 of 16); ``clock_skew_ns`` 52.9 ps, clock slew 49.97 ps, port registers 24.7 ps from the mean
+
+The goal is now 44 ps in the flow (``flow/eco.tcl``). Not run: a release
+build with it, so release 1.3 keeps the goal of 52 ps and its 61.1 ps.
+
 CI
 --
 
@@ -182,6 +224,6 @@ Each run is ``.ci/run`` in a clean clone with an empty ``HOME``.
    * - ``4803fe3`` (coverage and mutants added)
      - nothing
      - pass, 1,130 s; flat bench 346 s, mutants 792 s; derivative bench 407 s, mutants 1,129 s
-
-Not run: CI at the commit that adds this record, which changes only
-documents and records.
+   * - ``d433b0d`` (records of s28 and s29)
+     - trial t10's ECO stage and partial sign-offs
+     - pass, 1,238 s

@@ -718,3 +718,13 @@ The record of each run is the file named in the last column.
      - 0
      - 17,512
      - ``2026-12-25-releases-1.3-2.2-signoff.rst``
+   * - t10, the flat ECO stage's skew goal at 44 ps on a copy of s29's final database; sign-off lock, parasitics, clocks, slack, electrical at both grades
+     - 6
+     - sign-off slack, electrical and parasitics pass at both grades; ``core_clk`` sinks 52.5 ps apart in sign-off's extraction (61.1 in s29); clocks pass, sign-off's ``clock_skew_ns`` 52.9 ps
+     - 1.1 GHz +120.0, 1.25 GHz +11.0
+     - 0
+     - +0.4
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-25-releases-1.3-2.2-signoff.rst``
